@@ -280,7 +280,6 @@ foreach iterm $fab_pins {
 connect $fab_buffer A $fab_net
 connect $fab_buffer X $fab_tree_net
 
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal5-TopMetal1
 
 global_connect
 detailed_placement
@@ -487,8 +486,8 @@ foreach inst [concat $fab_buffer $input_buffer $channel_buffer $foot_buffer $roo
 
 # Non-default rule
 # The trunk from the input buffer to the root, and the engine branches, get
-# twice the width and spacing. Global routing keeps them, with the other
-# upper clock nets, on Metal5 and TopMetal1 (set_routing_layers -clock).
+# twice the width and spacing (flow/margam_cabac/route_layers.tcl keeps the
+# trunk on Metal5 and TopMetal1).
 create_ndr -name clock_trunk \
   -width {Metal1 0.32 Metal2 0.40 Metal3 0.40 Metal4 0.40 Metal5 0.40 TopMetal1 3.28 TopMetal2 4.0} \
   -spacing {Metal1 0.36 Metal2 0.42 Metal3 0.42 Metal4 0.42 Metal5 0.42 TopMetal1 3.28 TopMetal2 4.0}

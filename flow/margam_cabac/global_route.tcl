@@ -73,7 +73,8 @@ check_placement -verbose
 source flow/margam_cabac/route_layers.tcl
 pin_access
 set congestion $reports/congestion_global_route.rpt
-global_route -congestion_iterations 50 -congestion_report_file $congestion -allow_congestion -verbose
+file delete -force $congestion
+global_route -congestion_iterations 100 -congestion_report_file $congestion -allow_congestion -verbose
 
 # Overflow by area of the floorplan
 # The band's west end holds the west-edge pins, and the staging gap passes
