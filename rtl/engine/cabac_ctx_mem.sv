@@ -127,9 +127,11 @@ module cabac_ctx_mem #(
   end
 
   // Forwarding window, newest entry first
-  logic                 window_valid [FWD_DEPTH];
-  logic [8:0]           window_word  [FWD_DEPTH];
-  logic [15:0]          window_data  [FWD_DEPTH];
+  // Packed arrays, so that every reader of the RTL names the window's
+  // registers as synthesis does (one vector each, not a memory).
+  logic [FWD_DEPTH-1:0]       window_valid;
+  logic [FWD_DEPTH-1:0][8:0]  window_word;
+  logic [FWD_DEPTH-1:0][15:0] window_data;
   logic                 window_shift;
   logic                 window_clk;
 
