@@ -5,13 +5,14 @@ design = "designs/margam_cabac.json"
 # four engines take several times a block's time.
 patience = 6
 
-# A run can be pointed at a copy of the final database with -D layout=FOLDER,
-# so that the flow can go on meanwhile.
+# A run can be pointed at another copy of the top's flow folder (its database,
+# GDS, synthesized netlist and engine views) with -D layout=FOLDER, so that
+# the flow can go on meanwhile.
 [vars]
 layout = "build/flow/margam_cabac_top"
 
 [files]
-synth = "build/flow/margam_cabac_top/orfs/results/ihp-sg13g2/margam_cabac/base/1_2_yosys.v"
+synth = "$layout/orfs/results/ihp-sg13g2/margam_cabac/base/1_2_yosys.v"
 odb = "$layout/6_final.odb"
 gds = "$layout/6_final.gds"
 
@@ -37,10 +38,10 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 # is the engine's sign-off run on that same GDS.
 [[macro]]
 name = "cabac_engine"
-lef = "build/flow/margam_cabac_top/views/cabac_engine.lef"
-gds = "build/flow/margam_cabac_top/views/cabac_engine.gds"
-lib = { slow = "build/flow/margam_cabac_top/views/cabac_engine_slow.lib", typical = "build/flow/margam_cabac_top/views/cabac_engine_typ.lib", fast = "build/flow/margam_cabac_top/views/cabac_engine_fast.lib" }
-report = "build/flow/cabac_engine/signoff_run3b/report.json"
+lef = "$layout/views/cabac_engine.lef"
+gds = "$layout/views/cabac_engine.gds"
+lib = { slow = "$layout/views/cabac_engine_slow.lib", typical = "$layout/views/cabac_engine_typ.lib", fast = "$layout/views/cabac_engine_fast.lib" }
+report = "build/signoff/cabac_engine/report.json"
 
 # Modes
 # The SDC reads SIGNOFF_MODE: func holds test_mode and scan_en low, shift holds
