@@ -22,10 +22,20 @@ model-test:
 	$(PYTHON) model/test_model.py
 
 # RTL lint on the IHP file list
+# The wrappers are linted against the kit's own SRAM and cell models, so their
+# port names and widths are checked too. The models carry a timescale and our
+# RTL does not, so --timescale gives ours the same one.
+IHP_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+IHP_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 lint:
+	mkdir -p build
 	$(PYTHON) -c "import json; print('\n'.join(json.load(open('designs/margam_cabac.json'))['files']))" > build/lint.f
-	verilator --lint-only -Wall -Wno-DECLFILENAME --bbox-unsup --top-module margam_cabac -f build/lint.f
+	verilator --lint-only -Wall -Wno-DECLFILENAME --bbox-unsup --timescale 1ns/1ps --top-module margam_cabac \
+	  scripts/lint_kit.vlt -f build/lint.f -y $(IHP_SRAM_MODELS) +libext+.v \
+	  -v $(IHP_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  -v $(IHP_SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	  -v $(IHP_CELL_MODELS)/sg13g2_stdcell.v -v $(IHP_CELL_MODELS)/sg13g2_udp.v
 
 # Function checks of the sign-off tool
 
