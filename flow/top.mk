@@ -16,6 +16,10 @@ TOP_FLOW_ENV := LEVEL=margam_cabac STAGE_DIR=$(TOP_FLOW_DIR) FLOW_HOME=$(FLOW_HO
   SYNTH_ODB=$(TOP_SYNTH_RESULTS)/1_synth.odb SYNTH_NETLIST=$(TOP_SYNTH_RESULTS)/1_2_yosys.v \
   PLACE_DENSITY=0.60 TOP_UTILIZATION=0.52 TOP_BAND_HEIGHT=310.80 SCAN_CHAINS="clk_core {16 17 18 19 20} clk_fab {21}"
 
+# Every stage reads the engine's timing models, so they count in every stamp.
+# The rest of the views folder (the engine's GDS, the top's own views) does not.
+TOP_ENGINE_LIBS := $(foreach corner,slow typ fast,$(TOP_FLOW_VIEWS)/cabac_engine_$(corner).lib)
+
 .PHONY: flow-top-views flow-top-synth flow-top-floorplan flow-top-scan flow-top-pdn flow-top-global-place \
   flow-top-scan-chains flow-top-repair flow-top-detail-place flow-top-utilization flow-top-to-place \
   flow-top-to-detail-place
@@ -28,54 +32,70 @@ TOP_FLOW_ENV := LEVEL=margam_cabac STAGE_DIR=$(TOP_FLOW_DIR) FLOW_HOME=$(FLOW_HO
 # development only.
 TOP_ENGINE_VIEW_ENV := LEVEL=cabac_engine STAGE_DIR=$(ENGINE_DIR) FLOW_HOME=$(FLOW_HOME) \
   BLOCK_VIEWS=$(TOP_FLOW_VIEWS) TIMING_VIEWS=1 VIEW_STAGE=2_3_pdn
+# Only the engine's files are replaced, so that the top's own views stay with
+# their stamps.
 flow-top-views:
-	rm -rf $(TOP_FLOW_VIEWS)
 	mkdir -p $(TOP_FLOW_VIEWS)
+	rm -f $(TOP_FLOW_VIEWS)/cabac_engine.gds $(TOP_FLOW_VIEWS)/cabac_engine.v $(TOP_FLOW_VIEWS)/cabac_engine.spef \
+	  $(TOP_FLOW_VIEWS)/cabac_engine_typ.lib
 	if [ -f $(FLOW_VIEWS)/cabac_engine.lef ]; then \
 	  cp $(FLOW_VIEWS)/cabac_engine.lef $(FLOW_VIEWS)/cabac_engine_*.lib $(TOP_FLOW_VIEWS)/; \
 	  for view in gds v spef; do \
 	    if [ -f $(FLOW_VIEWS)/cabac_engine.$$view ]; then cp $(FLOW_VIEWS)/cabac_engine.$$view $(TOP_FLOW_VIEWS)/; fi; \
 	  done; \
 	else \
-	  ( $(call STAGE_RUN,engine_views_slow,$(TOP_FLOW_DIR),$(TOP_ENGINE_VIEW_ENV) VIEW_CORNER=slow,flow/scripts/views.tcl) ) && \
-	  ( $(call STAGE_RUN,engine_views_fast,$(TOP_FLOW_DIR),$(TOP_ENGINE_VIEW_ENV) VIEW_CORNER=fast,flow/scripts/views.tcl) ); \
+	  ( $(call STAGE_RUN,engine_views_slow,$(TOP_FLOW_DIR),$(TOP_ENGINE_VIEW_ENV) VIEW_CORNER=slow,flow/scripts/views.tcl,\
+	    $(ENGINE_DIR)/2_3_pdn.odb,$(TOP_FLOW_VIEWS)/cabac_engine_slow.lib $(TOP_FLOW_VIEWS)/cabac_engine.lef) ) && \
+	  ( $(call STAGE_RUN,engine_views_fast,$(TOP_FLOW_DIR),$(TOP_ENGINE_VIEW_ENV) VIEW_CORNER=fast,flow/scripts/views.tcl,\
+	    $(ENGINE_DIR)/2_3_pdn.odb,$(TOP_FLOW_VIEWS)/cabac_engine_fast.lib) ); \
 	fi
 	grep -q "PIN VDD" $(TOP_FLOW_VIEWS)/cabac_engine.lef
 
 # Synthesis
 flow-top-synth:
-	$(TOP_ORFS) clean_synth
-	$(TOP_ORFS) synth
-	$(TOP_ORFS) synth-report
+	mkdir -p $(TOP_FLOW_DIR)/logs
+	$(call STAMPED,$(TOP_FLOW_DIR)/logs/1_synth.stamp,$(TOP_ORFS),\
+	  $(call DESIGN_FILES,margam_cabac) flow/margam_cabac/config.mk flow/margam_cabac.sdc flow/scripts/route_layers.tcl \
+	  $(TOP_FLOW_VIEWS)/cabac_engine.lef $(TOP_ENGINE_LIBS),$(TOP_SYNTH_RESULTS)/1_synth.odb $(TOP_SYNTH_RESULTS)/1_2_yosys.v,\
+	  $(TOP_ORFS) clean_synth && $(TOP_ORFS) synth && $(TOP_ORFS) synth-report)
 
 # Own stages
 # Each reads the database of the one before and writes its own.
 flow-top-floorplan:
-	$(call STAGE_RUN,2_1_floorplan,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV),flow/margam_cabac/floorplan.tcl)
+	$(call STAGE_RUN,2_1_floorplan,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV),flow/margam_cabac/floorplan.tcl,\
+	  $(TOP_SYNTH_RESULTS)/1_synth.odb $(TOP_ENGINE_LIBS))
 
 flow-top-scan:
-	$(call STAGE_RUN,2_2_scan,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV),flow/scripts/scan_swap.tcl)
+	$(call STAGE_RUN,2_2_scan,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV),flow/scripts/scan_swap.tcl,\
+	  $(TOP_FLOW_DIR)/2_1_floorplan.odb $(TOP_ENGINE_LIBS))
 
 flow-top-pdn:
-	$(call STAGE_RUN,2_3_pdn,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV),flow/margam_cabac/pdn.tcl)
+	$(call STAGE_RUN,2_3_pdn,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV),flow/margam_cabac/pdn.tcl,\
+	  $(TOP_FLOW_DIR)/2_2_scan.odb $(TOP_ENGINE_LIBS))
 
 flow-top-global-place:
-	$(call STAGE_RUN,3_1_place,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV),flow/scripts/global_place.tcl)
+	$(call STAGE_RUN,3_1_place,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV),flow/scripts/global_place.tcl,\
+	  $(TOP_FLOW_DIR)/2_3_pdn.odb $(TOP_ENGINE_LIBS))
 
 flow-top-scan-chains:
-	$(call STAGE_RUN,3_2_scan_chains,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV),flow/scripts/scan_chains.tcl)
+	$(call STAGE_RUN,3_2_scan_chains,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV),flow/scripts/scan_chains.tcl,\
+	  $(TOP_FLOW_DIR)/3_1_place.odb $(TOP_SYNTH_RESULTS)/1_2_yosys.v $(TOP_ENGINE_LIBS))
 
 flow-top-repair:
-	$(call STAGE_RUN,3_3_repair,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV),flow/scripts/repair.tcl)
+	$(call STAGE_RUN,3_3_repair,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV),flow/scripts/repair.tcl,\
+	  $(TOP_FLOW_DIR)/3_2_scan_chains.odb $(TOP_ENGINE_LIBS))
 
 flow-top-detail-place:
-	$(call STAGE_RUN,3_4_detail,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV),flow/scripts/detail_place.tcl)
+	$(call STAGE_RUN,3_4_detail,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV),flow/scripts/detail_place.tcl,\
+	  $(TOP_FLOW_DIR)/3_3_repair.odb $(TOP_ENGINE_LIBS))
 
 # Utilization of the band and the spine, and timing, at global placement or
 # at a later stage (TOP_CHECK_STAGE=3_4_detail)
 TOP_CHECK_STAGE ?= 3_1_place
 flow-top-utilization:
-	$(call STAGE_RUN,utilization_$(TOP_CHECK_STAGE),$(TOP_FLOW_DIR),$(TOP_FLOW_ENV) CHECK_STAGE=$(TOP_CHECK_STAGE),flow/margam_cabac/utilization.tcl)
+	$(call STAGE_RUN,utilization_$(TOP_CHECK_STAGE),$(TOP_FLOW_DIR),$(TOP_FLOW_ENV) CHECK_STAGE=$(TOP_CHECK_STAGE),\
+	  flow/margam_cabac/utilization.tcl,$(TOP_FLOW_DIR)/$(TOP_CHECK_STAGE).odb $(TOP_ENGINE_LIBS),\
+	  $(TOP_FLOW_DIR)/logs/utilization_$(TOP_CHECK_STAGE).log)
 	grep "^top " $(TOP_FLOW_DIR)/logs/utilization_$(TOP_CHECK_STAGE).log
 
 flow-top-to-place:
@@ -100,32 +120,47 @@ flow-top-to-detail-place: flow-top-to-place
   flow-top-route-hold flow-top-detail-route flow-top-final flow-top-gds flow-top-timing flow-top-image \
   flow-top-handoff flow-top-route flow-top-clock-report
 flow-top-clock-tree:
-	$(call STAGE_RUN,4_1_cts,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV),flow/margam_cabac/clock_tree.tcl)
+	$(call STAGE_RUN,4_1_cts,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV),flow/margam_cabac/clock_tree.tcl,\
+	  $(TOP_FLOW_DIR)/3_4_detail.odb $(TOP_ENGINE_LIBS))
 
 flow-top-clock-repair:
-	$(call STAGE_RUN,4_2_cts_repair,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV) TIMING_CORNER=slow,flow/scripts/clock_repair.tcl)
+	$(call STAGE_RUN,4_2_cts_repair,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV) TIMING_CORNER=slow,flow/scripts/clock_repair.tcl,\
+	  $(TOP_FLOW_DIR)/4_1_cts.odb $(TOP_ENGINE_LIBS))
 
 flow-top-clock-hold:
 	$(call STAGE_RUN,4_3_cts_hold,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV) TIMING_CORNER=fast REPAIR_FROM=4_2_cts_repair \
-	  REPAIR_TO=4_3_cts_hold,flow/scripts/hold_repair.tcl)
+	  REPAIR_TO=4_3_cts_hold,flow/scripts/hold_repair.tcl,\
+	  $(TOP_FLOW_DIR)/4_2_cts_repair.odb $(TOP_ENGINE_LIBS))
 
 flow-top-global-route:
-	$(call STAGE_RUN,5_1_grt,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV) TIMING_CORNER=slow,flow/margam_cabac/global_route.tcl)
+	$(call STAGE_RUN,5_1_grt,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV) TIMING_CORNER=slow,flow/margam_cabac/global_route.tcl,\
+	  $(TOP_FLOW_DIR)/4_3_cts_hold.odb $(TOP_ENGINE_LIBS))
 
 flow-top-route-hold:
-	$(call STAGE_RUN,5_2_grt_hold,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV) TIMING_CORNER=fast,flow/margam_cabac/route_hold.tcl)
+	$(call STAGE_RUN,5_2_grt_hold,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV) TIMING_CORNER=fast,flow/margam_cabac/route_hold.tcl,\
+	  $(TOP_FLOW_DIR)/5_1_grt.odb $(TOP_ENGINE_LIBS))
 
 flow-top-detail-route:
-	$(call STAGE_RUN,5_3_route,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV),flow/scripts/detail_route.tcl)
+	$(call STAGE_RUN,5_3_route,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV),flow/scripts/detail_route.tcl,\
+	  $(TOP_FLOW_DIR)/5_2_grt_hold.odb $(TOP_ENGINE_LIBS))
 
 flow-top-final:
-	$(call STAGE_RUN,6_final,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV),flow/scripts/final.tcl)
+	$(call STAGE_RUN,6_final,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV),flow/scripts/final.tcl,\
+	  $(TOP_FLOW_DIR)/5_3_route.odb $(TOP_ENGINE_LIBS),\
+	  $(addprefix $(TOP_FLOW_DIR)/6_final.,odb def v sdc spef))
 
 # GDS
 # The engines' GDS comes from the top's own copy of the engine views, beside
 # the kit's cells and the top's two SRAMs.
 TOP_SRAM_NAMES := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
+.PHONY: flow-top-gds-stream
 flow-top-gds:
+	mkdir -p $(TOP_FLOW_DIR)/logs
+	$(call STAMPED,$(TOP_FLOW_DIR)/logs/6_gds.stamp,$(TOP_SRAM_NAMES) $(GDS_ALLOW_EMPTY),\
+	  $(TOP_FLOW_DIR)/6_final.def $(TOP_FLOW_VIEWS)/cabac_engine.lef $(TOP_FLOW_VIEWS)/cabac_engine.gds,\
+	  $(TOP_FLOW_DIR)/6_final.gds,$(MAKE) --no-print-directory -f flow/flow.mk -f flow/top.mk flow-top-gds-stream)
+
+flow-top-gds-stream:
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(IHP_PLATFORM)/sg13g2.lyt \
 	  --output $(TOP_FLOW_DIR)/klayout.lyt --reference-dir $(TOP_FLOW_DIR) --map-files $(IHP_PLATFORM)/sg13g2.map \
 	  --lef-files $(IHP_PLATFORM)/lef/sg13g2_tech.lef $(IHP_PLATFORM)/lef/sg13g2_stdcell.lef \
@@ -143,31 +178,43 @@ flow-top-gds:
 # for the final database)
 TOP_TIMING_STAGE ?= 6_final
 TOP_TIMING_SPEF = $(if $(filter 6_final,$(TOP_TIMING_STAGE)),SPEF=$(TOP_FLOW_DIR)/6_final.spef)
+TOP_TIMING_INPUTS = $(TOP_FLOW_DIR)/$(TOP_TIMING_STAGE).odb $(patsubst SPEF=%,%,$(TOP_TIMING_SPEF)) $(TOP_ENGINE_LIBS)
 flow-top-timing:
 	$(call STAGE_RUN,timing_$(TOP_TIMING_STAGE)_slow,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV) CHECK_STAGE=$(TOP_TIMING_STAGE) \
-	  TIMING_CORNER=slow $(TOP_TIMING_SPEF),flow/scripts/timing_report.tcl)
+	  TIMING_CORNER=slow $(TOP_TIMING_SPEF),flow/scripts/timing_report.tcl,$(TOP_TIMING_INPUTS),\
+	  $(TOP_FLOW_DIR)/logs/timing_$(TOP_TIMING_STAGE)_slow.log)
 	$(call STAGE_RUN,timing_$(TOP_TIMING_STAGE)_fast,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV) CHECK_STAGE=$(TOP_TIMING_STAGE) \
-	  TIMING_CORNER=fast $(TOP_TIMING_SPEF),flow/scripts/timing_report.tcl)
+	  TIMING_CORNER=fast $(TOP_TIMING_SPEF),flow/scripts/timing_report.tcl,$(TOP_TIMING_INPUTS),\
+	  $(TOP_FLOW_DIR)/logs/timing_$(TOP_TIMING_STAGE)_fast.log)
 	grep -h -E "^timing|^worst slack|^clock arrival" $(TOP_FLOW_DIR)/logs/timing_$(TOP_TIMING_STAGE)_*.log
 
 # Clock insertion and skew over both levels' registers at each corner
 flow-top-clock-report:
 	$(call STAGE_RUN,clock_$(TOP_TIMING_STAGE)_slow,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV) CHECK_STAGE=$(TOP_TIMING_STAGE) \
-	  TIMING_CORNER=slow $(TOP_TIMING_SPEF),flow/margam_cabac/clock_report.tcl)
+	  TIMING_CORNER=slow $(TOP_TIMING_SPEF),flow/margam_cabac/clock_report.tcl,$(TOP_TIMING_INPUTS),\
+	  $(TOP_FLOW_DIR)/logs/clock_$(TOP_TIMING_STAGE)_slow.log)
 	$(call STAGE_RUN,clock_$(TOP_TIMING_STAGE)_fast,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV) CHECK_STAGE=$(TOP_TIMING_STAGE) \
-	  TIMING_CORNER=fast $(TOP_TIMING_SPEF),flow/margam_cabac/clock_report.tcl)
+	  TIMING_CORNER=fast $(TOP_TIMING_SPEF),flow/margam_cabac/clock_report.tcl,$(TOP_TIMING_INPUTS),\
+	  $(TOP_FLOW_DIR)/logs/clock_$(TOP_TIMING_STAGE)_fast.log)
 	grep -h "^clock " $(TOP_FLOW_DIR)/logs/clock_$(TOP_TIMING_STAGE)_*.log
 
 flow-top-image:
 	$(call STAGE_RUN,image,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV) QT_QPA_PLATFORM=offscreen \
-	  IMAGE=$(abspath $(TOP_FLOW_DIR)/top.png),flow/margam_cabac/image.tcl)
+	  IMAGE=$(abspath $(TOP_FLOW_DIR)/top.png),flow/margam_cabac/image.tcl,$(TOP_FLOW_DIR)/6_final.odb,\
+	  $(TOP_FLOW_DIR)/top.png)
 
 # Hand-off views: abstract, a timing model for each corner written in a
 # session of its own, netlist, parasitics and constraints
 flow-top-handoff:
-	$(call STAGE_RUN,views_slow,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV) TIMING_VIEWS=1 VIEW_CORNER=slow,flow/margam_cabac/views.tcl)
-	$(call STAGE_RUN,views_typ,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV) TIMING_VIEWS=1 VIEW_CORNER=typ,flow/margam_cabac/views.tcl)
-	$(call STAGE_RUN,views_fast,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV) TIMING_VIEWS=1 VIEW_CORNER=fast,flow/margam_cabac/views.tcl)
+	$(call STAGE_RUN,views_slow,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV) TIMING_VIEWS=1 VIEW_CORNER=slow,\
+	  flow/margam_cabac/views.tcl,$(TOP_FLOW_DIR)/6_final.odb $(TOP_FLOW_DIR)/6_final.spef $(TOP_ENGINE_LIBS),\
+	  $(TOP_FLOW_VIEWS)/margam_cabac_slow.lib $(TOP_FLOW_VIEWS)/margam_cabac.lef)
+	$(call STAGE_RUN,views_typ,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV) TIMING_VIEWS=1 VIEW_CORNER=typ,\
+	  flow/margam_cabac/views.tcl,$(TOP_FLOW_DIR)/6_final.odb $(TOP_FLOW_DIR)/6_final.spef $(TOP_ENGINE_LIBS),\
+	  $(TOP_FLOW_VIEWS)/margam_cabac_typ.lib)
+	$(call STAGE_RUN,views_fast,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV) TIMING_VIEWS=1 VIEW_CORNER=fast,\
+	  flow/margam_cabac/views.tcl,$(TOP_FLOW_DIR)/6_final.odb $(TOP_FLOW_DIR)/6_final.spef $(TOP_ENGINE_LIBS),\
+	  $(TOP_FLOW_VIEWS)/margam_cabac_fast.lib)
 	cp $(TOP_FLOW_DIR)/6_final.v $(TOP_FLOW_VIEWS)/margam_cabac.v
 	cp $(TOP_FLOW_DIR)/6_final.sdc $(TOP_FLOW_VIEWS)/margam_cabac.sdc
 	cp $(TOP_FLOW_DIR)/6_final.spef $(TOP_FLOW_VIEWS)/margam_cabac.spef

@@ -80,6 +80,12 @@ Other targets: `make cases` (regenerate `tests/cases`), `make bench`, `make flow
 flow-engine-route` (engine to GDS and views), `make flow-top-to-detail-place` (top), `make sky130-check`,
 `make xprop-check`, `make compare-kits`, `make check-flat-timing check-clock-skew check-scan check-own-bad`.
 
+A flow step (ORFS synthesis, each of our stages, GDS, views and reports) runs only when its stamp in the level's
+`logs/` folder no longer matches. The stamp holds the sha256 of the step's settings and thread count, its script
+and the scripts that it sources, the level's constraints and configuration, the databases and views that it reads,
+and the files that it wrote. A step whose stamp matches prints `NAME: up to date`. File dates play no part. The kit
+and the tools are not in the stamps, so after an update of either we start from `make clean`.
+
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog: `engine/`, `top/`, `common/` (synchronizers), `kit/ihp` and `kit/sky130` (SRAM and clock-gate wrappers) |
