@@ -33,6 +33,7 @@ failed=0
 
 # Model, cases and function
 start model make model-test
+start lint make lint
 start cases make check-cases
 start function_top signoff run signoff/margam_cabac.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_function_top
 start function_sky130 signoff run signoff/margam_cabac_sky130.toml --only lock,design,bench -j 4 --out build/signoff/ci_function_sky130
@@ -50,7 +51,7 @@ start early_top signoff run signoff/margam_cabac.toml --early $top_netlist --out
 start early_sky130 signoff run signoff/margam_cabac_sky130.toml --early build/checks/sky130/margam_cabac_sky130.v --out build/signoff/ci_early_sky130
 wait
 
-for name in model cases function_top function_sky130 flow sky130_synth early_engine early_top early_sky130; do
+for name in model lint cases function_top function_sky130 flow sky130_synth early_engine early_top early_sky130; do
   finish "$name"
 done
 
