@@ -88,13 +88,15 @@ check-own-bad:
 	$(PYTHON) scripts/scan_shift.py engine --bad
 
 # Every level from a clean checkout to GDS and its views, then the whole sign-off
-# and the project's own checks. It takes hours and runs outside CI.
+# and the project's own checks. It takes hours and runs outside CI. The engine
+# runs on 4 threads and the top on 8, as in the recorded runs, since a run
+# repeats exactly only at the same thread count.
 
 views:
 	$(MAKE) flow-ci
 	$(MAKE) -f flow/flow.mk flow-engine-route
-	$(MAKE) flow-top-to-detail-place
-	$(MAKE) flow-top-route
+	$(MAKE) flow-top-to-detail-place FLOW_THREADS=8
+	$(MAKE) flow-top-route FLOW_THREADS=8
 
 signoff: views sky130-synth
 	signoff run signoff/cabac_engine.toml -j $(JOBS) --out build/signoff/cabac_engine
