@@ -421,6 +421,12 @@ report_balance
 # the spine's tap against the band's, the two band taps against each other,
 # then the registers against the engines' pins less the engine's own
 # insertion.
+# The band's long branches route on Metal5, where the platform's clock wire
+# estimate reads them three times too resistive. Balanced on that estimate,
+# the spine's tap ran 0.35 ns behind the band after global routing, so the
+# balance estimates clock wires as Metal5.
+set_wire_rc -clock -layer Metal5
+estimate_parasitics -placement
 lassign [engine_insertion slow] inner_min inner_max
 set inner [expr {($inner_min + $inner_max) / 2}]
 set added 0
@@ -474,6 +480,7 @@ for {set round 0} {$round < 20} {incr round} {
   estimate_parasitics -placement
 }
 puts "balance: $added delay cells"
+source $::platform_dir/setRC.tcl
 
 # Repairs leave the structure alone.
 foreach net $trunk_nets {
