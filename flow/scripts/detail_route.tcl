@@ -20,9 +20,23 @@ detailed_route {*}$route_args
 
 # Antennas left by the router get diodes, which need room: the fill makes
 # way for them and comes back.
+# The top's clock trunk nets are dont_touch, and a diode on one of them would
+# stop the repair (ODB-0373), so they are freed for that step.
+set held {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isDoNotTouch]} {
+    lappend held $net
+  }
+}
 for {set round 1} {$round <= 3 && [check_antennas -report_file $reports/antennas_route_$round.log]} {incr round} {
   remove_fillers
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  foreach net $held {
+    $net setDoNotTouch 1
+  }
   global_connect
   filler_placement $fill_cells
   check_placement -verbose
