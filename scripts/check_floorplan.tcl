@@ -18,7 +18,7 @@ set targets {
     halo 10.0
     routing_layer TopMetal1
     supply_layer TopMetal2
-    chains {16 17 18 19}
+    chains {16 17 18 19 20 21}
     engine_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}
     chain_length 1000
     channel 30.0

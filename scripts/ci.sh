@@ -35,7 +35,7 @@ failed=0
 start model make model-test
 start lint make lint
 start cases make check-cases
-start function_top signoff run signoff/margam_cabac.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_function_top
+start function_top signoff run signoff/margam_cabac.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/ci_function_top
 start function_sky130 signoff run signoff/margam_cabac_sky130.toml --only lock,design,bench -j 4 --out build/signoff/ci_function_sky130
 
 # Flow: the engine through placement with its floorplan check, the top's synthesis
