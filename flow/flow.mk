@@ -92,7 +92,7 @@ flow-engine-place:
 
 # Clock tree, routing and the final database
 .PHONY: flow-engine-4_1_cts flow-engine-4_2_cts_repair flow-engine-4_3_cts_hold flow-engine-5_1_grt \
-  flow-engine-5_2_grt_hold flow-engine-5_3_route flow-engine-6_final flow-engine-gds flow-engine-timing \
+  flow-engine-5_2_grt_hold flow-engine-5_3_route flow-engine-5_4_eco flow-engine-6_final flow-engine-gds flow-engine-timing \
   flow-engine-image flow-engine-route
 flow-engine-4_1_cts:
 	$(call STAGE_RUN,4_1_cts,$(ENGINE_DIR),$(ENGINE_ENV),flow/scripts/clock_tree.tcl,$(ENGINE_DIR)/3_4_detail.odb)
@@ -118,8 +118,13 @@ flow-engine-5_2_grt_hold:
 flow-engine-5_3_route:
 	$(call STAGE_RUN,5_3_route,$(ENGINE_DIR),$(ENGINE_ENV),flow/scripts/detail_route.tcl,$(ENGINE_DIR)/5_2_grt_hold.odb)
 
+# The last setup misses on the link inputs are mended by ECO on the routed
+# database (flow/scripts/eco_setup.tcl), and the final database comes from it.
+flow-engine-5_4_eco:
+	$(call STAGE_RUN,5_4_eco,$(ENGINE_DIR),$(ENGINE_ENV),flow/scripts/eco_setup.tcl,$(ENGINE_DIR)/5_3_route.odb)
+
 flow-engine-6_final:
-	$(call STAGE_RUN,6_final,$(ENGINE_DIR),$(ENGINE_ENV),flow/scripts/final.tcl,$(ENGINE_DIR)/5_3_route.odb,\
+	$(call STAGE_RUN,6_final,$(ENGINE_DIR),$(ENGINE_ENV) FINAL_FROM=5_4_eco,flow/scripts/final.tcl,$(ENGINE_DIR)/5_4_eco.odb,\
 	  $(addprefix $(ENGINE_DIR)/6_final.,odb def v sdc spef))
 
 # GDS
@@ -166,8 +171,8 @@ flow-engine-image:
 
 flow-engine-route:
 	$(MAKE) -f flow/flow.mk flow-engine-4_1_cts flow-engine-4_2_cts_repair flow-engine-4_3_cts_hold \
-	  flow-engine-5_1_grt flow-engine-5_2_grt_hold flow-engine-5_3_route flow-engine-6_final flow-engine-gds \
-	  flow-engine-views flow-engine-image
+	  flow-engine-5_1_grt flow-engine-5_2_grt_hold flow-engine-5_3_route flow-engine-5_4_eco flow-engine-6_final \
+	  flow-engine-gds flow-engine-views flow-engine-image
 
 # Engine views for the top
 # The routed engine gives its abstract, netlist, constraints and parasitics, and a

@@ -1,7 +1,11 @@
 # Final database, DEF, netlist and parasitics of a routed level
 set ::clock_tree_built 1
 source flow/scripts/stage.tcl
-open_stage $stage_dir/5_3_route.odb
+if {[info exists ::env(FINAL_FROM)]} {
+  open_stage $stage_dir/$::env(FINAL_FROM).odb
+} else {
+  open_stage $stage_dir/5_3_route.odb
+}
 
 # The DEF and the database are written before extraction, which drops the
 # router's patches.
