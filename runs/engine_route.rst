@@ -115,3 +115,30 @@ The figures are recorded in ``runs/signoff.csv``.
 
 .. image:: images/engine_run4.png
    :width: 600
+
+Run 5 and its ECO
+=================
+
+The forwarding window's registers became packed arrays, after which the tool's RTL reading and the netlist name them
+alike. A probe of ``rtl`` on the synthesized netlist passed before the rebuild. Run 5 rebuilt the engine from
+synthesis at that RTL (b130ee0, the freeze) in 23 min 31 s on 4 threads, and its whole sign-off passed 27 of 29
+checks, ``rtl`` among them (6 of 6). It failed ``slack`` and ``record``::
+
+    FAIL  slack        38 of 39 items passed
+            fail setup/func/slow_1p08V_125C: -0.1256 ns (at least 0), se_data[25] to u_se_input/in_data[25]$_DFF_P_/D;
+            28 of 3901 endpoints miss, by 1.239 ns in all
+
+Every failing path starts at a link input (``se_data``, ``init_addr``, ``init_data``, ``start_*``) and runs through
+three to six ``hold*`` buffers (buf_1) to a register clocked 0.4 ns after the reference register of the port
+budget. The hold repair, which times the fast corner alone, put them there for the 0.0 ns minimum input delay, and
+at the slow corner they cost 0.6 to 0.7 ns of the 1.47 ns that the budget leaves.
+
+Our own sessions read these paths about 0.4 ns better than sign-off, for two reasons: the SDC chooses its reference
+register when it is read, which in our stages is before any wire parasitics, and sign-off times with 5% OCV. The
+ECO stage (``flow/scripts/eco_setup.tcl``, stage 5_4_eco) therefore reads the routed database's extracted
+parasitics at both corners, sets the 5% derate and reads the SDC again. It then read the worst path at -0.079 ns.
+For every input path under +0.10 ns at the slow corner it takes out the slowest hold buffers while the fast corner
+keeps 0.05 ns of hold. It removed 82 buffers, one on each of 82 paths. An incremental global route stopped on the
+routed database (``[ERROR GRT-0703] No segment was found in the routing that connects to the pin position``), so
+the stage routes every signal net again from a new global route. Detailed routing ended with no violation, and
+one round of antenna repair (15 nets) routed clean.

@@ -37,3 +37,23 @@ state that shares the ready state's branch (equivalent, but the tool's proof did
 receiver's acknowledge turned into a pulse, which the faster core clock still catches, so only timing differs. In
 the control draw, the message receiver's reset branch, the size check's finish condition and an unreset start
 register of channel 1 survive. The engine's own draw catches 96.7% and 85%.
+
+At the frozen RTL (engine route 5) the engine's draw catches 93.3% of all mutants and 85% of the control ones, both
+above their bars. Five survive. Each is listed here as a known weakness of the bench until a run catches it, and none
+has been analysed yet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Where
+   * - 13, all
+     - packer's word clock gate, enable stuck at 1
+   * - 34, all
+     - binarizer, ``cbp_chroma_used`` for I_PCM, constant bit 0 inverted
+   * - 93, control
+     - binarizer, ``phase == P_CBF`` stuck at 0 in ``emit``
+   * - 96, control
+     - engine, constant of ``if (start)`` in the logic of ``idle``
+   * - 105, control
+     - bit buffer, ``issued`` never reset

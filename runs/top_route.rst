@@ -88,5 +88,4 @@ clk_core register of both levels at 2.927 to 3.589 ns (limit 5.1 ns), a skew of 
 corner and 0.299 ns at the fast one. The tree was balanced on placement estimates, so the spine's tap now runs 0.3 ns
 behind the band. A first global route stopped at antenna repair with ``[ERROR ODB-0373] Attempt to connect iterm
 to dont_touch net clk_core_east_1_net``, since the band's 760 um branch needed a diode; the clock structure's nets
-are now freed for that step. Detailed routing was running when this record was written, so the top's GDS, views
-and whole sign-off are not made.
+are now freed for that step.

@@ -1,0 +1,73 @@
+=======================
+Top detailed route
+=======================
+
+Run 7 stuck over the (m,n) table
+================================
+
+Detailed routing of the run 7 global route fell quickly and then stalled at about 1,100 violations, all on Metal4
+and above::
+
+    [INFO DRT-0199]   Number of violations = 14376.
+    [INFO DRT-0199]   Number of violations = 3579.
+    [INFO DRT-0199]   Number of violations = 1352.
+    [INFO DRT-0199]   Number of violations = 1093.
+    Viol/Layer      Metal4   Via4 Metal5 To..a1 To..l1
+    Short              476      0     71      2    108
+
+The count fell by about 2% a pass, so the run was stopped after 57 minutes. A DRC report after the second pass put
+1,145 of 3,346 markers over the (m,n) table and most of the rest over the inner staging SRAMs. The Metal4 shorts
+were with VDD and VSS. Each SRAM's LEF blocks Metal4 in strips and leaves gaps of 3.3 to 4.9 um where its own Metal4
+supply pins run. Global routing counted those gaps as capacity, and with the lowered Metal4 reserve it sent vertical
+nets over the table through them. TopMetal1 had no reserve at all, although its wires need 3.28 um on a 2.28 um
+track pitch.
+
+Global route again
+==================
+
+``flow/margam_cabac/route_layers.tcl`` now closes Metal4 over every SRAM and keeps 30% of TopMetal1. That left the
+upper clock nets too little vertical room on TopMetal1 alone, so they may use Metal4 too, and Metal4 is closed in
+a 20 um strip along the trunk's run up the spine to keep the trunk on TopMetal1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - Change
+     - Result
+   * - grt3
+     - SRAMs closed on Metal4, TopMetal1 reserve 0.3
+     - not settled after 46 of 50 extra iterations (20 min), stopped
+   * - grt4
+     - upper clock nets on Metal4 to TopMetal1, trunk strip closed on Metal4
+     - overflow 1 (3 nets for 2 tracks at engine 0's northeast corner)
+   * - grt6
+     - Metal3 and Metal5 reserves 0.45 and 0.1, up to 100 iterations
+     - overflow 0, but a leaf clock net detoured 1.6 mm, WNS -5.84 ns
+   * - grt7
+     - no reserve on Metal4 and 0.2 on Metal2 only within 40 um of the table
+     - overflow 0, WNS -0.10 ns, +0.10 ns after repair
+
+With Metal4 closed over the table, the vertical capacity past it (two 66 um side channels and TopMetal1) is about
+550 tracks for about as many nets. In grt6 the router found room for the leaf net of
+``u_channel3/slice_clk`` only by a detour to the band's edge and back, which clocked the ``start_*`` registers of
+channel 3 nanoseconds late. grt7 gives the tracks back only in the strip across the table and keeps the usual
+reserves elsewhere. grt6 also showed that the stage read a congestion report left by an earlier run, since the
+router writes one only when overflow remains; the stage now deletes it first.
+
+Run 13 converged
+================
+
+Run 13 routed the grt7 global route in detail on 8 threads. It reached no violations in eight passes, then three
+rounds of antenna repair (53, 11 and 1 nets) each routed clean::
+
+    [INFO DRT-0199]   Number of violations = 13128.
+    [INFO DRT-0199]   Number of violations = 3343.
+    [INFO DRT-0199]   Number of violations = 2932.
+    [INFO DRT-0199]   Number of violations = 52.
+    [INFO DRT-0199]   Number of violations = 8.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The first pass took 4.6 minutes and the eight passes about 25. Run 13 was built against older engine views (from
+before engine route 4), so it served only to judge the route settings. Its last step could not write its DRC report
+after the run's folder had been renamed, so it left no database.
