@@ -7,11 +7,11 @@ cabac_engine,core_area_um2,991283
 cabac_engine,die_area_um2,1.03584e+06
 cabac_engine,excepted_endpoints,770
 cabac_engine,exceptions,6
-cabac_engine,hold_slack_ns,0.02026
+cabac_engine,hold_slack_ns,0.026236
 cabac_engine,max_delays_ns,48.47
 cabac_engine,period_ns,8.47
-cabac_engine,power_mw,12.3695
-cabac_engine,setup_slack_ns,-0.125601
+cabac_engine,power_mw,12.355
+cabac_engine,setup_slack_ns,0.057847
 cabac_engine,synth_cells,9327
 cabac_engine,timed_endpoints,8705
 cabac_engine,wire_length_um,584544
