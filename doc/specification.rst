@@ -641,6 +641,32 @@ band height is pinned at freeze.
    * - top utilization
      - 51.5% of band and spine, after scan, placement repair and detailed placement
 
+The RTL was frozen at commit b130ee0. The placed designs at freeze give the outline below (engine route 5 and top
+run 14). The engine grew by 1.92 x 3.78 um after the first placed run, which widened the spine, and the band
+stayed at the height that the first run measured, so the top is 0.9 points under its target. One row less of
+band (307.02 um) gives 52.0%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - At RTL freeze
+   * - die
+     - 3,067.68 x 2,044.98 um (6.273 mm2), width to height 1.5001
+   * - band
+     - 310.80 um high
+   * - spine
+     - 555.36 um wide
+   * - engine
+     - 1,246.08 x 831.60 um
+   * - channels
+     - 29.82 um
+   * - engine utilization
+     - 51.9% of its core (target 53%)
+   * - top utilization
+     - 51.1% of band and spine (target 52%)
+
 Band
 ----
 
