@@ -19,7 +19,8 @@ set route_args [list -output_drc $reports/route_drc.rpt -output_maze $reports/ro
 detailed_route {*}$route_args
 
 # Antennas left by the router get diodes, which need room: the fill makes
-# way for them and comes back.
+# way for them and comes back. Three rounds left 2 nets on the top (run 14),
+# so up to five are run.
 # The top's clock trunk nets are dont_touch, and a diode on one of them would
 # stop the repair (ODB-0373), so they are freed for that step.
 set held {}
@@ -28,7 +29,7 @@ foreach net [[ord::get_db_block] getNets] {
     lappend held $net
   }
 }
-for {set round 1} {$round <= 3 && [check_antennas -report_file $reports/antennas_route_$round.log]} {incr round} {
+for {set round 1} {$round <= 5 && [check_antennas -report_file $reports/antennas_route_$round.log]} {incr round} {
   remove_fillers
   foreach net $held {
     $net setDoNotTouch 0
