@@ -44,3 +44,52 @@ register and SRAM clock pins. The top reached the engine pins at 2.650 ns, over 
 took 1.879 ns inside (share 2.3). Clock gates are reported on their own (2.571 to 4.001 ns), since a gate sits a few
 stages up the tree. The scan shift simulation passed every chain: the engine's 4 of 462 flops and the top's 22 with
 12,467 flops in all. Each check was seen to fail on a broken input.
+
+Top run 14, routed
+==================
+
+The same scripts on the routed top (run 14, its final netlist and extracted parasitics) with the netlist and
+parasitics of the engine that it was built on (engine route 5, before the ECO):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Flat setup WNS / TNS (ns)
+     - Top alone
+     - Flat hold WNS / TNS (ns)
+     - Top alone
+   * - func, slow
+     - -0.350 / -2.432
+     - -0.350 / -2.090
+     - -0.147 / -0.318
+     - -0.018 / -0.039
+   * - func, fast
+     - +2.649
+     - +2.726
+     - -0.124 / -21.410
+     - -0.109 / -8.223
+   * - shift, slow
+     - +17.049
+     - +17.214
+     - -0.147 / -0.318
+     - -0.018 / -0.039
+   * - shift, fast
+     - +18.651
+     - +18.729
+     - -0.124 / -21.411
+     - -0.109 / -8.223
+
+The setup miss is the top's own, the same flat and alone: channel 2's reader drives a clock-gating check in the
+completion queue over long wires. Inside the engines, four setup endpoints miss by up to 0.107 ns flat. They are
+the link-input registers that the engine's ECO later mended, so they belong to the engine views this top was built
+on. At the fast corner 225 paths across the engines' edges miss hold flat (WNS -0.124 ns), against the top's own
+-0.109 ns on its Liberty view of the engine. The top's clock now reaches the engine pins at 1.539 to 1.622 ns,
+where the engine's view and the tree's balance expected about 1.67 ns, so engine outputs launch early into top
+registers that the tree clocks late.
+
+clk_core insertion from the top's pin is 3.935 ns (limit 5.1) and the skew 0.925 ns (limit 0.8) over 12,066
+register and SRAM clock pins: the engines' registers span 3.010 to 3.637 ns and the top's 3.112 to 3.935 ns. The
+top's own clock report on the routed database gives 2.729 to 3.557 ns (0.828 ns) with the engine's Liberty
+insertion in place of its netlist. The scan shift simulation passed every chain of the routed top (22 chains,
+12,543 flops) and of the engine.

@@ -2,7 +2,7 @@
 Runs
 ====
 
-Every run below was made on 4 threads. Timing is at the slow corner (1.08 V, 125 C) for setup and at the fast
+Every run below was made on 4 threads, except the top's runs 13 and 14, which used 8. Timing is at the slow corner (1.08 V, 125 C) for setup and at the fast
 corner for hold, from the sign-off tool where the stage column says so and from our own flow sessions otherwise.
 Figures before detailed routing rest on estimated wires and are estimates. A dash means the figure does not
 apply at that stage. Each run that decided something has a record of its own.
@@ -71,6 +71,26 @@ apply at that stage. Each run that decided something has a record of its own.
      - 0
      - 231,864 cells
      - `engine_route`_
+   * - engine route 5
+     - RTL b130ee0
+     - GDS, whole sign-off
+     - -0.126
+     - -1.239
+     - +0.020
+     - 0
+     - 0
+     - 233,703 cells
+     - `engine_route`_
+   * - engine route 5 with setup ECO
+     - 7d089e5
+     - GDS, whole sign-off
+     - +0.058
+     - 0
+     - +0.026
+     - 0
+     - 0
+     - 233,234 cells
+     - `engine_route`_
    * - top placement
      - e73b44e
      - detailed placement
@@ -91,6 +111,56 @@ apply at that stage. Each run that decided something has a record of its own.
      - \-
      - 505,766 cells
      - `top_route`_
+   * - top detailed route 7
+     - 22676c8
+     - detailed route, stopped
+     - \-
+     - \-
+     - \-
+     - 0
+     - 1,093 after 10 passes
+     - \-
+     - `top_detail_route`_
+   * - top global route grt3 to grt7
+     - bcb6fe5
+     - global route
+     - +0.10 (grt7)
+     - 0
+     - +0.05 (grt7, fast)
+     - 0 (grt6, grt7)
+     - \-
+     - \-
+     - `top_detail_route`_
+   * - top run 13
+     - bcb6fe5
+     - detailed route
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0
+     - \-
+     - `top_detail_route`_
+   * - top run 14
+     - 0213ad5, engine route 5
+     - GDS, whole sign-off
+     - -0.204
+     - -0.754
+     - -0.078
+     - 0
+     - TOP_DRC_COUNT
+     - TOP_AREA
+     - `top_detail_route`_
+   * - flat timing and clock skew, top run 14
+     - 0213ad5
+     - routed top, both levels flat
+     - -0.350
+     - -2.432
+     - -0.147
+     - \-
+     - \-
+     - \-
+     - `flat_timing`_
    * - bench throughput
      - 49b0b11, ec4a414
      - RTL simulation
@@ -146,6 +216,7 @@ apply at that stage. Each run that decided something has a record of its own.
 .. _engine_route: engine_route.rst
 .. _top_placement: top_placement.rst
 .. _top_route: top_route.rst
+.. _top_detail_route: top_detail_route.rst
 .. _bench_throughput: bench_throughput.rst
 .. _kit_comparison: kit_comparison.rst
 .. _sky130_reference: sky130_reference.rst

@@ -8,58 +8,69 @@ through four AXI4 masters and takes descriptors over AHB-Lite. This repository p
 SG13G2 at 118 MHz, as a hardened engine partition (`cabac_engine`) placed four times around the top's spine
 (`margam_cabac`), with 17 SRAMs. The sky130 kit stays as a synthesized reference (`margam_cabac_sky130`).
 
-<img src="runs/images/engine_run4.png" width="400" alt="cabac_engine after detailed routing">
+<img src="runs/images/top_run14.png" width="400" alt="margam_cabac after detailed routing">
 
-The engine after detailed routing: the context SRAM and the bit buffer along the north edge, the neighbor line
-in the southwest, the pins on the east (spine) edge.
+The top after detailed routing (run 14): the band with the four AXI masters and the staging SRAMs along the north
+edge, the four engines 2x2, and the spine between them with the (m,n) table at mid-height. The supply straps on
+TopMetal2 cover most of the picture.
 
-**Status: not signed off.** The engine passes 27 of its 28 sign-off checks; the open one is the comparison of
-its final netlist with the RTL as the sign-off tool reads it. The top is routed globally with no overflow; its
-detailed routing, GDS and sign-off are open. The figures below come from the runs named beside them, at the
+**Status: not signed off.** The RTL is frozen at commit b130ee0. The engine, after its setup ECO, passes every
+sign-off check but `record` in its whole run, whose only miss was the figure it recorded before the ECO. The top
+is routed to GDS (run 14), and its whole sign-off run lists misses in antennas, slew and capacitance, setup and
+hold, and clock slew, each in `signoff/pending`. The figures below come from the runs named beside them, at the
 commits given; `runs/` has a record of each.
 
 ## Targets and results
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| clk_core setup, engine, slow corner | 8.47 ns, slack >= 0 | +0.053 ns (sign-off) | engine route 4, RTL 0d7c947 |
-| hold, engine, fast corner | slack >= 0 | +0.017 ns (sign-off) | engine route 4 |
-| clk_core setup, top, slow corner | slack >= 0 | +0.02 ns at global route, estimate | top route, 22676c8 |
-| hold, top | slack >= 0 | +0.08 ns slow, +0.02 ns fast at global route, estimate | top route, 22676c8 |
-| clk_fab, top | 13.33 ns | met at global route, estimate | top route, 22676c8 |
-| clk_core insertion, through the hierarchy | 5.1 ns | 3.589 ns at global route, estimate | top route, 22676c8 |
-| clk_core skew, all sinks of both levels | 0.8 ns | 0.662 ns at global route, estimate | top route, 22676c8 |
-| utilization, engine at freeze | 53% | 52.0% placed (54.7% routed) | engine placement c6f2f8c, engine route 4 |
-| utilization, top at freeze | 52% | 51.7% placed | top route, 22676c8 |
-| plain channels | 30 um | 29.82 um | top placement, e73b44e |
-| static IR drop, engine share | 1.5% | 0.085% | engine route 4 |
-| static IR drop, top share | 1.5% | not run | |
-| DRC and LVS, engine | clean | clean | engine route 4 |
-| DRC and LVS, top | clean | not run | |
-| global-route overflow, top | none | 0 | top route, 22676c8 |
-| throughput, all four engines coding | 472 Mbin/s | 472.26 Mbin/s | bench throughput, 0d9c497 |
-| throughput, whole workload | 300 Mbin/s | 434.53 Mbin/s | bench throughput, 0d9c497 |
-| cells, engine (estimate 16,000) | at most 48,000 synthesized | 9,327 with FWD_DEPTH 16 | engine route 4 |
-| cells, top (estimate 12,000) | at most 36,000 synthesized | 18,162 | top placement, e73b44e |
-| bench on both kits' memory models | identical streams and cycles | identical, 12 runs | kit comparison, f50ab12 |
-| sky130 reference at 85 MHz, ss 1.60 V 100 C | slack >= 0, all mapped | +4.617 ns clk_core, +2.446 ns clk_fab, all mapped | sky130 reference, 9877302 |
-| coverage, engine | 90% lines and branches | 99.4%, 98.4% | engine route 4 |
-| mutants, top and engine | 85% of 30, 70% of 20 in control | top 86.7% and 85%, engine 96.7% and 85% | mutants, 0d9c497 |
+| clk_core setup, engine, slow corner | 8.47 ns, slack >= 0 | +0.058 ns (sign-off) | engine route 5 with ECO, 7d089e5 |
+| hold, engine, fast corner | slack >= 0 | +0.026 ns (sign-off) | engine route 5 with ECO, 7d089e5 |
+| clk_core setup, top, slow corner | slack >= 0 | -0.204 ns (sign-off, 5 endpoints) | top run 14, 0213ad5 |
+| hold, top, fast corner | slack >= 0 | -0.078 ns (sign-off, 133 endpoints) | top run 14, 0213ad5 |
+| clk_fab, top | 13.33 ns | met (sign-off) | top run 14, 0213ad5 |
+| clk_core insertion, through the hierarchy | 5.1 ns | 3.935 ns | flat clock check, top run 14 |
+| clk_core skew, all sinks of both levels | 0.8 ns | 0.925 ns | flat clock check, top run 14 |
+| utilization, engine at freeze | 53% | 51.9% placed (54.8% routed) | engine route 5, b130ee0 |
+| utilization, top at freeze | 52% | 51.1% placed | top run 14, 0213ad5 |
+| plain channels | 30 um | 29.82 um | top run 14, 0213ad5 |
+| static IR drop, engine share | 1.5% | 0.095% | engine route 5 with ECO, 7d089e5 |
+| static IR drop, top share | 1.5% | TOP_IR | top run 14, 0213ad5 |
+| DRC and LVS, engine | clean | clean | engine route 5 with ECO, 7d089e5 |
+| DRC and LVS, top | clean | TOP_DRC_LVS | top run 14, 0213ad5 |
+| detailed-route violations, top | none | 0 | top run 14, 0213ad5 |
+| throughput, all four engines coding | 472 Mbin/s | 472.26 Mbin/s | bench throughput, top run 14 sign-off |
+| throughput, whole workload | 300 Mbin/s | 434.53 Mbin/s | bench throughput, top run 14 sign-off |
+| cells, engine (estimate 16,000) | at most 48,000 synthesized | 9,386 with FWD_DEPTH 16 | engine route 5, b130ee0 |
+| cells, top (estimate 12,000) | at most 36,000 synthesized | TOP_CELLS | top run 14, 0213ad5 |
+| bench on both kits' memory models | identical streams and cycles | identical, 12 runs | kit comparison at b130ee0 |
+| sky130 reference at 85 MHz, ss 1.60 V 100 C | slack >= 0, all mapped | +4.509 ns clk_core, +2.470 ns clk_fab, all mapped | sky130 reference at b130ee0 |
+| coverage, engine | 90% lines and branches | 99.4%, 98.4% | engine route 5 with ECO, 7d089e5 |
+| coverage, top | 90% lines and branches | TOP_COVERAGE | top run 14, 0213ad5 |
+| mutants, top and engine | 85% of 30, 70% of 20 in control | TOP_MUTANTS, engine 93.3% and 85% | top run 14, engine route 5 |
 
 ## What is closed and what is open
 
 Closed: the specification and review table (`doc/`), the bit-exact reference model and its cases, the RTL of
-both levels with all 17 SRAMs at size, the self-checking bench (all twelve runs pass on both kits' memory models),
-the engine from synthesis to GDS with its views, the sky130 reference, and the project's own checks (four-state
-run, kit comparison, flat timing, clock skew, scan shift, floorplan targets), each seen to fail once on a bad input.
+both levels with all 17 SRAMs at size, frozen at b130ee0, the self-checking bench (all twelve runs pass on both
+kits' memory models), the engine from synthesis to GDS and views with its setup ECO, the top from synthesis to
+GDS and hand-off views, the sky130 reference, and the project's own checks (four-state run, kit comparison, flat
+timing, clock skew, scan shift, floorplan targets), each seen to fail once on a bad input.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top is routed globally with no overflow but not yet in detail, so its GDS, views, IR drop and whole
-  sign-off are not made, and flat timing has run only on its clock-tree database (-0.267 ns, an estimate).
-- The engine's comparison of its final netlist with the RTL as the tool reads it fails on 39 coder registers.
+- The top's clock tree was balanced on placement estimates. After routing, the engines' pins are reached 0.2 to
+  0.26 ns earlier than the estimate gave, while the top's own registers come later, so the skew over both levels
+  is 0.925 ns (limit 0.8), and 113 of the 133 hold misses at the fast corner are top registers that take engine
+  outputs. The cure is to balance the tree again on global-route parasitics.
+- The top has no repair after detailed routing yet: a clock-gating check in the completion queue misses setup by
+  0.204 ns, 32 drivers exceed their capacitance limit (the rate-control outputs among them, whose registers sit in
+  the spine, far from their west-edge pins), 5 pins exceed the slew limit, 2 clock pins reach 151 ps of slew (limit
+  150), and 2 nets break the antenna rule after three rounds of repair.
+- The top was built on the engine views from before the engine's ECO (run 15, with the new views, was routing
+  when this was written), so its `levels` check reads an engine run that is not signed off.
 - The AHB slave and register file place in the spine, not at the band's west end.
-- RTL freeze is not declared.
+- The top's band stayed at 310.80 um, which leaves it at 51.1% against 52%. A band of 307.02 um gives 52.0%.
 
 ## Using the repository
 
