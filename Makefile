@@ -25,8 +25,8 @@ model-test:
 # The wrappers are linted against the kit's own SRAM and cell models, so their
 # port names and widths are checked too. The models carry a timescale and our
 # RTL does not, so --timescale gives ours the same one.
-IHP_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-IHP_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+IHP_SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+IHP_CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 lint:
 	mkdir -p build

@@ -1,6 +1,7 @@
 # Physical flow: ORFS synthesis, then our own OpenROAD stages
 
 FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
 FLOW_THREADS ?= 4
 PYTHON ?= python3
 FLOW_OUT := build/flow
