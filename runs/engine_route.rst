@@ -142,3 +142,48 @@ keeps 0.05 ns of hold. It removed 82 buffers, one on each of 82 paths. An increm
 routed database (``[ERROR GRT-0703] No segment was found in the routing that connects to the pin position``), so
 the stage routes every signal net again from a new global route. Detailed routing ended with no violation, and
 one round of antenna repair (15 nets) routed clean.
+
+The whole sign-off of the ECO's database read setup +0.058 ns and hold +0.026 ns, and failed only ``slack`` (on its
+pending row, no longer needed) and ``record`` (the setup slack recorded before the ECO). With the row removed and
+the figures recorded again, a second whole run gave::
+
+    PASS  slack        39 of 39 items passed
+    PASS  record       18 of 18 items passed
+    SIGNOFF PASS cabac_engine: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Run 5
+     - Run 5 with ECO
+   * - setup, slow, func
+     - -0.126 ns (28 endpoints)
+     - +0.058 ns
+   * - hold, fast, func
+     - +0.020 ns
+     - +0.026 ns
+   * - hold, typical
+     - +0.096 ns
+     - +0.106 ns
+   * - clock latency, skew, slew
+     - 1.80 ns, 0.53 ns, 108 ps
+     - 1.81 ns, 0.50 ns, 98 ps
+   * - utilization, routed
+     - 54.8%
+     - 54.8%
+   * - IR drop
+     - 0.094% (1.13 mV)
+     - 0.095% (1.13 mV)
+   * - power
+     - 12.37 mW
+     - 12.35 mW
+   * - coverage, lines and branches
+     - 99.4%, 98.4%
+     - 99.4%, 98.4%
+   * - mutants, all and control
+     - 93.3%, 85.0%
+     - 93.3%, 85.0%
+
+.. image:: images/engine_run5.png
+   :width: 600

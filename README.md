@@ -14,10 +14,10 @@ The top after detailed routing (run 14): the band with the four AXI masters and 
 edge, the four engines 2x2, and the spine between them with the (m,n) table at mid-height. The supply straps on
 TopMetal2 cover most of the picture.
 
-**Status: not signed off.** The RTL is frozen at commit b130ee0. The engine, after its setup ECO, passes every
-sign-off check but `record` in its whole run, whose only miss was the figure it recorded before the ECO. The top
-is routed to GDS (run 14), and its whole sign-off run lists misses in antennas, slew and capacitance, setup and
-hold, and clock slew, each in `signoff/pending`. The figures below come from the runs named beside them, at the
+**Status: the engine is signed off, the top is not.** The RTL is frozen at commit b130ee0. The engine, after its
+setup ECO, gives SIGNOFF PASS in a whole run (29 checks passed, at commit 5d54bc8). The top is routed to GDS
+(run 14), and its whole sign-off run lists misses in antennas, slew and capacitance, setup and hold, clock slew
+and LVS at one engine edge, each in `signoff/pending`, as do the project's own skew and flat-timing checks. The figures below come from the runs named beside them, at the
 commits given; `runs/` has a record of each.
 
 ## Targets and results
@@ -82,14 +82,18 @@ The test command, which CI runs on every landing (`.ci/run` installs what it use
 
     make ci
 
-It runs the model's tests, checks the committed cases against their generator, runs `signoff run --only
-lock,design,bench` on the top and the sky130 reference, takes the engine through synthesis and placement with its
+It runs the model's tests, lints the RTL against the kit's models, checks the committed cases against their
+generator, runs `signoff run --only lock,design,bench,mutants,coverage` on the top (coverage since RTL freeze) and
+`--only lock,design,bench` on the sky130 reference, takes the engine through synthesis and placement with its
 floorplan check (and that check's failure on a perturbed copy), synthesizes the top on the placed engine's views
 and the sky130 reference, and runs `signoff run --early` on every level.
 
 Other targets: `make cases` (regenerate `tests/cases`), `make bench`, `make flow-ci` and `make -f flow/flow.mk
-flow-engine-route` (engine to GDS and views), `make flow-top-to-detail-place` (top), `make sky130-check`,
-`make xprop-check`, `make compare-kits`, `make check-flat-timing check-clock-skew check-scan check-own-bad`.
+flow-engine-route` (engine to GDS and views, with its setup ECO), `make flow-top-to-detail-place flow-top-route`
+(top to GDS and hand-off views), `make sky130-check`, `make xprop-check`, `make compare-kits`, `make
+check-flat-timing check-clock-skew check-scan check-own-bad`. `make views` rebuilds both levels to GDS, and `make
+signoff` runs the whole sign-off of every level and the project's own checks after it; both take hours and run
+outside CI.
 
 A flow step (ORFS synthesis, each of our stages, GDS, views and reports) runs only when its stamp in the level's
 `logs/` folder no longer matches. The stamp holds the sha256 of the step's settings and thread count, its script
