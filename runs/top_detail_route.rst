@@ -71,3 +71,19 @@ rounds of antenna repair (53, 11 and 1 nets) each routed clean::
 The first pass took 4.6 minutes and the eight passes about 25. Run 13 was built against older engine views (from
 before engine route 4), so it served only to judge the route settings. Its last step could not write its DRC report
 after the run's folder had been renamed, so it left no database.
+
+Run 14 to GDS
+=============
+
+Run 14 rebuilt the top from synthesis against the views of engine route 5 (RTL b130ee0, before the engine's ECO),
+with the clock balance estimating clock wires as Metal5. Detailed routing reached no violations in twelve passes
+(12,002 at first), and the antenna rounds routed clean after 38, 3 and 2 nets. Its first try stopped at the first
+antenna round::
+
+    [ERROR ODB-0373] Attempt to connect iterm to dont_touch net clk_core_up_net
+
+The trunk's run up the spine needed a diode and is dont_touch. The detailed-route stage now frees such nets for the
+repair, as the global-route stage already did. The GDS stream then stopped on its own warning check with
+``Warning: No mapping for purpose 'BLOCKAGE' - layer is ignored``, from the floorplan's placement blockages, which
+have no layer; that warning is now expected. Two nets were still over the antenna ratio after three rounds, so the
+stage now runs up to five.
