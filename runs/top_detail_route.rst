@@ -87,3 +87,39 @@ repair, as the global-route stage already did. The GDS stream then stopped on it
 ``Warning: No mapping for purpose 'BLOCKAGE' - layer is ignored``, from the floorplan's placement blockages, which
 have no layer; that warning is now expected. Two nets were still over the antenna ratio after three rounds, so the
 stage now runs up to five.
+
+Run 14 sign-off
+===============
+
+The whole sign-off of run 14 (``signoff run signoff/margam_cabac.toml -D layout=...``, patience 6) passed lock,
+design, size, structure, placement, crossings, equiv, grid, bench, parasitics, power, corners, routing, exceptions,
+constrained, sdc, ir, coverage, rtl, macros and mutants. Its misses::
+
+    FAIL  antenna      fail nets: 2 nets break an antenna rule (ratio 342.46 and 568.98, at most 200)
+    FAIL  electrical   slew: 5 pins over (2.885 ns, at most 2.507); capacitance: 32 pins over at the slow corner
+                       (391 fF, at most 300, u_rc_status/rc_engine[1]), 4 SRAM B_DOUT pins at the fast corner (88 fF, at most 64)
+    FAIL  slack        setup/func/slow: -0.20383 ns, u_channel2/u_reader/stage_valid to the clock gate of a
+                       completion-queue entry, 5 of 10932 endpoints; hold/func/fast: -0.077504 ns, 133 endpoints;
+                       hold/func/typ: -0.033673 ns, 12 endpoints
+    FAIL  clocks       slew/func/typ: 151.1 ps (at most 150), 2 of 5075 pins
+    FAIL  lvs          macro/cabac_engine: 1 faults at the macro's edge: a wire touches its inner Metal3 at (1255.82, 509.88)
+    FAIL  gatesim      0 of 24: every run fails from random start states seed2 and seed3 on
+                       cabac_bit_buffer.sv:146, an assertion of the engine's RTL
+
+Of the 133 fast-corner hold misses, 113 are top registers that take engine outputs and 20 are scan inputs of top
+registers. The static drop passed its check. The gate-level failure is an assertion on the bit buffer's credits
+with no reset guard: at a random start it sees the credit count before the first edge resets it. With the guard,
+the engine's synthesized netlist changes by five cells, so the change waits for the next engine rebuild. The
+``drc`` check of the top was still running (two of its six decks after 80 minutes) when this record was written,
+and ``levels`` and ``record`` come after it.
+
+Run 15
+======
+
+Run 15 is run 14's flow on the views of the engine after its ECO, from synthesis to GDS in 87 minutes on 8 threads.
+A partial sign-off (slack, electrical, clocks, antenna) read setup -0.785 ns (303 endpoints) on the same
+reader-to-completion-queue paths, fast-corner hold -0.016 ns (27 endpoints, against 133 in run 14), clock slew
+166 ps on 6 pins and 1 antenna net. The placed database had read +0.393 ns. On both runs the worst paths run from
+channel 2's reader in the band to the completion queue in the spine, through small gates that drive long wires
+(a nand2b_1 into 0.18 pF, 1.7 ns of slew), and the flow does no repair after detailed routing. clk_core skew over
+both levels is 0.894 ns (run 14: 0.925 ns).
