@@ -2,7 +2,7 @@
 Runs
 ====
 
-Every run below was made on 4 threads, except the top's runs 13 and 14, which used 8. Timing is at the slow corner (1.08 V, 125 C) for setup and at the fast
+Every run below was made on 4 threads, except the top's runs 13 to 15, which used 8. Timing is at the slow corner (1.08 V, 125 C) for setup and at the fast
 corner for hold, from the sign-off tool where the stage column says so and from our own flow sessions otherwise.
 Figures before detailed routing rest on estimated wires and are estimates. A dash means the figure does not
 apply at that stage. Each run that decided something has a record of its own.
@@ -148,8 +148,18 @@ apply at that stage. Each run that decided something has a record of its own.
      - -0.754
      - -0.078
      - 0
-     - TOP_DRC_COUNT
-     - TOP_AREA
+     - not finished
+     - 582,127 cells
+     - `top_detail_route`_
+   * - top run 15
+     - 11a50de, engine route 5 with ECO
+     - GDS, partial sign-off
+     - -0.785
+     - -119.1
+     - -0.016
+     - 0
+     - not run
+     - 581,786 cells
      - `top_detail_route`_
    * - flat timing and clock skew, top run 14
      - 0213ad5

@@ -35,19 +35,19 @@ commits given; `runs/` has a record of each.
 | utilization, top at freeze | 52% | 51.1% placed | top run 14, 0213ad5 |
 | plain channels | 30 um | 29.82 um | top run 14, 0213ad5 |
 | static IR drop, engine share | 1.5% | 0.095% | engine route 5 with ECO, 7d089e5 |
-| static IR drop, top share | 1.5% | TOP_IR | top run 14, 0213ad5 |
+| static IR drop, top share | 1.5% | 0.20% VDD, 0.17% VSS | top run 14, 0213ad5 |
 | DRC and LVS, engine | clean | clean | engine route 5 with ECO, 7d089e5 |
-| DRC and LVS, top | clean | TOP_DRC_LVS | top run 14, 0213ad5 |
+| DRC and LVS, top | clean | LVS: 1 fault at an engine's edge; DRC not finished | top run 14, 0213ad5 |
 | detailed-route violations, top | none | 0 | top run 14, 0213ad5 |
 | throughput, all four engines coding | 472 Mbin/s | 472.26 Mbin/s | bench throughput, top run 14 sign-off |
 | throughput, whole workload | 300 Mbin/s | 434.53 Mbin/s | bench throughput, top run 14 sign-off |
 | cells, engine (estimate 16,000) | at most 48,000 synthesized | 9,386 with FWD_DEPTH 16 | engine route 5, b130ee0 |
-| cells, top (estimate 12,000) | at most 36,000 synthesized | TOP_CELLS | top run 14, 0213ad5 |
+| cells, top (estimate 12,000) | at most 36,000 synthesized | 18,540 | top run 14, 0213ad5 |
 | bench on both kits' memory models | identical streams and cycles | identical, 12 runs | kit comparison at b130ee0 |
 | sky130 reference at 85 MHz, ss 1.60 V 100 C | slack >= 0, all mapped | +4.509 ns clk_core, +2.470 ns clk_fab, all mapped | sky130 reference at b130ee0 |
 | coverage, engine | 90% lines and branches | 99.4%, 98.4% | engine route 5 with ECO, 7d089e5 |
-| coverage, top | 90% lines and branches | TOP_COVERAGE | top run 14, 0213ad5 |
-| mutants, top and engine | 85% of 30, 70% of 20 in control | TOP_MUTANTS, engine 93.3% and 85% | top run 14, engine route 5 |
+| coverage, top | 90% lines and branches | 99.6%, 98.7% | top run 14, 0213ad5 |
+| mutants, top and engine | 85% of 30, 70% of 20 in control | top 86.7% and 85%, engine 93.3% and 85% | top run 14, engine route 5 |
 
 ## What is closed and what is open
 
@@ -67,8 +67,14 @@ Open, each with its figure in `signoff/pending`:
   0.204 ns, 32 drivers exceed their capacitance limit (the rate-control outputs among them, whose registers sit in
   the spine, far from their west-edge pins), 5 pins exceed the slew limit, 2 clock pins reach 151 ps of slew (limit
   150), and 2 nets break the antenna rule after three rounds of repair.
-- The top was built on the engine views from before the engine's ECO (run 15, with the new views, was routing
-  when this was written), so its `levels` check reads an engine run that is not signed off.
+- The top's gate-level runs fail from two of five random start states on an assertion of the engine's RTL that
+  is not guarded by reset. The guard changes the engine's synthesized netlist, so it waits for the next rebuild.
+- The top was built on the engine views from before the engine's ECO, so its `levels` check reads an engine run
+  that is not signed off. Run 15, on the new views, routed to GDS, but its setup came out at -0.785 ns on the
+  same paths from channel 2's reader to the completion queue, which shows that the top needs a repair stage after
+  detailed routing.
+- The top's DRC check had not finished when these figures were written (two of its six decks were still running
+  after 80 minutes), so `levels`, `record` and the final verdict of that run are not known.
 - The AHB slave and register file place in the spine, not at the band's west end.
 - The top's band stayed at 310.80 um, which leaves it at 51.1% against 52%. A band of 307.02 um gives 52.0%.
 
