@@ -17,8 +17,8 @@ TopMetal2 cover most of the picture.
 **Status: the engine is signed off, the top is not.** The RTL is frozen at commit b130ee0. The engine, after its
 setup ECO, gives SIGNOFF PASS in a whole run (29 checks passed, at commit 5d54bc8). The top is routed to GDS
 (run 14), and its whole sign-off run lists misses in antennas, slew and capacitance, setup and hold, clock slew
-and LVS at one engine edge, each in `signoff/pending`, as do the project's own skew and flat-timing checks. The figures below come from the runs named beside them, at the
-commits given; `runs/` has a record of each.
+and LVS at one engine edge, each in `signoff/pending`, as do the project's own skew and flat-timing checks. The
+figures below come from the runs named beside them, at the commits given; `runs/` has a record of each.
 
 ## Targets and results
 
