@@ -148,7 +148,7 @@ apply at that stage. Each run that decided something has a record of its own.
      - -0.754
      - -0.078
      - 0
-     - not finished
+     - 3 (M3.b)
      - 582,127 cells
      - `top_detail_route`_
    * - top run 15

@@ -109,9 +109,20 @@ constrained, sdc, ir, coverage, rtl, macros and mutants. Its misses::
 Of the 133 fast-corner hold misses, 113 are top registers that take engine outputs and 20 are scan inputs of top
 registers. The static drop passed its check. The gate-level failure is an assertion on the bit buffer's credits
 with no reset guard: at a random start it sees the credit count before the first edge resets it. With the guard,
-the engine's synthesized netlist changes by five cells, so the change waits for the next engine rebuild. The
-``drc`` check of the top was still running (two of its six decks after 80 minutes) when this record was written,
-and ``levels`` and ``record`` come after it.
+the engine's synthesized netlist changes by five cells, so the change waits for the next engine rebuild. The run
+took 2 h 28 min, most of it in ``drc``, and ended::
+
+    FAIL  drc          fail rule/M3.b: 3 of 'Min. Metal3 space or notch: 0.21 um' at (1255.80, 1287.30),
+                       (1255.80, 1200.26), (1811.88, 1200.36)
+    FAIL  levels       fail cabac_engine: build/signoff/cabac_engine/report.json says FAIL
+    PASS  goals        2 of 2 items passed
+    ERROR record       runs/signoff.csv has no row for margam_cabac
+    SIGNOFF FAIL margam_cabac (not signed off): 22 passed; failed: gatesim, antenna, drc, lvs, slack, clocks,
+    electrical, levels, record
+
+The DRC markers and the LVS fault all lie on the engines' pin edges (x = 1255.80 is engine 0's and engine 2's east
+edge, x = 1811.88 engine 1's west edge), in the strip where the engine's abstract leaves Metal3 open for the top's
+pin access. ``levels`` read the engine run that the top's views came from (route 5, before the ECO).
 
 Run 15
 ======

@@ -16,8 +16,9 @@ TopMetal2 cover most of the picture.
 
 **Status: the engine is signed off, the top is not.** The RTL is frozen at commit b130ee0. The engine, after its
 setup ECO, gives SIGNOFF PASS in a whole run (29 checks passed, at commit 5d54bc8). The top is routed to GDS
-(run 14), and its whole sign-off run lists misses in antennas, slew and capacitance, setup and hold, clock slew
-and LVS at one engine edge, each in `signoff/pending`, as do the project's own skew and flat-timing checks. The
+(run 14), and its whole sign-off run (SIGNOFF FAIL, 22 checks passed) lists misses in antennas, slew and
+capacitance, setup and hold, clock slew, DRC and LVS at the engines' pin edges, gate-level runs, levels and record,
+each in `signoff/pending`, as do the project's own skew and flat-timing checks. The
 figures below come from the runs named beside them, at the commits given; `runs/` has a record of each.
 
 ## Targets and results
@@ -37,7 +38,7 @@ figures below come from the runs named beside them, at the commits given; `runs/
 | static IR drop, engine share | 1.5% | 0.095% | engine route 5 with ECO, 7d089e5 |
 | static IR drop, top share | 1.5% | 0.20% VDD, 0.17% VSS | top run 14, 0213ad5 |
 | DRC and LVS, engine | clean | clean | engine route 5 with ECO, 7d089e5 |
-| DRC and LVS, top | clean | LVS: 1 fault at an engine's edge; DRC not finished | top run 14, 0213ad5 |
+| DRC and LVS, top | clean | 3 M3.b markers and 1 LVS fault, all at engines' pin edges | top run 14, 0213ad5 |
 | detailed-route violations, top | none | 0 | top run 14, 0213ad5 |
 | throughput, all four engines coding | 472 Mbin/s | 472.26 Mbin/s | bench throughput, top run 14 sign-off |
 | throughput, whole workload | 300 Mbin/s | 434.53 Mbin/s | bench throughput, top run 14 sign-off |
@@ -73,8 +74,9 @@ Open, each with its figure in `signoff/pending`:
   that is not signed off. Run 15, on the new views, routed to GDS, but its setup came out at -0.785 ns on the
   same paths from channel 2's reader to the completion queue, which shows that the top needs a repair stage after
   detailed routing.
-- The top's DRC check had not finished when these figures were written (two of its six decks were still running
-  after 80 minutes), so `levels`, `record` and the final verdict of that run are not known.
+- The top's DRC (2 h 28 min of the run) found 3 Metal3 spacing markers at the engines' pin edges, where the
+  engine's abstract leaves Metal3 open for the top's pin access, and LVS found one top wire touching an engine's
+  Metal3 there. The top's figures are not yet recorded in `runs/signoff.csv`.
 - The AHB slave and register file place in the spine, not at the band's west end.
 - The top's band stayed at 310.80 um, which leaves it at 51.1% against 52%. A band of 307.02 um gives 52.0%.
 
