@@ -2,6 +2,7 @@
 # the routed estimate at the slow corner
 set ::clock_tree_built 1
 source flow/scripts/stage.tcl
+source flow/scripts/antenna.tcl
 open_stage $stage_dir/4_3_cts_hold.odb
 set block [ord::get_db_block]
 set reports $stage_dir/reports
@@ -156,19 +157,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 
 # Antennas that the abstract does show
-# The clock structure's long nets are held from repairs, and need diodes too,
-# so they are freed for this step.
-set held {}
-foreach net [$block getNets] {
-  if {[$net isDoNotTouch]} {
-    lappend held $net
-    $net setDoNotTouch 0
-  }
-}
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
-foreach net $held {
-  $net setDoNotTouch 1
-}
+repair_antennas_freed sg13g2_antennanp -iterations 5 -ratio_margin 20
 global_connect
 check_placement -verbose
 check_antennas -report_file $reports/antennas_global_route.log

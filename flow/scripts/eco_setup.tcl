@@ -6,6 +6,7 @@
 # fast corner keeps its hold slack.
 set ::clock_tree_built 1
 source flow/scripts/stage.tcl
+source flow/scripts/antenna.tcl
 open_stage $stage_dir/5_3_route.odb
 set reports $stage_dir/reports
 file mkdir $reports
@@ -107,22 +108,12 @@ if {[llength $removals] > 0} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  if {![regexp -line {^export FILL_CELLS\s*=\s*(.+)$} $config_text -> fill_cells]} {
-    error "flow/$level/config.mk sets no FILL_CELLS"
-  }
-  filler_placement $fill_cells
+  filler_placement [fill_cells]
   check_placement -verbose
   global_route -congestion_iterations 50 -verbose
   set route_args [list -output_drc $reports/eco_drc.rpt -output_maze $reports/eco_maze.log -verbose 1]
   detailed_route {*}$route_args
-  for {set round 1} {$round <= 3 && [check_antennas -report_file $reports/antennas_eco_$round.log]} {incr round} {
-    remove_fillers
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-    global_connect
-    filler_placement $fill_cells
-    check_placement -verbose
-    detailed_route {*}$route_args
-  }
+  antenna_rounds 3 $route_args $reports/antennas_eco
 }
 check_antennas -report_file $reports/antennas_eco.log
 if {![design_is_routed]} {
