@@ -124,6 +124,9 @@ The DRC markers and the LVS fault all lie on the engines' pin edges (x = 1255.80
 edge, x = 1811.88 engine 1's west edge), in the strip where the engine's abstract leaves Metal3 open for the top's
 pin access. ``levels`` read the engine run that the top's views came from (route 5, before the ECO).
 
+.. image:: images/top_run14.png
+   :width: 600
+
 Run 15
 ======
 
@@ -133,4 +136,6 @@ reader-to-completion-queue paths, fast-corner hold -0.016 ns (27 endpoints, agai
 166 ps on 6 pins and 1 antenna net. The placed database had read +0.393 ns. On both runs the worst paths run from
 channel 2's reader in the band to the completion queue in the spine, through small gates that drive long wires
 (a nand2b_1 into 0.18 pF, 1.7 ns of slew), and the flow does no repair after detailed routing. clk_core skew over
-both levels is 0.894 ns (run 14: 0.925 ns).
+both levels is 0.894 ns (run 14: 0.925 ns). Not run on run 15: DRC, LVS, the gate-level runs and the other
+checks of a whole sign-off, and flat timing beyond its setup (-0.939 ns) and hold (-0.154 ns slow, -0.135 ns fast)
+summaries.

@@ -77,6 +77,8 @@ Open, each with its figure in `signoff/pending`:
 - The top's DRC (2 h 28 min of the run) found 3 Metal3 spacing markers at the engines' pin edges, where the
   engine's abstract leaves Metal3 open for the top's pin access, and LVS found one top wire touching an engine's
   Metal3 there. The top's figures are not yet recorded in `runs/signoff.csv`.
+- The committed flow now builds the top on the engine's views after its ECO, as run 15 did, so `make views`
+  reproduces run 15 rather than run 14, whose figures fill the table above.
 - The AHB slave and register file place in the spine, not at the band's west end.
 - The top's band stayed at 310.80 um, which leaves it at 51.1% against 52%. A band of 307.02 um gives 52.0%.
 
