@@ -244,12 +244,19 @@ proc early_gates {limit} {
 }
 
 # The gates are found first and the cells go in after, so that every gate is
-# judged against the same mean.
+# judged against the same mean. Each gets the longest cell that does not put
+# it behind: at the slow corner with a light load a buf_2 takes about 0.12 ns,
+# dlygate4sd1 0.24, dlygate4sd2 0.32 and dlygate4sd3 0.58 ns.
 proc delay_gates {gates prefix} {
   set added 0
   foreach {inst gap count} $gates {
     incr added
-    set cell [expr {$gap > 0.35 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2"}]
+    set cell sg13g2_buf_2
+    foreach {least choice} {0.25 sg13g2_dlygate4sd1_1 0.35 sg13g2_dlygate4sd2_1 0.58 sg13g2_dlygate4sd3_1} {
+      if {$gap >= $least} {
+        set cell $choice
+      }
+    }
     lassign [$inst getLocation] x y
     insert_buffer -buffer_cell $cell -load_pins [get_pins [$inst getName]/CLK] \
       -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name ${prefix}_$added \

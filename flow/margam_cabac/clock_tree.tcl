@@ -320,23 +320,29 @@ set_propagated_clock [all_clocks]
 # The builder's top buffer of a small gated tree can drive 16 leaf buffers,
 # over the kit's limit of 8. Such loads are split by place into groups of 8
 # at most, each behind a buffer of its own.
+proc clock_cell_output {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master] ||
+      [string match sg13g2_slgcp* $master]} {
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        return [$output getNet]
+      }
+    }
+  }
+  return ""
+}
+
 proc clock_nets_below {nets} {
   set found {}
   while {[llength $nets]} {
     set nets [lassign $nets net]
     lappend found $net
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master] ||
-          [string match sg13g2_slgcp* $master]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
-          }
+      if {[$iterm isInputSignal]} {
+        set output [clock_cell_output [$iterm getInst]]
+        if {$output ne ""} {
+          lappend nets $output
         }
       }
     }
@@ -394,6 +400,76 @@ foreach net [clock_nets_below $tree_roots] {
   puts "clock net [$net getName]: [llength $loads] loads split"
 }
 puts "clock fanout: $split buffers"
+
+# Tree buffers across an SRAM
+# The builder puts a buffer at the middle of its sinks. A gated tree whose
+# registers lie on both sides of the (m,n) table gets its middle inside the
+# SRAM, and legalization pushes the buffer out at the near edge, often on the
+# side with fewer sinks. Each wire back across the SRAM then competes for the
+# few vertical tracks there, and in run 18 one leaf net went 4.7 mm round the
+# east engine (0.65 pF, 1.0 ns late). Each such buffer, taken from the root
+# down, moves to the far edge of the SRAM when most registers below it lie
+# there.
+proc tree_sinks {net} {
+  if {[dict exists $::tree_sink_cache $net]} {
+    return [dict get $::tree_sink_cache $net]
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set output [clock_cell_output [$iterm getInst]]
+    if {$output ne ""} {
+      lappend sinks {*}[tree_sinks $output]
+    } else {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $x $y]
+    }
+  }
+  dict set ::tree_sink_cache $net $sinks
+  return $sinks
+}
+
+set sram_boxes {}
+foreach inst [block_macros] {
+  if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    lappend sram_boxes [$inst getBBox]
+  }
+}
+set tree_sink_cache {}
+set crossed 0
+foreach net [clock_nets_below $tree_roots] {
+  set inst [[$net getFirstOutput] getInst]
+  if {![string match clkbuf_* [$inst getName]] && ![string match clk_split_* [$inst getName]]} {
+    continue
+  }
+  set sinks [tree_sinks $net]
+  lassign [$inst getLocation] x y
+  set height [[$inst getMaster] getHeight]
+  foreach box $sram_boxes {
+    if {$x < [$box xMin] - 100000 || $x > [$box xMax] + 100000} {
+      continue
+    }
+    set above 0
+    set below 0
+    foreach sink $sinks {
+      if {[lindex $sink 1] >= [$box yMax]} {
+        incr above
+      } elseif {[lindex $sink 1] <= [$box yMin]} {
+        incr below
+      }
+    }
+    if {$y + $height <= [$box yMin] && $above > $below} {
+      $inst setLocation $x [expr {[$box yMax] + 2000}]
+      incr crossed
+    } elseif {$y >= [$box yMax] && $below > $above} {
+      $inst setLocation $x [expr {[$box yMin] - 2000 - $height}]
+      incr crossed
+    }
+  }
+}
+puts "clock buffers moved across an SRAM: $crossed"
 
 # test_mode
 # Case analysis holds test_mode constant, so the port buffers and the design

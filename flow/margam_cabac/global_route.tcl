@@ -139,6 +139,57 @@ if {$total_overflow > 0} {
   error "global routing leaves $total_overflow of overflow: see $congestion"
 }
 
+# Clock detours
+# A clock net that the router takes far round (run 18: 4.7 mm for a 0.5 mm
+# net across the (m,n) table) breaks the balance by a nanosecond, which no
+# later repair gets back. Its length is read from its guides, one gcell per
+# guide less.
+proc check_clock_detours {name} {
+  set worst {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set length 0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      incr length [expr {max([$box dx], [$box dy]) - min([$box dx], [$box dy])}]
+    }
+    lappend worst [list [$net getName] [microns $span] [microns $length]]
+  }
+  set worst [lsort -real -decreasing -index 2 $worst]
+  if {![llength $worst]} {
+    error "no routed clock net found"
+  }
+  set detours 0
+  foreach row $worst {
+    lassign $row net span length
+    if {$length > 2 * $span + 300} {
+      puts [format "clock detour: %s, %.0f um routed for %.0f um of span" $net $length $span]
+      incr detours
+    }
+  }
+  lassign [lindex $worst 0] net span length
+  puts [format "clock nets %s: longest %s, %.0f um routed for %.0f um of span" $name $net $length $span]
+  return $detours
+}
+if {[check_clock_detours global_route]} {
+  write_db $stage_dir/5_1_grt_detour.odb
+  error "clock nets routed far round their span: see the lines above"
+}
+
 report_tns
 report_wns
 report_worst_slack -max
@@ -163,6 +214,9 @@ repair_antennas_freed sg13g2_antennanp -iterations 5 -ratio_margin 20
 global_connect
 check_placement -verbose
 check_antennas -report_file $reports/antennas_global_route.log
+if {[check_clock_detours repair]} {
+  error "clock nets routed far round their span after the repairs: see the lines above"
+}
 
 estimate_wires global_routing
 check_supplies 1
