@@ -143,7 +143,9 @@ if {$total_overflow > 0} {
 # A clock net that the router takes far round (run 18: 4.7 mm for a 0.5 mm
 # net across the (m,n) table) breaks the balance by a nanosecond, which no
 # later repair gets back. Its length is read from its guides, one gcell per
-# guide less.
+# guide less. Detours round the staging SRAMs of up to about 1 mm are listed
+# and left to the balance on the global route; 2 mm beyond the span, about
+# 0.25 ns behind a buf_8 at the slow corner, stops the stage.
 proc check_clock_detours {name} {
   set worst {}
   foreach net [[ord::get_db_block] getNets] {
@@ -178,6 +180,8 @@ proc check_clock_detours {name} {
     lassign $row net span length
     if {$length > 2 * $span + 300} {
       puts [format "clock detour: %s, %.0f um routed for %.0f um of span" $net $length $span]
+    }
+    if {$length > $span + 2000} {
       incr detours
     }
   }
@@ -187,7 +191,7 @@ proc check_clock_detours {name} {
 }
 if {[check_clock_detours global_route]} {
   write_db $stage_dir/5_1_grt_detour.odb
-  error "clock nets routed far round their span: see the lines above"
+  error "clock nets routed over 2 mm beyond their span: see the lines above"
 }
 
 report_tns
@@ -215,7 +219,7 @@ global_connect
 check_placement -verbose
 check_antennas -report_file $reports/antennas_global_route.log
 if {[check_clock_detours repair]} {
-  error "clock nets routed far round their span after the repairs: see the lines above"
+  error "clock nets routed over 2 mm beyond their span after the repairs: see the lines above"
 }
 
 estimate_wires global_routing
