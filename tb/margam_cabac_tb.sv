@@ -541,6 +541,10 @@ module margam_cabac_tb;
     if (zero_words && status != ERROR) begin
       fail($sformatf("PUSH with SE_WORDS 0 answered %s", status_name(status)));
     end
+    if (status == OKAY && waits < 4) begin
+      fail($sformatf("PUSH of descriptor %0d answered OKAY after %0d wait states, not the four or more of a handshake",
+                     slot, waits));
+    end
   endtask
 
   // pop every record that is there
@@ -1290,6 +1294,18 @@ module margam_cabac_tb;
     master_reset_n <= 1;
   endtask
 
+  // Fab reset whose first cycle after takes a PUSH. The registers are back at 0 then, so its SE_WORDS is 0.
+  task automatic pulse_fab_reset_push(output int ticket);
+    @(posedge clk_fab);
+    rst_fab_n <= 0;
+    master_reset_n <= 0;
+    @(posedge clk_fab);
+    master_reset_n <= 1;
+    ticket = u_ahb.post(1, BASE | 32'(PUSH), 32'h1);
+    @(posedge clk_fab);
+    rst_fab_n <= 1;
+  endtask
+
   task automatic test_fab_reset();
     int status;
     int job;
@@ -1302,11 +1318,15 @@ module margam_cabac_tb;
     int waits;
     int outcomes [3];
     int delivered;
+    int refused_ticket;
+    int next_slot;
+    int next_job;
     outcomes = '{0, 0, 0};
     delivered = 0;
     load_table();
     set_irq_enable(1);
     sweep_slot = shortest_slot();
+    next_slot = u_board.add_empty_slot(sweep_slot);
 
     // mid-traffic, then a write in the first cycle after the reset
     for (int slot = 0; slot < 4 && slot < slot_count; slot++) begin
@@ -1347,6 +1367,8 @@ module margam_cabac_tb;
     run_slots(0, slot_count - 1);
 
     // fab reset at every clk_fab cycle of a PUSH transfer
+    // Each reset is followed by a refused PUSH and then a good one, which must still wait for the core. An
+    // acknowledge left high by the reset would end the good one at once with the previous message's response.
     push_span = 2 * (push_span + 3) + 2;
     $display("fab reset across a PUSH: offsets 0 to %0d fab cycles", push_span);
     for (int offset = 0; offset <= push_span; offset++) begin
@@ -1356,10 +1378,19 @@ module margam_cabac_tb;
       program_slot(sweep_slot);
       post_push_next_edge(sweep_slot, job, ticket);
       fab_cycles(1 + offset);
-      pulse_fab_reset(2);
+      pulse_fab_reset_push(refused_ticket);
       u_ahb.collect(ticket, data, status, waits);
       u_board.push_finished(job, status);
+      u_ahb.collect(refused_ticket, data, status, waits);
+      if (status != ERROR) begin
+        fail($sformatf("PUSH in the first cycle after fab reset at offset %0d, with SE_WORDS 0, answered %s", offset,
+                       status_name(status)));
+      end
       set_irq_enable(1);
+      push(next_slot, 0, status, next_job);
+      if (status != OKAY) begin
+        fail($sformatf("PUSH after the refused one at offset %0d answered %s", offset, status_name(status)));
+      end
       core_cycles(120);
       u_board.resolve_cut_pushes();
       settle();
