@@ -115,6 +115,14 @@ handshake phase, the acknowledge stays high, and the next message completes at o
 response. Every PUSH of the fab_reset sweep is accepted, so the stale response is the right one. A refused PUSH
 right after such a reset would catch it, and that test has not been written.
 
+The fab_reset run now has it. After each reset of its PUSH sweep, a PUSH in the first clk_fab cycle finds
+SE_WORDS at its reset value of 0 and must get ERROR, and the good PUSH after it must wait at least four clk_fab
+cycles (margam-cabac interface, AHB-Lite slave). The refused PUSH never reaches the mailbox, so it is the good one
+that shows the mutant. With ``ack <= 1'b1`` in that branch, on a copy of the tree,
+``signoff run signoff/margam_cabac.toml --only design,bench`` fails the fab_reset run alone (four good PUSHes
+answered OKAY after 3 wait states), and the real RTL passes all twelve runs in 21.6 s of simulation, against 20.0 s
+before. The fab_reset run grew from 99,205 to 104,312 cycles. The mutant run itself has not been repeated.
+
 Mutant runs after the new tests (``signoff run --only lock,design,bench,mutants``, two cores each, both levels at
 once, on 837e280 with the RTL of f006960):
 
