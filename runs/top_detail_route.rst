@@ -254,3 +254,41 @@ run 18.
 Run 18 after the hold stage, before detailed routing (TopMetal2 hidden): the band with the staging SRAMs, the
 engines 2x2 at 1237.44 x 824.04 um, and the spine of 555.36 um with the (m,n) table at mid-height. The Metal1
 rails of the placed rows fill the band and the spine.
+
+
+Run 19
+======
+
+Run 19 continues run 18 from the clock tree, on the same RTL, engine views and 8 threads, with the fixes below
+(f8afc0d and 801d54b).
+
+Run 18's clock fault came from one net. A probe of run 18's global-route database timed the worst hold path into
+completion-queue entry[302] and found its clock leaf, ``clknet_3_0__leaf_u_completion_queue/entry_clk[0]``, at
+0.65 pF with 1.86 ns of slew at the registers and 0.98 ns of wire delay::
+
+     5    0.65    0.08    0.20    3.78 ^ clkbuf_3_0__f_u_completion_queue/entry_clk[0]/X (sg13g2_buf_16)
+                  1.86    0.98    4.76 ^ u_completion_queue/entry[302]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+                                 -1.01   slack (VIOLATED)
+
+Its guides ran 4.7 mm for a span of 0.5 mm: east along the channel between u_engine1 and u_engine3 to the die's
+edge, north past u_engine1 and back west under the band. It was the only clock net of the 1,609 routed like that.
+The buffer stood 40 um south of the (m,n) table and its five registers 250 to 350 um north of it, and after the
+legalizer had moved the buffer 15 um during the stage's repairs, the incremental route found no vertical track
+left past the table on the clock layers (Metal4 to TopMetal1). The lead of run 18 was wrong: the clocks stay
+propagated after each new reading of the SDC, since the port-budget helper sets them whenever the tree is built.
+
+The tree builder had set that buffer up. It places each buffer at the middle of its sinks, and entry 0's
+registers lie on both sides of the table, so the middle fell inside the SRAM and legalization put the tree's
+root and six of its eight leaf buffers at the table's south edge, while the clock gate and most registers are
+north of it. The gate (sg13g2_slgcp_1) drove 0.10 pF down across the table at 0.63 ns of slew, and most leaf
+nets crossed back. We changed three things:
+
+- After the builder, each of its buffers that stands beyond an SRAM's edge from most of the registers below it
+  moves to the SRAM's far edge, from the root down (46 buffers in this run).
+- With the gate nets short, the queue's gates came 0.53 to 0.60 ns ahead of the top's mean (the slow edge had
+  delayed them before), more than one dlygate4sd1 makes up. The delay cell ahead of an early gate is now the
+  longest that does not put it behind (buf_2, dlygate4sd1, 2 or 3 at about 0.12, 0.24, 0.32 and 0.58 ns).
+- The global-route stage lists every clock net routed over twice its span plus 300 um, and stops when one runs
+  more than 2 mm beyond its span. On run 18's database it stops on the one net above. In run 19 it lists two
+  nets round the staging SRAMs (1,750 um for 695 um on a clk_fab delay net, 1,253 um for 385 um on a west-tap
+  buffer) and goes on.
