@@ -171,27 +171,9 @@ set text [captured {
 }]
 without_warnings parasitics $text
 
-# Every driver with a load must be annotated. Unread ports and unused SRAM outputs
-# drive nothing and are left out.
-set text [captured {report_parasitic_annotation -report_unannotated} 0]
-set unannotated {}
-foreach line [split $text "\n"] {
-  set name [string trim $line]
-  if {$name eq "" || [string match "Found *" $name]} {
-    continue
-  }
-  if {[llength [get_ports -quiet $name]]} {
-    set net [get_nets -quiet $name]
-  } elseif {[llength [get_pins -quiet $name]]} {
-    set net [get_nets -quiet -of_objects [get_pins $name]]
-  } else {
-    lappend unannotated $name
-    continue
-  }
-  if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
-    lappend unannotated $name
-  }
-}
+# Every driver with a load must be annotated.
+source flow/scripts/annotation.tcl
+set unannotated [unannotated_nets]
 if {[llength $unannotated]} {
   error "[llength $unannotated] driven nets without parasitics, first [lrange $unannotated 0 4]"
 }

@@ -15,5 +15,14 @@ write_verilog $stage_dir/6_final.v
 write_sdc $stage_dir/6_final.sdc
 
 extract_corners $stage_dir/6_final
+
+# Opens
+# Route repair's detailed route left three of the top's clock-trunk nets open
+# (run 19), and nothing before extraction saw it.
+source flow/scripts/annotation.tcl
+set unannotated [unannotated_nets]
+if {[llength $unannotated]} {
+  error "[llength $unannotated] driven pins outside their net's extracted network (an open wire), first [lrange $unannotated 0 4]"
+}
 report_worst_slack -max
 report_worst_slack -min

@@ -1,0 +1,28 @@
+# Driven nets that the loaded parasitics leave out
+# An open in a routed wire splits the extracted network, so the pins beyond it
+# are reported unannotated. Unread ports and unused SRAM outputs drive nothing
+# and are left out. Works in openroad and sta.
+proc unannotated_nets {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  set found {}
+  foreach line [split $text "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+      continue
+    }
+    if {[llength [get_ports -quiet $name]]} {
+      set net [get_nets -quiet $name]
+    } elseif {[llength [get_pins -quiet $name]]} {
+      set net [get_nets -quiet -of_objects [get_pins $name]]
+    } else {
+      lappend found $name
+      continue
+    }
+    if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+      lappend found $name
+    }
+  }
+  return $found
+}
