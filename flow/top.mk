@@ -150,10 +150,14 @@ flow-top-route-repair:
 	  $(TOP_FLOW_DIR)/5_3_route.odb $(TOP_ENGINE_LIBS),$(call SPEF_FILES,$(TOP_FLOW_DIR)/5_3_route))
 	$(call STAGE_RUN,5_4_repair,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV),flow/scripts/route_repair.tcl,\
 	  $(TOP_FLOW_DIR)/5_3_route.odb $(call SPEF_FILES,$(TOP_FLOW_DIR)/5_3_route) $(TOP_ENGINE_LIBS))
+	$(call STAGE_RUN,5_4_extract,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV) EXTRACT_STAGE=5_4_repair,flow/scripts/extract.tcl,\
+	  $(TOP_FLOW_DIR)/5_4_repair.odb $(TOP_ENGINE_LIBS),$(call SPEF_FILES,$(TOP_FLOW_DIR)/5_4_repair))
+	$(call STAGE_RUN,5_5_opens,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV),flow/scripts/route_opens.tcl,\
+	  $(TOP_FLOW_DIR)/5_4_repair.odb $(call SPEF_FILES,$(TOP_FLOW_DIR)/5_4_repair) $(TOP_ENGINE_LIBS))
 
 flow-top-final:
-	$(call STAGE_RUN,6_final,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV) FINAL_FROM=5_4_repair,flow/scripts/final.tcl,\
-	  $(TOP_FLOW_DIR)/5_4_repair.odb $(TOP_ENGINE_LIBS),\
+	$(call STAGE_RUN,6_final,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV) FINAL_FROM=5_5_opens,flow/scripts/final.tcl,\
+	  $(TOP_FLOW_DIR)/5_5_opens.odb $(TOP_ENGINE_LIBS),\
 	  $(addprefix $(TOP_FLOW_DIR)/6_final.,odb def v sdc) $(call SPEF_FILES,$(TOP_FLOW_DIR)/6_final))
 
 # GDS

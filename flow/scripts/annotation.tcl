@@ -20,7 +20,9 @@ proc unannotated_nets {} {
       lappend found $name
       continue
     }
-    if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+    # A pin on no net gives NULL in openroad.
+    if {[llength $net] && $net ne "NULL" &&
+        [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
       lappend found $name
     }
   }
