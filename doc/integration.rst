@@ -370,51 +370,51 @@ same heights.
 
 .. pin map: written by scripts/pin_map.py, do not edit
 
-``cabac_engine``, 1246.08 x 831.60 um, 193 signal pins (engine route 5 with setup ECO).
+``cabac_engine``, 1237.44 x 824.04 um, 193 signal pins (engine route 6).
 
 .. csv-table::
    :header: "Edge", "Port", "Bits", "Layer", "From (um)", "To (um)"
    :widths: 10 42 8 12 14 14
 
-   "east", "``scan_out[3:0]`` (output)", 4, "Metal3", 167.06, 172.30
-   "east", "``scan_in[3:0]`` (input)", 4, "Metal3", 173.78, 179.02
-   "east", "``scan_en`` (input)", 1, "Metal3", 180.50, 180.70
-   "east", "``test_mode`` (input)", 1, "Metal3", 182.18, 182.38
-   "east", "``rst_core_n`` (input)", 1, "Metal3", 183.86, 184.06
-   "east", "``se_data[31:0]`` (input)", 32, "Metal3", 193.94, 246.22
-   "east", "``se_abort`` (input)", 1, "Metal3", 247.70, 247.90
-   "east", "``se_last`` (input)", 1, "Metal3", 249.38, 249.58
-   "east", "``se_valid`` (input)", 1, "Metal3", 251.06, 251.26
-   "east", "``se_stop`` (output)", 1, "Metal3", 252.74, 252.94
-   "east", "``se_credit`` (output)", 1, "Metal3", 254.42, 254.62
-   "east", "``init_data[15:0]`` (input)", 16, "Metal3", 264.50, 289.90
-   "east", "``init_addr[8:0]`` (input)", 9, "Metal3", 291.38, 305.02
-   "east", "``init_valid`` (input)", 1, "Metal3", 306.50, 306.70
-   "east", "``init_request`` (output)", 1, "Metal3", 308.18, 308.38
-   "east", "``start_slice_size_dw[20:0]`` (input)", 21, "Metal3", 318.26, 352.06
-   "east", "``start_bit_depth_chroma_minus8[1:0]`` (input)", 2, "Metal3", 353.54, 355.42
-   "east", "``start_bit_depth_luma_minus8[1:0]`` (input)", 2, "Metal3", 356.90, 358.78
-   "east", "``start_field_pic`` (input)", 1, "Metal3", 360.26, 360.46
-   "east", "``start_transform_8x8_mode`` (input)", 1, "Metal3", 361.94, 362.14
-   "east", "``start_chroma_422`` (input)", 1, "Metal3", 363.62, 363.82
-   "east", "``start_width_mbs_minus1[7:0]`` (input)", 8, "Metal3", 365.30, 377.26
-   "east", "``start_first_mb[15:0]`` (input)", 16, "Metal3", 378.74, 404.14
-   "east", "``start_valid`` (input)", 1, "Metal3", 405.62, 405.82
-   "east", "``idle`` (output)", 1, "Metal3", 407.30, 407.50
-   "east", "``clk_core`` (input)", 1, "Metal3", 415.70, 415.90
-   "east", "``done_valid`` (output)", 1, "Metal3", 424.10, 424.30
-   "east", "``done_bytes[23:0]`` (output)", 24, "Metal3", 425.78, 464.62
-   "east", "``done_overflow`` (output)", 1, "Metal3", 466.10, 466.30
-   "east", "``done_short`` (output)", 1, "Metal3", 467.78, 467.98
-   "east", "``overflow_event`` (output)", 1, "Metal3", 469.46, 469.66
-   "east", "``out_credit`` (input)", 1, "Metal3", 479.54, 479.74
-   "east", "``out_valid`` (output)", 1, "Metal3", 481.22, 481.42
-   "east", "``out_last`` (output)", 1, "Metal3", 482.90, 483.10
-   "east", "``out_data[31:0]`` (output)", 32, "Metal3", 484.58, 536.86
+   "east", "``scan_out[3:0]`` (output)", 4, "Metal3", 163.28, 168.52
+   "east", "``scan_in[3:0]`` (input)", 4, "Metal3", 170.00, 175.24
+   "east", "``scan_en`` (input)", 1, "Metal3", 176.72, 176.92
+   "east", "``test_mode`` (input)", 1, "Metal3", 178.40, 178.60
+   "east", "``rst_core_n`` (input)", 1, "Metal3", 180.08, 180.28
+   "east", "``se_data[31:0]`` (input)", 32, "Metal3", 190.16, 242.44
+   "east", "``se_abort`` (input)", 1, "Metal3", 243.92, 244.12
+   "east", "``se_last`` (input)", 1, "Metal3", 245.60, 245.80
+   "east", "``se_valid`` (input)", 1, "Metal3", 247.28, 247.48
+   "east", "``se_stop`` (output)", 1, "Metal3", 248.96, 249.16
+   "east", "``se_credit`` (output)", 1, "Metal3", 250.64, 250.84
+   "east", "``init_data[15:0]`` (input)", 16, "Metal3", 260.72, 286.12
+   "east", "``init_addr[8:0]`` (input)", 9, "Metal3", 287.60, 301.24
+   "east", "``init_valid`` (input)", 1, "Metal3", 302.72, 302.92
+   "east", "``init_request`` (output)", 1, "Metal3", 304.40, 304.60
+   "east", "``start_slice_size_dw[20:0]`` (input)", 21, "Metal3", 314.48, 348.28
+   "east", "``start_bit_depth_chroma_minus8[1:0]`` (input)", 2, "Metal3", 349.76, 351.64
+   "east", "``start_bit_depth_luma_minus8[1:0]`` (input)", 2, "Metal3", 353.12, 355.00
+   "east", "``start_field_pic`` (input)", 1, "Metal3", 356.48, 356.68
+   "east", "``start_transform_8x8_mode`` (input)", 1, "Metal3", 358.16, 358.36
+   "east", "``start_chroma_422`` (input)", 1, "Metal3", 359.84, 360.04
+   "east", "``start_width_mbs_minus1[7:0]`` (input)", 8, "Metal3", 361.52, 373.48
+   "east", "``start_first_mb[15:0]`` (input)", 16, "Metal3", 374.96, 400.36
+   "east", "``start_valid`` (input)", 1, "Metal3", 401.84, 402.04
+   "east", "``idle`` (output)", 1, "Metal3", 403.52, 403.72
+   "east", "``clk_core`` (input)", 1, "Metal3", 411.92, 412.12
+   "east", "``done_valid`` (output)", 1, "Metal3", 420.32, 420.52
+   "east", "``done_bytes[23:0]`` (output)", 24, "Metal3", 422.00, 460.84
+   "east", "``done_overflow`` (output)", 1, "Metal3", 462.32, 462.52
+   "east", "``done_short`` (output)", 1, "Metal3", 464.00, 464.20
+   "east", "``overflow_event`` (output)", 1, "Metal3", 465.68, 465.88
+   "east", "``out_credit`` (input)", 1, "Metal3", 475.76, 475.96
+   "east", "``out_valid`` (output)", 1, "Metal3", 477.44, 477.64
+   "east", "``out_last`` (output)", 1, "Metal3", 479.12, 479.32
+   "east", "``out_data[31:0]`` (output)", 32, "Metal3", 480.80, 533.08
 
-Supply pins: VDD on TopMetal1 (16 vertical straps, 2.2 um wide), VSS on TopMetal1 (17 vertical straps, 2.2 um wide).
+Supply pins: VDD on TopMetal1 (16 vertical straps, 2.2 um wide), VSS on TopMetal1 (16 vertical straps, 2.2 um wide).
 
-``margam_cabac``, 3067.68 x 2044.98 um, 1303 signal pins (top run 15).
+``margam_cabac``, 3050.40 x 2029.86 um, 1303 signal pins (top run 19).
 
 .. csv-table::
    :header: "Edge", "Port", "Bits", "Layer", "From (um)", "To (um)"
@@ -494,105 +494,105 @@ Supply pins: VDD on TopMetal1 (16 vertical straps, 2.2 um wide), VSS on TopMetal
    "north", "``axi2_bresp[1:0]`` (input)", 2, "Metal2", 1432.70, 1435.30
    "north", "``axi2_bvalid`` (input)", 1, "Metal2", 1437.50, 1437.70
    "north", "``axi2_bready`` (output)", 1, "Metal2", 1439.90, 1440.10
-   "north", "``axi3_arid[3:0]`` (output)", 4, "Metal2", 1649.66, 1657.06
-   "north", "``axi3_araddr[31:0]`` (output)", 32, "Metal2", 1659.26, 1733.86
-   "north", "``axi3_arlen[7:0]`` (output)", 8, "Metal2", 1736.06, 1753.06
-   "north", "``axi3_arsize[2:0]`` (output)", 3, "Metal2", 1755.26, 1760.26
-   "north", "``axi3_arburst[1:0]`` (output)", 2, "Metal2", 1762.46, 1765.06
-   "north", "``axi3_arlock`` (output)", 1, "Metal2", 1767.26, 1767.46
-   "north", "``axi3_arcache[3:0]`` (output)", 4, "Metal2", 1769.66, 1777.06
-   "north", "``axi3_arprot[2:0]`` (output)", 3, "Metal2", 1779.26, 1784.26
-   "north", "``axi3_arqos[3:0]`` (output)", 4, "Metal2", 1786.46, 1793.86
-   "north", "``axi3_arvalid`` (output)", 1, "Metal2", 1796.06, 1796.26
-   "north", "``axi3_arready`` (input)", 1, "Metal2", 1798.46, 1798.66
-   "north", "``axi3_rid[3:0]`` (input)", 4, "Metal2", 1800.86, 1808.26
-   "north", "``axi3_rdata[63:0]`` (input)", 64, "Metal2", 1810.46, 1961.86
-   "north", "``axi3_rresp[1:0]`` (input)", 2, "Metal2", 1964.06, 1966.66
-   "north", "``axi3_rlast`` (input)", 1, "Metal2", 1968.86, 1969.06
-   "north", "``axi3_rvalid`` (input)", 1, "Metal2", 1971.26, 1971.46
-   "north", "``axi3_rready`` (output)", 1, "Metal2", 1973.66, 1973.86
-   "north", "``axi3_awid[3:0]`` (output)", 4, "Metal2", 1976.06, 1983.46
-   "north", "``axi3_awaddr[31:0]`` (output)", 32, "Metal2", 1985.66, 2060.26
-   "north", "``axi3_awlen[7:0]`` (output)", 8, "Metal2", 2062.46, 2079.46
-   "north", "``axi3_awsize[2:0]`` (output)", 3, "Metal2", 2081.66, 2086.66
-   "north", "``axi3_awburst[1:0]`` (output)", 2, "Metal2", 2088.86, 2091.46
-   "north", "``axi3_awlock`` (output)", 1, "Metal2", 2093.66, 2093.86
-   "north", "``axi3_awcache[3:0]`` (output)", 4, "Metal2", 2096.06, 2103.46
-   "north", "``axi3_awprot[2:0]`` (output)", 3, "Metal2", 2105.66, 2110.66
-   "north", "``axi3_awqos[3:0]`` (output)", 4, "Metal2", 2112.86, 2120.26
-   "north", "``axi3_awvalid`` (output)", 1, "Metal2", 2122.46, 2122.66
-   "north", "``axi3_awready`` (input)", 1, "Metal2", 2124.86, 2125.06
-   "north", "``axi3_wdata[63:0]`` (output)", 64, "Metal2", 2127.26, 2278.66
-   "north", "``axi3_wstrb[7:0]`` (output)", 8, "Metal2", 2280.86, 2297.86
-   "north", "``axi3_wlast`` (output)", 1, "Metal2", 2300.06, 2300.26
-   "north", "``axi3_wvalid`` (output)", 1, "Metal2", 2302.46, 2302.66
-   "north", "``axi3_wready`` (input)", 1, "Metal2", 2304.86, 2305.06
-   "north", "``axi3_bid[3:0]`` (input)", 4, "Metal2", 2307.26, 2314.66
-   "north", "``axi3_bresp[1:0]`` (input)", 2, "Metal2", 2316.86, 2319.46
-   "north", "``axi3_bvalid`` (input)", 1, "Metal2", 2321.66, 2321.86
-   "north", "``axi3_bready`` (output)", 1, "Metal2", 2324.06, 2324.26
-   "north", "``axi1_arid[3:0]`` (output)", 4, "Metal2", 2364.38, 2371.78
-   "north", "``axi1_araddr[31:0]`` (output)", 32, "Metal2", 2373.98, 2448.58
-   "north", "``axi1_arlen[7:0]`` (output)", 8, "Metal2", 2450.78, 2467.78
-   "north", "``axi1_arsize[2:0]`` (output)", 3, "Metal2", 2469.98, 2474.98
-   "north", "``axi1_arburst[1:0]`` (output)", 2, "Metal2", 2477.18, 2479.78
-   "north", "``axi1_arlock`` (output)", 1, "Metal2", 2481.98, 2482.18
-   "north", "``axi1_arcache[3:0]`` (output)", 4, "Metal2", 2484.38, 2491.78
-   "north", "``axi1_arprot[2:0]`` (output)", 3, "Metal2", 2493.98, 2498.98
-   "north", "``axi1_arqos[3:0]`` (output)", 4, "Metal2", 2501.18, 2508.58
-   "north", "``axi1_arvalid`` (output)", 1, "Metal2", 2510.78, 2510.98
-   "north", "``axi1_arready`` (input)", 1, "Metal2", 2513.18, 2513.38
-   "north", "``axi1_rid[3:0]`` (input)", 4, "Metal2", 2515.58, 2522.98
-   "north", "``axi1_rdata[63:0]`` (input)", 64, "Metal2", 2525.18, 2676.58
-   "north", "``axi1_rresp[1:0]`` (input)", 2, "Metal2", 2678.78, 2681.38
-   "north", "``axi1_rlast`` (input)", 1, "Metal2", 2683.58, 2683.78
-   "north", "``axi1_rvalid`` (input)", 1, "Metal2", 2685.98, 2686.18
-   "north", "``axi1_rready`` (output)", 1, "Metal2", 2688.38, 2688.58
-   "north", "``axi1_awid[3:0]`` (output)", 4, "Metal2", 2690.78, 2698.18
-   "north", "``axi1_awaddr[31:0]`` (output)", 32, "Metal2", 2700.38, 2774.98
-   "north", "``axi1_awlen[7:0]`` (output)", 8, "Metal2", 2777.18, 2794.18
-   "north", "``axi1_awsize[2:0]`` (output)", 3, "Metal2", 2796.38, 2801.38
-   "north", "``axi1_awburst[1:0]`` (output)", 2, "Metal2", 2803.58, 2806.18
-   "north", "``axi1_awlock`` (output)", 1, "Metal2", 2808.38, 2808.58
-   "north", "``axi1_awcache[3:0]`` (output)", 4, "Metal2", 2810.78, 2818.18
-   "north", "``axi1_awprot[2:0]`` (output)", 3, "Metal2", 2820.38, 2825.38
-   "north", "``axi1_awqos[3:0]`` (output)", 4, "Metal2", 2827.58, 2834.98
-   "north", "``axi1_awvalid`` (output)", 1, "Metal2", 2837.18, 2837.38
-   "north", "``axi1_awready`` (input)", 1, "Metal2", 2839.58, 2839.78
-   "north", "``axi1_wdata[63:0]`` (output)", 64, "Metal2", 2841.98, 2993.38
-   "north", "``axi1_wstrb[7:0]`` (output)", 8, "Metal2", 2995.58, 3012.58
-   "north", "``axi1_wlast`` (output)", 1, "Metal2", 3014.78, 3014.98
-   "north", "``axi1_wvalid`` (output)", 1, "Metal2", 3017.18, 3017.38
-   "north", "``axi1_wready`` (input)", 1, "Metal2", 3019.58, 3019.78
-   "north", "``axi1_bid[3:0]`` (input)", 4, "Metal2", 3021.98, 3029.38
-   "north", "``axi1_bresp[1:0]`` (input)", 2, "Metal2", 3031.58, 3034.18
-   "north", "``axi1_bvalid`` (input)", 1, "Metal2", 3036.38, 3036.58
-   "north", "``axi1_bready`` (output)", 1, "Metal2", 3038.78, 3038.98
+   "north", "``axi3_arid[3:0]`` (output)", 4, "Metal2", 1632.38, 1639.78
+   "north", "``axi3_araddr[31:0]`` (output)", 32, "Metal2", 1641.98, 1716.58
+   "north", "``axi3_arlen[7:0]`` (output)", 8, "Metal2", 1718.78, 1735.78
+   "north", "``axi3_arsize[2:0]`` (output)", 3, "Metal2", 1737.98, 1742.98
+   "north", "``axi3_arburst[1:0]`` (output)", 2, "Metal2", 1745.18, 1747.78
+   "north", "``axi3_arlock`` (output)", 1, "Metal2", 1749.98, 1750.18
+   "north", "``axi3_arcache[3:0]`` (output)", 4, "Metal2", 1752.38, 1759.78
+   "north", "``axi3_arprot[2:0]`` (output)", 3, "Metal2", 1761.98, 1766.98
+   "north", "``axi3_arqos[3:0]`` (output)", 4, "Metal2", 1769.18, 1776.58
+   "north", "``axi3_arvalid`` (output)", 1, "Metal2", 1778.78, 1778.98
+   "north", "``axi3_arready`` (input)", 1, "Metal2", 1781.18, 1781.38
+   "north", "``axi3_rid[3:0]`` (input)", 4, "Metal2", 1783.58, 1790.98
+   "north", "``axi3_rdata[63:0]`` (input)", 64, "Metal2", 1793.18, 1944.58
+   "north", "``axi3_rresp[1:0]`` (input)", 2, "Metal2", 1946.78, 1949.38
+   "north", "``axi3_rlast`` (input)", 1, "Metal2", 1951.58, 1951.78
+   "north", "``axi3_rvalid`` (input)", 1, "Metal2", 1953.98, 1954.18
+   "north", "``axi3_rready`` (output)", 1, "Metal2", 1956.38, 1956.58
+   "north", "``axi3_awid[3:0]`` (output)", 4, "Metal2", 1958.78, 1966.18
+   "north", "``axi3_awaddr[31:0]`` (output)", 32, "Metal2", 1968.38, 2042.98
+   "north", "``axi3_awlen[7:0]`` (output)", 8, "Metal2", 2045.18, 2062.18
+   "north", "``axi3_awsize[2:0]`` (output)", 3, "Metal2", 2064.38, 2069.38
+   "north", "``axi3_awburst[1:0]`` (output)", 2, "Metal2", 2071.58, 2074.18
+   "north", "``axi3_awlock`` (output)", 1, "Metal2", 2076.38, 2076.58
+   "north", "``axi3_awcache[3:0]`` (output)", 4, "Metal2", 2078.78, 2086.18
+   "north", "``axi3_awprot[2:0]`` (output)", 3, "Metal2", 2088.38, 2093.38
+   "north", "``axi3_awqos[3:0]`` (output)", 4, "Metal2", 2095.58, 2102.98
+   "north", "``axi3_awvalid`` (output)", 1, "Metal2", 2105.18, 2105.38
+   "north", "``axi3_awready`` (input)", 1, "Metal2", 2107.58, 2107.78
+   "north", "``axi3_wdata[63:0]`` (output)", 64, "Metal2", 2109.98, 2261.38
+   "north", "``axi3_wstrb[7:0]`` (output)", 8, "Metal2", 2263.58, 2280.58
+   "north", "``axi3_wlast`` (output)", 1, "Metal2", 2282.78, 2282.98
+   "north", "``axi3_wvalid`` (output)", 1, "Metal2", 2285.18, 2285.38
+   "north", "``axi3_wready`` (input)", 1, "Metal2", 2287.58, 2287.78
+   "north", "``axi3_bid[3:0]`` (input)", 4, "Metal2", 2289.98, 2297.38
+   "north", "``axi3_bresp[1:0]`` (input)", 2, "Metal2", 2299.58, 2302.18
+   "north", "``axi3_bvalid`` (input)", 1, "Metal2", 2304.38, 2304.58
+   "north", "``axi3_bready`` (output)", 1, "Metal2", 2306.78, 2306.98
+   "north", "``axi1_arid[3:0]`` (output)", 4, "Metal2", 2347.10, 2354.50
+   "north", "``axi1_araddr[31:0]`` (output)", 32, "Metal2", 2356.70, 2431.30
+   "north", "``axi1_arlen[7:0]`` (output)", 8, "Metal2", 2433.50, 2450.50
+   "north", "``axi1_arsize[2:0]`` (output)", 3, "Metal2", 2452.70, 2457.70
+   "north", "``axi1_arburst[1:0]`` (output)", 2, "Metal2", 2459.90, 2462.50
+   "north", "``axi1_arlock`` (output)", 1, "Metal2", 2464.70, 2464.90
+   "north", "``axi1_arcache[3:0]`` (output)", 4, "Metal2", 2467.10, 2474.50
+   "north", "``axi1_arprot[2:0]`` (output)", 3, "Metal2", 2476.70, 2481.70
+   "north", "``axi1_arqos[3:0]`` (output)", 4, "Metal2", 2483.90, 2491.30
+   "north", "``axi1_arvalid`` (output)", 1, "Metal2", 2493.50, 2493.70
+   "north", "``axi1_arready`` (input)", 1, "Metal2", 2495.90, 2496.10
+   "north", "``axi1_rid[3:0]`` (input)", 4, "Metal2", 2498.30, 2505.70
+   "north", "``axi1_rdata[63:0]`` (input)", 64, "Metal2", 2507.90, 2659.30
+   "north", "``axi1_rresp[1:0]`` (input)", 2, "Metal2", 2661.50, 2664.10
+   "north", "``axi1_rlast`` (input)", 1, "Metal2", 2666.30, 2666.50
+   "north", "``axi1_rvalid`` (input)", 1, "Metal2", 2668.70, 2668.90
+   "north", "``axi1_rready`` (output)", 1, "Metal2", 2671.10, 2671.30
+   "north", "``axi1_awid[3:0]`` (output)", 4, "Metal2", 2673.50, 2680.90
+   "north", "``axi1_awaddr[31:0]`` (output)", 32, "Metal2", 2683.10, 2757.70
+   "north", "``axi1_awlen[7:0]`` (output)", 8, "Metal2", 2759.90, 2776.90
+   "north", "``axi1_awsize[2:0]`` (output)", 3, "Metal2", 2779.10, 2784.10
+   "north", "``axi1_awburst[1:0]`` (output)", 2, "Metal2", 2786.30, 2788.90
+   "north", "``axi1_awlock`` (output)", 1, "Metal2", 2791.10, 2791.30
+   "north", "``axi1_awcache[3:0]`` (output)", 4, "Metal2", 2793.50, 2800.90
+   "north", "``axi1_awprot[2:0]`` (output)", 3, "Metal2", 2803.10, 2808.10
+   "north", "``axi1_awqos[3:0]`` (output)", 4, "Metal2", 2810.30, 2817.70
+   "north", "``axi1_awvalid`` (output)", 1, "Metal2", 2819.90, 2820.10
+   "north", "``axi1_awready`` (input)", 1, "Metal2", 2822.30, 2822.50
+   "north", "``axi1_wdata[63:0]`` (output)", 64, "Metal2", 2824.70, 2976.10
+   "north", "``axi1_wstrb[7:0]`` (output)", 8, "Metal2", 2978.30, 2995.30
+   "north", "``axi1_wlast`` (output)", 1, "Metal2", 2997.50, 2997.70
+   "north", "``axi1_wvalid`` (output)", 1, "Metal2", 2999.90, 3000.10
+   "north", "``axi1_wready`` (input)", 1, "Metal2", 3002.30, 3002.50
+   "north", "``axi1_bid[3:0]`` (input)", 4, "Metal2", 3004.70, 3012.10
+   "north", "``axi1_bresp[1:0]`` (input)", 2, "Metal2", 3014.30, 3016.90
+   "north", "``axi1_bvalid`` (input)", 1, "Metal2", 3019.10, 3019.30
+   "north", "``axi1_bready`` (output)", 1, "Metal2", 3021.50, 3021.70
    "south", "``clk_core`` (input)", 1, "Metal2", 20.06, 20.26
    "south", "``rst_core_n`` (input)", 1, "Metal2", 30.14, 30.34
-   "south", "``scan_en`` (input)", 1, "Metal2", 1478.30, 1478.50
-   "south", "``test_mode`` (input)", 1, "Metal2", 1480.70, 1480.90
-   "south", "``scan_in[21:0]`` (input)", 22, "Metal2", 1483.10, 1533.70
-   "south", "``scan_out[21:0]`` (output)", 22, "Metal2", 1535.90, 1586.50
-   "west", "``rc_slice_index[7:0]`` (output)", 8, "Metal3", 1811.78, 1823.74
-   "west", "``rc_engine[1:0]`` (output)", 2, "Metal3", 1825.22, 1827.10
-   "west", "``rc_valid`` (output)", 1, "Metal3", 1828.58, 1828.78
-   "west", "``rst_fab_n`` (input)", 1, "Metal3", 1830.26, 1830.46
-   "west", "``clk_fab`` (input)", 1, "Metal3", 1831.94, 1832.14
-   "west", "``irq`` (output)", 1, "Metal3", 1833.62, 1833.82
-   "west", "``ahb_hresp`` (output)", 1, "Metal3", 1835.30, 1835.50
-   "west", "``ahb_hreadyout`` (output)", 1, "Metal3", 1836.98, 1837.18
-   "west", "``ahb_hrdata[31:0]`` (output)", 32, "Metal3", 1838.66, 1890.94
-   "west", "``ahb_hready`` (input)", 1, "Metal3", 1892.42, 1892.62
-   "west", "``ahb_hwdata[31:0]`` (input)", 32, "Metal3", 1894.10, 1946.38
-   "west", "``ahb_haddr[31:0]`` (input)", 32, "Metal3", 1947.86, 2000.14
-   "west", "``ahb_hprot[3:0]`` (input)", 4, "Metal3", 2001.62, 2006.86
-   "west", "``ahb_hburst[2:0]`` (input)", 3, "Metal3", 2008.34, 2011.90
-   "west", "``ahb_hsize[2:0]`` (input)", 3, "Metal3", 2013.38, 2016.94
-   "west", "``ahb_hwrite`` (input)", 1, "Metal3", 2018.42, 2018.62
-   "west", "``ahb_htrans[1:0]`` (input)", 2, "Metal3", 2020.10, 2021.98
-   "west", "``ahb_hsel`` (input)", 1, "Metal3", 2023.46, 2023.66
+   "south", "``scan_en`` (input)", 1, "Metal2", 1469.66, 1469.86
+   "south", "``test_mode`` (input)", 1, "Metal2", 1472.06, 1472.26
+   "south", "``scan_in[21:0]`` (input)", 22, "Metal2", 1474.46, 1525.06
+   "south", "``scan_out[21:0]`` (output)", 22, "Metal2", 1527.26, 1577.86
+   "west", "``rc_slice_index[7:0]`` (output)", 8, "Metal3", 1796.66, 1808.62
+   "west", "``rc_engine[1:0]`` (output)", 2, "Metal3", 1810.10, 1811.98
+   "west", "``rc_valid`` (output)", 1, "Metal3", 1813.46, 1813.66
+   "west", "``rst_fab_n`` (input)", 1, "Metal3", 1815.14, 1815.34
+   "west", "``clk_fab`` (input)", 1, "Metal3", 1816.82, 1817.02
+   "west", "``irq`` (output)", 1, "Metal3", 1818.50, 1818.70
+   "west", "``ahb_hresp`` (output)", 1, "Metal3", 1820.18, 1820.38
+   "west", "``ahb_hreadyout`` (output)", 1, "Metal3", 1821.86, 1822.06
+   "west", "``ahb_hrdata[31:0]`` (output)", 32, "Metal3", 1823.54, 1875.82
+   "west", "``ahb_hready`` (input)", 1, "Metal3", 1877.30, 1877.50
+   "west", "``ahb_hwdata[31:0]`` (input)", 32, "Metal3", 1878.98, 1931.26
+   "west", "``ahb_haddr[31:0]`` (input)", 32, "Metal3", 1932.74, 1985.02
+   "west", "``ahb_hprot[3:0]`` (input)", 4, "Metal3", 1986.50, 1991.74
+   "west", "``ahb_hburst[2:0]`` (input)", 3, "Metal3", 1993.22, 1996.78
+   "west", "``ahb_hsize[2:0]`` (input)", 3, "Metal3", 1998.26, 2001.82
+   "west", "``ahb_hwrite`` (input)", 1, "Metal3", 2003.30, 2003.50
+   "west", "``ahb_htrans[1:0]`` (input)", 2, "Metal3", 2004.98, 2006.86
+   "west", "``ahb_hsel`` (input)", 1, "Metal3", 2008.34, 2008.54
 
-Supply pins: VDD on TopMetal2 (51 horizontal straps, 5 um wide), VSS on TopMetal2 (51 horizontal straps, 5 um wide).
+Supply pins: VDD on TopMetal2 (50 horizontal straps, 5 um wide), VSS on TopMetal2 (51 horizontal straps, 5 um wide).
 
 .. pin map end
