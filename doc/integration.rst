@@ -2,16 +2,18 @@
 Integration notes
 =================
 
-margam_cabac is delivered as a hard block for IHP SG13G2. It is a 3:2 rectangle of 3,067.68 x 2,044.98 um
-with its AXI4 masters on the north edge, its AHB-Lite slave and status pins on the west edge, and clk_core
-entering at the southwest corner. It contains four placements of the hardened ``cabac_engine`` partition
-(1,246.08 x 831.60 um each) and 17 SRAM macros. Ports, registers and the outcome of each reset are given in
-the interface document, and the budgets and the floorplan are derived in the specification. This page gives
-what the chip must provide and how the hand-off views are used.
+margam_cabac is delivered as a hard block for IHP SG13G2. It is a 3:2 rectangle of 3,050.40 x 2,029.86 um
+(top run 19) with its AXI4 masters on the north edge, its AHB-Lite slave and status pins on the west edge, and
+clk_core entering at the southwest corner. It contains four placements of the hardened ``cabac_engine``
+partition (1,237.44 x 824.04 um each, engine route 6) and 17 SRAM macros. Ports, registers and the outcome of
+each reset are given in the interface document, and the budgets and the floorplan are derived in the
+specification. This page gives what the chip must provide and how the hand-off views are used.
 
-The figures on this page come from the runs named beside them. The views are those of top run 15, built on
-engine route 5 with its setup ECO. The engine is signed off and the top is not yet, so the top's figures will
-still move.
+The figures on this page come from the runs named beside them. The views are those of top run 19, built on
+engine route 6. The engine is signed off. The top is not signed off, and its figures will still move. The
+whole sign-off of top run 19 fails on electrical limits (slew and capacitance at a few pins) and on three
+clock-trunk nets that the router left open. Top run 19b is run 19 with those three nets routed again, and its
+own sign-off still misses the same electrical limits.
 
 Outline and pins
 ================
@@ -36,7 +38,7 @@ Outline and pins
      - none
 
 The chip's NoC port should sit directly north of the block, because the AXI budget assumes it is adjacent.
-The pin map by edge, with the span of every port, is at the end of this page.
+The pin map by edge of top run 19, with the span of every port, is at the end of this page.
 
 Clocks
 ======
@@ -57,35 +59,40 @@ must budget the difference in its own port timing. The Liberty views carry the b
 
    * - Corner
      - Mean arrival at port registers, clk_core / clk_fab (top run 14 sign-off)
-     - Clock tree path in the Liberty view, clk_core (top run 15)
-     - Clock tree path in the Liberty view, clk_fab (top run 15)
+     - Clock tree path in the Liberty view, clk_core (top run 19)
+     - Clock tree path in the Liberty view, clk_fab (top run 19)
    * - slow
      - 3.389 / 1.806 ns
-     - 1.45 to 3.59 ns
-     - 1.54 to 1.88 ns
+     - 1.58 to 3.90 ns
+     - 1.70 to 2.13 ns
    * - typical
      - 2.179 / 1.177 ns
-     - 0.96 to 2.38 ns
-     - 1.07 to 1.29 ns
+     - 1.01 to 2.57 ns
+     - 1.13 to 1.44 ns
    * - fast
      - 1.499 / 0.814 ns
-     - 0.69 to 1.68 ns
-     - 0.79 to 0.95 ns
+     - 1.30 to 1.79 ns
+     - 0.79 to 1.03 ns
 
-Over both levels, from the block's clk_core pin to every register and SRAM clock pin, the insertion at the
-slow corner is at most 3.935 ns against the specification's 5.1 ns, and the skew is 0.925 ns against its
-0.8 ns (flat clock check on top run 14). Top run 15 gives a skew of 0.894 ns. The skew is open and listed
-with the top's other misses.
+The mean arrivals are still those of top run 14, because the sign-off of top run 19 has not yet reported
+its own. The clock tree has changed since run 14, so the chip should treat them as estimates.
+
+Over both levels, from the block's clk_core pin to every register and SRAM clock pin (12,107 sinks), the
+insertion at the slow corner is at most 4.198 ns against the specification's 5.1 ns, and the skew is
+0.778 ns against its 0.8 ns (flat clock check on top run 19b). The top's tree reaches the clock pins of
+``u_engine0`` and ``u_engine1`` at 1.825 ns and those of ``u_engine2`` and ``u_engine3`` at 1.800 ns, and
+the tree inside an engine adds at most 1.956 ns. The check cannot run on top run 19 itself, because its three
+open clock-trunk nets have no parasitics.
 
 Power
 =====
 
-The block's supply pins are horizontal TopMetal2 straps across its full width, from x = 10.08 to 3,057.60 um.
-VDD and VSS each have 51 straps, 5 um wide at a 40 um pitch, with each VSS strap 10 um below its VDD strap.
-TopMetal2 is the kit's top metal, so the chip joins the straps on TopMetal2 at the block's west and east
-edges, for example from a ring around the block. Inside, TopMetal2 joins each engine's TopMetal1 straps, and
-the SRAMs' Metal4 supply pins (VDD!, VDDARRAY! and VSS!) are reached through Metal5 macro grids, with
-VDDARRAY! on VDD.
+The block's supply pins are horizontal TopMetal2 straps across its full width, from x = 10.08 to 3,040.32 um
+(top run 19). VDD has 50 straps and VSS 51, all 5 um wide at a 40 um pitch, and each VDD strap lies 10 um
+above a VSS strap. TopMetal2 is the kit's top metal, so the chip joins the straps on TopMetal2 at the block's
+west and east edges, for example from a ring around the block. Inside, TopMetal2 joins each engine's TopMetal1
+straps, and the SRAMs' Metal4 supply pins (VDD!, VDDARRAY! and VSS!) are reached through Metal5 macro grids,
+with VDDARRAY! on VDD.
 
 Static IR drop may be 3% on each rail over the whole supply path, and the drops of the levels add, so the
 chip has what the block's two levels leave. The figures come from the sign-off's static analysis of each
@@ -96,17 +103,21 @@ level.
    :widths: 16 28 28 28
 
    * - Rail
-     - Engine (engine route 5 with ECO, sign-off)
-     - Top (top run 14, sign-off)
+     - Engine (engine route 6, sign-off)
+     - Top (top run 19, sign-off)
      - Left to the chip
    * - VDD
-     - 0.095% (1.13 mV)
-     - 0.198% (2.38 mV)
-     - 2.71%
+     - 0.115% (1.38 mV)
+     - 0.156% (1.87 mV)
+     - 2.73%
    * - VSS
-     - 0.065% (0.78 mV)
-     - 0.171% (2.05 mV)
-     - 2.76%
+     - 0.068% (0.82 mV)
+     - 0.178% (2.14 mV)
+     - 2.75%
+
+The sign-off of top run 19b, still in progress, gives 0.362% (4.34 mV) on VDD at the same total power as
+run 19. That would leave 2.52% to the chip on VDD. The difference from run 19 is not explained yet, so the
+top's VDD figure may still move.
 
 Resets
 ======
@@ -203,17 +214,18 @@ placed design, so their lengths come from the runs named.
    * - 0 to 15
      - clk_core
      - chain 4k + i through ``u_engine``\ k, its ``scan_in[i]`` and ``scan_out[i]`` (k and i 0 to 3)
-     - 467, 467, 466, 467 in each engine (engine route 5)
+     - 467, 467, 466, 467 in each engine (engine route 6)
    * - 16 to 20
      - clk_core
      - the top's core registers
-     - 914, 916, 913, 913, 913 (top run 15)
+     - 922, 924, 921, 921, 922 (top run 19)
    * - 21
      - clk_fab
      - the top's fab registers
-     - 506 (top run 15)
+     - 506 (top run 19)
 
-There are 22 chains and 12,543 flops in all. The longest chain, 916 flops, shifts in 36.6 us at 25 MHz.
+There are 22 chains and 12,584 flops in all (engine route 6 and top run 19). The longest chain, 924 flops,
+shifts in 37.0 us at 25 MHz.
 
 Routing over the block
 ======================
@@ -355,9 +367,9 @@ The design writes whole bytes only (the context memory uses the masks 0x00FF and
 remap is exact.
 
 The IHP hold repair puts a delay cell directly in front of an SRAM input where the input needs it. In
-engine route 5 with ECO, 135 SRAM inputs of an engine are driven by one (54 on the context state memory, 52
-on the bit buffer, 29 on the neighbor line), among 455 delay cells in the engine. In top run 15 the four
-staging memories have 48 to 52 each and the (m,n) table 44, among 835 delay cells in the top.
+engine route 6, 137 SRAM inputs of an engine are driven by one (54 on the context state memory, 54 on the
+bit buffer, 29 on the neighbor line), among 480 delay cells in the engine. In top run 19 the four staging
+memories have 50 to 52 each and the (m,n) table 44, among 903 delay cells in the top.
 
 Pin map
 =======
