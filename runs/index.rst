@@ -201,6 +201,26 @@ apply at that stage. Each run that decided something has a record of its own.
      - \-
      - 510,469 cells placed
      - `top_detail_route`_
+   * - top run 19
+     - f8afc0d to f2ee895, engine route 6
+     - routed and repaired, sign-off whole
+     - +0.011 (sign-off)
+     - 0
+     - +0.024 (sign-off)
+     - 0
+     - 7 (M5.d, seven of eight decks)
+     - 5,144,710 with the blocks
+     - `top_detail_route`_
+   * - top run 19b (run 19 with its open nets routed again)
+     - e04901b
+     - routed, sign-off without drc
+     - +0.011 (sign-off)
+     - 0
+     - +0.037 (sign-off)
+     - 0
+     - \-
+     - 5,144,710 with the blocks
+     - `top_detail_route`_
    * - flat timing and clock skew, top run 14
      - 0213ad5
      - routed top, both levels flat

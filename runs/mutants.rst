@@ -233,3 +233,14 @@ case, on the RTL of 43cd48f. It drew the same 30 and 20 mutants as the run befor
    * - lines, branches
      - 99.59%, 98.97%
      - 99.59%, 98.97%
+
+
+Top run 19
+==========
+
+Sign-off's whole run on top run 19 (at f2ee895, with the fab_reset test above) drew the top's mutants again and
+caught 26 of 30 in the "all" draw (86.7%) and 18 of 20 in the control draw (90%), with the equivalent ones left
+out. Mutant 99 was drawn again and is now caught by the fab_reset run. The survivors named by the run are 1
+(the packer's end flag without reset), 7 (bit 22 of the size check's byte count), 20 (the AHB slave's state
+constant), 26 (the record receiver's acknowledge pulse), 100 (the size check's ``!room``) and 106 (channel 1's
+unreset start register), each analysed in the sections above.

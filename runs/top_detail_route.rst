@@ -292,3 +292,109 @@ nets crossed back. We changed three things:
   more than 2 mm beyond its span. On run 18's database it stops on the one net above. In run 19 it lists two
   nets round the staging SRAMs (1,750 um for 695 um on a clk_fab delay net, 1,253 um for 385 um on a west-tap
   buffer) and goes on.
+
+With these the tree stage ended at 3.82 ns of insertion and 0.660 ns of skew over both levels at the slow corner
+(0.372 ns fast) on placement estimates. Global routing left no overflow. Its repairs ended at -0.77 ns of setup
+in the flow's own mode, where scan_en is free (scan_en into channel 1's output registers, and ahb_hrdata[8]
+behind a long wire from the register file), and +0.03 ns of hold. The hold stage balanced the engine branches
+again (six delay cells, the engine pins having come 0.24 ns early once routed) and brought the skew from 0.806
+to 0.676 ns, with hold at +0.05 ns::
+
+    clock slow all clk_core registers: 2.901 to 3.708 ns, skew 0.806 ns
+    balance: 6 delay cells
+    clock slow all clk_core registers: 3.032 to 3.708 ns, skew 0.676 ns
+
+Detailed routing converged to no violation in seven passes (2,956, 2,621, 90, then single figures), and three
+antenna rounds cleared 34 nets. Route repair read the extracted parasitics at -0.74 ns setup (the scan_en paths
+again) and -0.13 ns hold, buffered 56 nets for slew, fanout and capacitance, resized five cells for setup
+(+0.108 ns after) and put in 367 hold buffers. It routed 1,435 nets again, and the detailed route went from
+3,710 violations to none. Our final session read +0.01 ns setup and +0.02 ns hold over both corners.
+
+Sign-off's whole run on this database (at f2ee895) passed setup and hold in both modes at every corner, the
+clocks check, power, static IR drop and the antenna check, with the bench, coverage, mutants, the gate-level
+runs, the equivalence and RTL comparisons and the rest of the logic checks::
+
+    func slow_1p08V_125C   setup +0.0113 ns   hold +0.0493 ns
+    func fast_1p32V_m40C   setup +2.8785 ns   hold +0.0244 ns
+    shift slow_1p08V_125C  setup +16.6629 ns  hold +0.0493 ns
+
+It failed routing, parasitics and LVS on one fault, and electrical on another. Route repair's detailed route had
+left three of the six clock-trunk nets open, though it reported no violation; they had been whole after the first
+detailed route::
+
+    fail opens: 3 of 31867 signal nets open: clk_core_engines_1_net (clk_core_u_engine2/A on Metal1 at
+      1261.040 440.577 um does not reach clk_core_u_engine3/A), clk_core_engines_2_net (...),
+      clk_core_channel_net (clk_core_foot/A on Metal1 at 1530.050 13.025 um does not reach clk_core_channel/X)
+
+In the DEF, clk_core_channel_net's Metal5 ends 17.8 um short of the via on clk_core_foot's pin. The three nets
+carry the trunk's non-default rule, and the router had ripped them up while it cleared the violations around the
+rerouted nets. Nothing in the flow looked for opens, so the views were written on them. The final stage now stops
+on a driven pin outside its net's extracted network (e04901b), and a new stage after route repair, on its own
+extraction, destroys each open net's wire and routes it again from its guides. On a copy of this database (run
+19b) the stage found the three nets, the detailed route ended with no violation and no antenna, and the final
+stage's check passed.
+
+The electrical misses are of two kinds. Thirteen pins are over their capacitance limit at the slow corner
+(worst place10602/X at 735 fF against 600, a buffer that placement repair put on a long net) and two over the
+slew limit (wire4790/A at 2.947 ns against 2.507), nets that route repair's detailed route lengthened after its
+one round of repair. The other is u_channel2's staging SRAM, whose B_DOUT[19] drives 90 fF at the typical
+corner and 80 fF at the fast one against 64: the capture register se_data[19] sits at (1267.6, 1615.7) um, south
+of the SRAM and 230 um from its pins on the north edge, because placement pulls the staging registers toward the
+engine link that they feed. The plan puts every DOUT register at the macro's pins; the placement does not hold
+them there yet.
+
+Run 19b
+-------
+
+Run 19b is run 19's route-repair database put through the new stages on a copy of the flow folder (5_4_extract,
+5_5_opens, 6_final and the GDS, at e04901b), and signed off with every check that reads the layout except drc.
+Routing, parasitics and LVS passed. Setup stayed at +0.011 ns, and hold at the fast corner went from +0.024 to
++0.037 ns with the trunk whole again. The project's flat checks on it::
+
+    clock_skew insertion 4.198 ns (limit 5.100), skew 0.778 ns (limit 0.800) over 12107 registers and SRAM clock pins
+    clock_skew split: top to the engine pins 1.825 ns, inside an engine 1.956 ns
+    timing flat-func-slow setup WNS -0.086 TNS -0.086
+    timing flat-func-fast hold WNS -0.061 TNS -0.627
+
+The setup miss is u_ahb_slave/reg_index[6] to ahb_hrdata[2], the AHB read data from the register file in the
+spine to its west pin, in the flat session and in the one with the engines' Liberty views alike; sign-off times
+the same path within its limit with its own extraction. The hold misses are 35 of channel 2's AXI inputs (rdata,
+wready, bvalid, awready) at the fast corner and appear only with the engines flat, where the mean arrival that
+the port budgets count from moves (-0.007 ns with the engines' views).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, slow corner unless named
+     - Run 18 (hold stage)
+     - Run 19 (sign-off)
+     - Run 19b (sign-off and flat checks)
+   * - setup
+     - +0.05 ns (estimate)
+     - +0.011 ns
+     - +0.011 ns, flat -0.086 ns
+   * - hold, fast corner
+     - -0.37 ns (estimate)
+     - +0.024 ns
+     - +0.037 ns, flat -0.061 ns
+   * - skew over both levels
+     - 1.425 ns (estimate)
+     - \-
+     - 0.778 ns (flat)
+   * - open nets
+     - \-
+     - 3
+     - 0
+   * - electrical misses (slow corner)
+     - \-
+     - 13 capacitance, 2 slew
+     - 13 capacitance, 2 slew
+
+.. image:: images/top_run19.png
+   :width: 600
+
+Run 19 after route repair (TopMetal2 hidden). Not yet run on either: a whole `make signoff` from an empty build,
+and DRC on run 19b. On run 19, seven of sign-off's eight DRC decks had finished when this record was written
+and found 7 Metal5 minimum-area markers (M5.d), all at the broken ends of the three open trunk nets, and none at
+the engines' pin edges, where run 14 had its M3.b markers; the deck of well, implant and device rules was still
+running.

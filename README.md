@@ -8,21 +8,22 @@ through four AXI4 masters and takes descriptors over AHB-Lite. This repository p
 SG13G2 at 118 MHz, as a hardened engine partition (`cabac_engine`) placed four times around the top's spine
 (`margam_cabac`), with 17 SRAMs. The sky130 kit stays as a synthesized reference (`margam_cabac_sky130`).
 
-<img src="runs/images/top_run14.png" width="400" alt="margam_cabac after detailed routing">
+<img src="runs/images/top_run19.png" width="400" alt="margam_cabac after detailed routing">
 
-The top after detailed routing (run 14): the band with the four AXI masters and the staging SRAMs along the north
-edge, the four engines 2x2, and the spine between them with the (m,n) table at mid-height. The supply straps on
-TopMetal2 cover most of the picture.
+The top after route repair (run 19, TopMetal2 hidden): the band with the four AXI masters and the staging SRAMs
+along the north edge, the four engines 2x2, and the spine between them with the (m,n) table at mid-height.
 
 **Status: the engine is signed off, the top is not.** The engine of route 6 (commit 837e280) gives SIGNOFF PASS
-in a whole run from a clean checkout, 29 checks passed. The top was last signed off whole on run 14 (SIGNOFF FAIL,
-22 checks passed), and every miss stands in `signoff/pending`. Since then the RTL moved twice, each time for a
-failing report (the engine's assertions wait for reset; the controls between band and spine are registered at
-both ends), and is frozen again at 7802fa8. Both outlines were sized to their utilization targets, and the flow
-now estimates and extracts wires as sign-off does, repairs with both corners loaded, balances the top's clock
-again on the global route and repairs after detailed routing. Top run 18 is the first on all of this; it reached
-the hold stage after global routing, and its figures below come from our own sessions and are not signed off. The figures come from the runs named beside them, at the
-commits given; `runs/` has a record of each.
+in a whole run from a clean checkout, 29 checks passed, and again at f23f8bc on the present RTL and bench (30
+checks passed). The top's run 19, on the frozen RTL (7802fa8) and the
+views of engine route 6, is the first top to pass sign-off's setup and hold in every mode and corner (+0.011 ns
+setup, +0.024 ns hold), with the clocks, power, IR drop, antenna, bench, coverage, mutant, equivalence and RTL
+checks. Its whole run (at f2ee895) still fails on two faults. Three clock-trunk nets left open by route repair's
+detailed route failed routing, parasitics, LVS and DRC (7 Metal5 minimum-area markers at their broken ends); the flow now finds such nets on the extraction and routes them
+again (e04901b), and on that database (run 19b) routing, parasitics and LVS pass. The electrical misses (13 pins
+over their capacitance limit, 2 over the slew limit, one staging SRAM output at 90 fF against 64 fF) and the
+west-edge logic in the spine stay open, and every miss stands in `signoff/pending`. The figures below come from
+the runs named beside them, at the commits given; `runs/` has a record of each.
 
 ## Targets and results
 
@@ -30,20 +31,22 @@ commits given; `runs/` has a record of each.
 |---|---|---|---|
 | clk_core setup, engine, slow corner | 8.47 ns, slack >= 0 | +0.083 ns (sign-off) | engine route 6, 837e280 |
 | hold, engine, fast corner | slack >= 0 | +0.055 ns (sign-off) | engine route 6, 837e280 |
-| clk_core setup, top, slow corner | slack >= 0 | -0.785 ns (sign-off, band to spine paths, mended in the RTL since) | top run 15, 11a50de |
-| hold, top, fast corner | slack >= 0 | -0.078 ns (sign-off, 133 endpoints) | top run 14, 0213ad5 |
-| clk_core insertion, through the hierarchy | 5.1 ns | 3.935 ns (flat check) | top run 14 |
-| clk_core skew, all sinks of both levels | 0.8 ns | 0.925 ns (flat check); run 18: 0.648 ns after the tree, 1.425 ns after the global route's repairs (estimates) | top run 14; top run 18 |
+| clk_core setup, top, slow corner | slack >= 0 | +0.011 ns (sign-off) | top run 19, f2ee895 |
+| hold, top, fast corner | slack >= 0 | +0.024 ns (sign-off) | top run 19, f2ee895 |
+| flat timing, both levels, every mode and corner | slack >= 0 | -0.086 ns setup (AHB read data to its west pin), -0.061 ns hold (35 AXI inputs of channel 2, fast corner) | top run 19b, e04901b |
+| clk_core insertion, through the hierarchy | 5.1 ns | 4.198 ns (flat check) | top run 19b, e04901b |
+| clk_core skew, all sinks of both levels | 0.8 ns | 0.778 ns (flat check, 12,107 registers and SRAM clock pins) | top run 19b, e04901b |
 | engine clock skew | within the 0.8 ns | 0.32 ns (sign-off) | engine route 6, 837e280 |
 | utilization, engine at freeze | 53% | 52.79% placed | engine route 6, 837e280 |
 | utilization, top at freeze | 52% | 51.77% placed | top run 18, a645810 |
 | die area goals | engine 1.025 mm2, top 6.22 mm2 | engine 1.020 mm2, top 6.192 mm2 | engine route 6; top run 18 |
 | plain channels | 30 um | 29.82 um | top run 18, a645810 |
 | static IR drop, engine share | 1.5% | 0.115% | engine route 6, 837e280 |
-| static IR drop, top share | 1.5% | 0.20% VDD, 0.17% VSS | top run 14, 0213ad5 |
+| static IR drop, top share | 1.5% | 0.16% VDD, 0.18% VSS (sign-off) | top run 19, f2ee895 |
 | DRC and LVS, engine | clean | clean | engine route 6, 837e280 |
-| DRC and LVS, top | clean | 3 M3.b markers and 1 LVS fault at the engines' pin edges (abstract since changed) | top run 14, 0213ad5 |
+| DRC and LVS, top | clean | 7 M5.d (Metal5 minimum area) markers, all on the three open trunk nets and none elsewhere in the seven of eight rule decks that had finished when this was written; LVS: 3 opens on run 19, clean on run 19b | top run 19, f2ee895; top run 19b, e04901b |
 | power, engine, workload | | 12.17 mW | engine route 6, 837e280 |
+| power, top, workload | | 70.59 mW (sign-off, each engine counted at its own 12.17 mW) | top run 19b, e04901b |
 | throughput, all four engines coding | 472 Mbin/s | 472.26 Mbin/s | bench at 7802fa8 (top's RTL sign-off items, run 18) |
 | throughput, whole workload | 300 Mbin/s | 434.52 Mbin/s | bench at 7802fa8 |
 | cells, engine (estimate 16,000) | at most 48,000 synthesized | 9,391 with FWD_DEPTH 16 | engine route 6, 837e280 |
@@ -54,7 +57,7 @@ commits given; `runs/` has a record of each.
 | coverage, engine | 90% lines and branches | 99.4%, 98.8% | engine route 6, 837e280 |
 | coverage, top | 90% lines and branches | 99.6%, 99.0% | top RTL items at 7802fa8 |
 | mutants, engine | 85% of 30, 70% of 20 in control | 96.7%, 90% | engine route 6, 837e280 |
-| mutants, top | 85% of 30, 70% of 20 in control | 86.7%, 85% | top RTL items at 7802fa8 |
+| mutants, top | 85% of 30, 70% of 20 in control | 86.7%, 90% | top run 19 sign-off, f2ee895 |
 
 ## What is closed and what is open
 
@@ -63,26 +66,31 @@ both levels with all 17 SRAMs at size, the self-checking bench (all twelve runs 
 the engine from synthesis to GDS and views with its sign-off, the sky130 reference, the hand-off scripts
 (`make handoff`: GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode and a manifest), the
 integration notes, and the project's own checks (four-state run, kit comparison, flat timing, clock skew, scan
-shift, floorplan targets), each seen to fail once on a bad input.
+shift, floorplan targets), each seen to fail once on a bad input. On the top, sign-off's timing, clocks, power,
+IR drop and antenna checks pass (run 19), the flat clock check passes at 4.198 ns of insertion and 0.778 ns of
+skew (run 19b), and the scan shift runs through all 22 chains of the top and the 4 of the engine (run 19).
 
 Open, each with its figure in `signoff/pending`:
 
-- The top is not signed off. Top run 18, on the frozen RTL and engine route 6, is the first top run of the
-  present flow. It reached the hold stage after global routing (setup +0.05 ns, hold -0.37 ns on the routed
-  estimate), after four stops on the router's incremental mode that are now mended in the flow. Its global-route
-  repairs changed clock nets: the top's flops spread from 1.92 to 4.88 ns (3.16 to 3.81 ns after the tree), and
-  the cause is not found yet. Detailed routing, the repair after it and every sign-off check are
-  still to run on it (`runs/top_detail_route.rst`).
+- The top is not signed off. Run 19's whole sign-off passed timing at every corner and mode but failed
+  electrical limits: 13 pins over their capacitance limit at the slow corner (worst 735 fF against 600 fF on a
+  buffer that placement repair put on a long net), 2 over the slew limit, and B_DOUT[19] of channel 2's staging
+  SRAM at 90 fF against 64 fF, because placement pulls the staging data registers south of the SRAM toward the
+  engine link, 230 um from the SRAM's pins. Route repair runs one round of electrical repair, and its detailed
+  route lengthens some nets again.
+- DRC has not been run on run 19b, and on run 19 the deck of well, implant and device rules had not finished
+  when this page was written; the other seven decks found only the 7 markers at the open trunk nets.
+- The flat timing check across both levels misses by 0.086 ns of setup on the AHB read data path to its west
+  pin and by 0.061 ns of hold at the fast corner on channel 2's AXI inputs, where the engines' flat clock moves
+  the port budgets' reference register (run 19b). Sign-off, which times the engines by their Liberty views,
+  passes both.
 - The top's AHB-Lite slave, register file and rate-control registers place in the spine, up to 2,067 um from
   their west-edge pins, against the floorplan check's 900 um. A placement step that moves them to the band's west
   end exists (`flow/margam_cabac/west_edge.tcl`), but the west end is half full of channel 0's logic and the move
   cost 1.9 ns there, so it is not in the flow.
-- The top's last whole sign-off (run 14) found DRC and LVS faults at the engines' pin edges. The engine's abstract
-  now obstructs that strip except a lane at each pin; a routed top has not been checked with it.
-- The hand-off views and their manifest have been built from runs 14 and 15 only; release 1.0 waits for a top
-  that passes.
-- Noticed and left: the top's mutant 99 (the message receiver's reset branch) survives for want of a test that
-  refuses a PUSH right after a fab reset that meets an accepted one (`runs/mutants.rst`).
+- Run 19b is run 19 with the open-net stages run on a copy of its folder; the committed flow runs the same
+  stages, but a whole `make signoff` from an empty build has not been run on it. The hand-off views, their
+  manifest and release 1.0 wait for a top that passes.
 
 ## Using the repository
 
