@@ -93,3 +93,20 @@ register and SRAM clock pins: the engines' registers span 3.010 to 3.637 ns and 
 top's own clock report on the routed database gives 2.729 to 3.557 ns (0.828 ns) with the engine's Liberty
 insertion in place of its netlist. The scan shift simulation passed every chain of the routed top (22 chains,
 12,543 flops) and of the engine.
+
+
+Top run 19b
+===========
+
+On top run 19b (engine route 6, the open trunk nets routed again, e04901b), with TOP_DIR pointed at that run's
+folder, the clock check passed and the flat timing check did not::
+
+    clock_skew insertion 4.198 ns (limit 5.100), skew 0.778 ns (limit 0.800) over 12107 registers and SRAM clock pins
+    timing flat-func-slow setup WNS -0.086 TNS -0.086
+    timing flat-func-fast hold WNS -0.061 TNS -0.627
+    timing flat-func-fast hold across endpoints    756 failing     3 WNS   -0.004 TNS -0.007
+
+The setup miss is the AHB read data path from the register file to ahb_hrdata[2]; the hold misses are channel 2's
+AXI inputs, which fail only with the engines flat. Run 19 itself could not be checked, since its three open
+trunk nets left 8 driven pins without parasitics and both scripts stopped on them. The record of both runs is in
+`top_detail_route`_.
