@@ -108,5 +108,5 @@ folder, the clock check passed and the flat timing check did not::
 
 The setup miss is the AHB read data path from the register file to ahb_hrdata[2]; the hold misses are channel 2's
 AXI inputs, which fail only with the engines flat. Run 19 itself could not be checked, since its three open
-trunk nets left 8 driven pins without parasitics and both scripts stopped on them. The record of both runs is in
-`top_detail_route`_.
+trunk nets left 8 driven pins without parasitics and both scripts stopped on them. Both runs are recorded with
+the top's detailed routing, under Run 19.
