@@ -208,7 +208,7 @@ apply at that stage. Each run that decided something has a record of its own.
      - 0
      - +0.024 (sign-off)
      - 0
-     - 7 (M5.d, seven of eight decks)
+     - 7 (M5.d)
      - 5,144,710 with the blocks
      - `top_detail_route`_
    * - top run 19b (run 19 with its open nets routed again)

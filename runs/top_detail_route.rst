@@ -318,7 +318,7 @@ runs, the equivalence and RTL comparisons and the rest of the logic checks::
     func fast_1p32V_m40C   setup +2.8785 ns   hold +0.0244 ns
     shift slow_1p08V_125C  setup +16.6629 ns  hold +0.0493 ns
 
-It failed routing, parasitics and LVS on one fault, and electrical on another. Route repair's detailed route had
+It failed routing, parasitics, LVS and DRC on one fault, and electrical limits on another. Route repair's detailed route had
 left three of the six clock-trunk nets open, though it reported no violation; they had been whole after the first
 detailed route::
 
@@ -394,7 +394,12 @@ the port budgets count from moves (-0.007 ns with the engines' views).
    :width: 600
 
 Run 19 after route repair (TopMetal2 hidden). Not yet run on either: a whole `make signoff` from an empty build,
-and DRC on run 19b. On run 19, seven of sign-off's eight DRC decks had finished when this record was written
-and found 7 Metal5 minimum-area markers (M5.d), all at the broken ends of the three open trunk nets, and none at
-the engines' pin edges, where run 14 had its M3.b markers; the deck of well, implant and device rules was still
-running.
+and DRC on run 19b. On run 19, DRC (2 h 34 min) found 7 Metal5 minimum-area markers (M5.d), all at the broken
+ends of the three open trunk nets, and none at the engines' pin edges, where run 14 had its M3.b markers::
+
+    fail rule/M5.d: 7 of 'Min. Metal5 area (um2) = 0.144' at (1530.72, 1294.02) in margam_cabac, ...
+    SIGNOFF FAIL margam_cabac (not signed off): 18 passed; failed: gatesim, equiv, rtl, routing, antenna, drc,
+      lvs, parasitics, slack, clocks; open: electrical, levels, record
+
+Of those, gatesim, equiv, rtl, antenna, slack and clocks failed only on pending rows that no longer had a miss
+under them, and levels read the engine's sign-off of 837e280, whose inputs predate the top's last RTL changes.

@@ -44,7 +44,7 @@ runs named beside them, at the commits given; `runs/` has a record of each.
 | static IR drop, engine share | 1.5% | 0.115% | engine route 6, 837e280 |
 | static IR drop, top share | 1.5% | 0.16% VDD, 0.18% VSS (sign-off) | top run 19, f2ee895 |
 | DRC and LVS, engine | clean | clean | engine route 6, 837e280 |
-| DRC and LVS, top | clean | 7 M5.d (Metal5 minimum area) markers, all on the three open trunk nets and none elsewhere in the seven of eight rule decks that had finished when this was written; LVS: 3 opens on run 19, clean on run 19b | top run 19, f2ee895; top run 19b, e04901b |
+| DRC and LVS, top | clean | 7 M5.d (Metal5 minimum area) markers, all on the three open trunk nets and none elsewhere (density not checked); LVS: 3 opens on run 19, clean on run 19b | top run 19, f2ee895; top run 19b, e04901b |
 | power, engine, workload | | 12.17 mW | engine route 6, 837e280 |
 | power, top, workload | | 70.59 mW (sign-off, each engine counted at its own 12.17 mW) | top run 19b, e04901b |
 | throughput, all four engines coding | 472 Mbin/s | 472.26 Mbin/s | bench at 7802fa8 (top's RTL sign-off items, run 18) |
@@ -78,8 +78,8 @@ Open, each with its figure in `signoff/pending`:
   SRAM at 90 fF against 64 fF, because placement pulls the staging data registers south of the SRAM toward the
   engine link, 230 um from the SRAM's pins. Route repair runs one round of electrical repair, and its detailed
   route lengthens some nets again.
-- DRC has not been run on run 19b, and on run 19 the deck of well, implant and device rules had not finished
-  when this page was written; the other seven decks found only the 7 markers at the open trunk nets.
+- DRC has not been run on run 19b. On run 19 it found only the 7 minimum-area markers at the open trunk nets,
+  none at the engines' pin edges, where run 14 had its M3.b markers.
 - The flat timing check across both levels misses by 0.086 ns of setup on the AHB read data path to its west
   pin and by 0.061 ns of hold at the fast corner on channel 2's AXI inputs, where the engines' flat clock moves
   the port budgets' reference register (run 19b). Sign-off, which times the engines by their Liberty views,
