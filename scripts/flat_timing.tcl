@@ -173,7 +173,7 @@ without_warnings parasitics $text
 
 # Every driver with a load must be annotated.
 source flow/scripts/annotation.tcl
-set unannotated [unannotated_nets]
+set unannotated [unannotated_pins]
 if {[llength $unannotated]} {
   error "[llength $unannotated] driven nets without parasitics, first [lrange $unannotated 0 4]"
 }

@@ -1,8 +1,13 @@
-# Driven nets that the loaded parasitics leave out
+# Driven pins that the loaded parasitics leave out, with their nets in NETS_VAR
+# when given
 # An open in a routed wire splits the extracted network, so the pins beyond it
 # are reported unannotated. Unread ports and unused SRAM outputs drive nothing
 # and are left out. Works in openroad and sta.
-proc unannotated_nets {} {
+proc unannotated_pins {{nets_var ""}} {
+  if {$nets_var ne ""} {
+    upvar 1 $nets_var nets
+    set nets {}
+  }
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
   set text [sta::redirect_string_end]
@@ -24,6 +29,9 @@ proc unannotated_nets {} {
     if {[llength $net] && $net ne "NULL" &&
         [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
       lappend found $name
+      if {$nets_var ne "" && [get_full_name $net] ni $nets} {
+        lappend nets [get_full_name $net]
+      }
     }
   }
   return $found

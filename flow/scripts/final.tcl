@@ -20,7 +20,7 @@ extract_corners $stage_dir/6_final
 # Route repair's detailed route left three of the top's clock-trunk nets open
 # (run 19), and nothing before extraction saw it.
 source flow/scripts/annotation.tcl
-set unannotated [unannotated_nets]
+set unannotated [unannotated_pins]
 if {[llength $unannotated]} {
   error "[llength $unannotated] driven pins outside their net's extracted network (an open wire), first [lrange $unannotated 0 4]"
 }

@@ -15,19 +15,11 @@ foreach corner $::corners {
 }
 
 set block [ord::get_db_block]
-set open {}
-foreach name [unannotated_nets] {
-  if {[llength [get_ports -quiet $name]]} {
-    set net [get_nets $name]
-  } else {
-    set net [get_nets -of_objects [get_pins $name]]
-  }
-  dict set open [get_full_name $net] 1
-}
-puts "open nets: [llength [dict keys $open]] [dict keys $open]"
+unannotated_pins open
+puts "open nets: [llength $open] $open"
 
-if {[dict size $open]} {
-  foreach name [dict keys $open] {
+if {[llength $open]} {
+  foreach name $open {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getWire] eq "NULL" || ![llength [$net getGuides]]} {
       error "open net $name has no wire or no guides to route it again"
