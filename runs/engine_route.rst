@@ -288,3 +288,15 @@ The figures in ``runs/signoff.csv`` were not recorded again; ``record`` found th
 
 .. image:: images/engine_run6.png
    :width: 600
+
+Run 6 signed off again
+----------------------
+
+Top run 19b's levels check refused engine route 6's report of 837e280, whose inputs include the top's RTL, which
+changed after it (7eb61d0, 7802fa8), and the bench, which gained the fab_reset test. The engine's whole sign-off
+was run again on the same database, from a worktree of f23f8bc with the cached build::
+
+    SIGNOFF PASS cabac_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The figures did not move (mutants 96.7% and 90%, power 12.17 mW, 9,391 synthesized cells). Its report now stands
+where the top's configuration reads it; no top run has been judged against it yet.

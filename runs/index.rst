@@ -101,6 +101,16 @@ apply at that stage. Each run that decided something has a record of its own.
      - 0
      - 232,602 cells
      - `engine_route`_
+   * - engine route 6, signed off again
+     - f23f8bc
+     - whole sign-off (pass)
+     - +0.083
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 232,602 cells
+     - `engine_route`_
    * - top placement
      - e73b44e
      - detailed placement

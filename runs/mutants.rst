@@ -244,3 +244,9 @@ out. Mutant 99 was drawn again and is now caught by the fab_reset run. The survi
 (the packer's end flag without reset), 7 (bit 22 of the size check's byte count), 20 (the AHB slave's state
 constant), 26 (the record receiver's acknowledge pulse), 100 (the size check's ``!room``) and 106 (channel 1's
 unreset start register), each analysed in the sections above.
+
+The fab_reset test has three known weaknesses. Its catch rests on the interface's minimum of four clk_fab cycles
+for an accepted PUSH: the mutant gives 3 wait states and the real RTL at least 7. The stale response itself is
+never seen, since every good PUSH after a reset is accepted; a PUSH refused by the core (queue full) right after
+such a reset would show it, but filling the queue at every offset costs too much simulated time. And the sweep
+holds rst_fab_n low for two clk_fab cycles, where the interface asks for at least three.

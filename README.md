@@ -14,7 +14,7 @@ The top after route repair (run 19, TopMetal2 hidden): the band with the four AX
 along the north edge, the four engines 2x2, and the spine between them with the (m,n) table at mid-height.
 
 **Status: the engine is signed off, the top is not.** The engine of route 6 (commit 837e280) gives SIGNOFF PASS in
-a whole run from a clean checkout, 29 checks passed, and again at f23f8bc on the present RTL and bench (30 checks
+a whole run from a clean checkout, 29 checks passed, and again at f23f8bc on the present RTL and bench, on the cached database (30 checks
 passed). The top's run 19, on the frozen RTL (7802fa8) and the views of engine route 6, is the first top to pass
 sign-off's setup and hold in every mode and corner (+0.011 ns setup, +0.024 ns hold), with the clocks, power, IR
 drop, antenna, bench, coverage, mutant, equivalence and RTL checks. Its whole run (at f2ee895) still fails on two
@@ -39,23 +39,23 @@ runs named beside them, at the commits given; `runs/` has a record of each.
 | engine clock skew | within the 0.8 ns | 0.32 ns (sign-off) | engine route 6, 837e280 |
 | utilization, engine at freeze | 53% | 52.79% placed | engine route 6, 837e280 |
 | utilization, top at freeze | 52% | 51.77% placed | top run 18, a645810 |
-| die area goals | engine 1.025 mm2, top 6.22 mm2 | engine 1.020 mm2, top 6.192 mm2 | engine route 6; top run 18 |
+| die area goals | engine 1.025 mm2, top 6.22 mm2 | engine 1.020 mm2, top 6.192 mm2 | engine route 6, 837e280; top run 19, f2ee895 |
 | plain channels | 30 um | 29.82 um | top run 18, a645810 |
 | static IR drop, engine share | 1.5% | 0.115% | engine route 6, 837e280 |
 | static IR drop, top share | 1.5% | 0.16% VDD, 0.18% VSS (sign-off) | top run 19, f2ee895 |
 | DRC and LVS, engine | clean | clean | engine route 6, 837e280 |
 | DRC and LVS, top | clean | 7 M5.d (Metal5 minimum area) markers, all on the three open trunk nets and none elsewhere (density not checked); LVS: 3 opens on run 19, clean on run 19b | top run 19, f2ee895; top run 19b, e04901b |
 | power, engine, workload | | 12.17 mW | engine route 6, 837e280 |
-| power, top, workload | | 70.59 mW (sign-off, each engine counted at its own 12.17 mW) | top run 19b, e04901b |
-| throughput, all four engines coding | 472 Mbin/s | 472.26 Mbin/s | bench at 7802fa8 (top's RTL sign-off items, run 18) |
-| throughput, whole workload | 300 Mbin/s | 434.52 Mbin/s | bench at 7802fa8 |
+| power, top, workload | | 70.57 mW (sign-off: 49.25 mW in the engines and SRAMs, each engine at its own 12.17 mW, 10.38 mW clock, 0.009 mW leakage) | top run 19, f2ee895 |
+| throughput, all four engines coding | 472 Mbin/s | 472.26 Mbin/s | bench in top run 19's sign-off, f2ee895 |
+| throughput, whole workload | 300 Mbin/s | 434.52 Mbin/s | bench in top run 19's sign-off, f2ee895 |
 | cells, engine (estimate 16,000) | at most 48,000 synthesized | 9,391 with FWD_DEPTH 16 | engine route 6, 837e280 |
 | cells, top (estimate 12,000) | at most 36,000 synthesized | 18,917 | top run 18 synthesis, a645810 |
-| scan chains, top | about 1,000 flops | 921 to 924 flops (5 clk_core chains), 506 (clk_fab) | top run 18, a645810 |
+| scan chains, top | about 1,000 flops | 921 to 924 flops (5 clk_core chains), 506 (clk_fab), shift simulation passes | top run 19, f2ee895 |
 | bench on both kits' memory models | identical streams and cycles | identical, 12 runs | kit comparison at 7802fa8 |
 | sky130 reference at 85 MHz, ss 1.60 V 100 C | slack >= 0, all mapped | +4.510 ns clk_core, +2.446 ns clk_fab, all mapped | sky130 reference at 7802fa8 |
 | coverage, engine | 90% lines and branches | 99.4%, 98.8% | engine route 6, 837e280 |
-| coverage, top | 90% lines and branches | 99.6%, 99.0% | top RTL items at 7802fa8 |
+| coverage, top | 90% lines and branches | 99.6%, 99.0% | top run 19 sign-off, f2ee895 |
 | mutants, engine | 85% of 30, 70% of 20 in control | 96.7%, 90% | engine route 6, 837e280 |
 | mutants, top | 85% of 30, 70% of 20 in control | 86.7%, 90% | top run 19 sign-off, f2ee895 |
 
