@@ -14,16 +14,16 @@ The top after route repair (run 19, TopMetal2 hidden): the band with the four AX
 along the north edge, the four engines 2x2, and the spine between them with the (m,n) table at mid-height.
 
 **Status: the engine is signed off, the top is not.** The engine of route 6 (commit 837e280) gives SIGNOFF PASS in
-a whole run from a clean checkout, 29 checks passed, and again at f23f8bc on the present RTL and bench, on the cached database (30 checks
-passed). The top's run 19, on the frozen RTL (7802fa8) and the views of engine route 6, is the first top to pass
-sign-off's setup and hold in every mode and corner (+0.011 ns setup, +0.024 ns hold), with the clocks, power, IR
-drop, antenna, bench, coverage, mutant, equivalence and RTL checks. Its whole run (at f2ee895) still fails on two
-faults. Three clock-trunk nets left open by route repair's detailed route failed routing, parasitics, LVS and DRC
-(7 Metal5 minimum-area markers at their broken ends); the flow now finds such nets on the extraction and routes
-them again (e04901b), and on that database (run 19b) routing, parasitics and LVS pass. The electrical misses (13
-pins over their capacitance limit, 2 over the slew limit, one staging SRAM output at 90 fF against 64 fF) and the
-west-edge logic in the spine stay open, and every miss stands in `signoff/pending`. The figures below come from the
-runs named beside them, at the commits given; `runs/` has a record of each.
+a whole run from a clean checkout, 29 checks passed, and again at f23f8bc on the present RTL and bench, on the
+cached database (30 checks passed). The top's run 19, on the frozen RTL (7802fa8) and the views of engine route 6,
+is the first top to pass sign-off's setup and hold in every mode and corner (+0.011 ns setup, +0.024 ns hold), with
+the clocks, power, IR drop, antenna, bench, coverage, mutant, equivalence and RTL checks. Its whole run (at
+f2ee895) still fails on two faults. Three clock-trunk nets left open by route repair's detailed route failed
+routing, parasitics, LVS and DRC (7 Metal5 minimum-area markers at their broken ends); the flow now finds such nets
+on the extraction and routes them again (e04901b), and on that database (run 19b) routing, parasitics and LVS pass.
+The electrical misses (13 pins over their capacitance limit, 2 over the slew limit, one staging SRAM output at 90
+fF against 64 fF) and the west-edge logic in the spine stay open, and every miss stands in `signoff/pending`. The
+figures below come from the runs named beside them, at the commits given; `runs/` has a record of each.
 
 ## Targets and results
 
