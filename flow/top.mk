@@ -74,8 +74,13 @@ flow-top-pdn:
 	$(call STAGE_RUN,2_3_pdn,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV),flow/margam_cabac/pdn.tcl,\
 	  $(TOP_FLOW_DIR)/2_2_scan.odb $(TOP_ENGINE_LIBS))
 
+# The west-end step of global placement (flow/margam_cabac/west_edge.tcl) runs
+# only when TOP_WEST_DENSITY is given, the density of its box (0.65 in the
+# recorded attempt). It is left out of the flow: see runs/top_placement.rst.
+TOP_WEST_DENSITY ?=
 flow-top-global-place:
-	$(call STAGE_RUN,3_1_place,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV),flow/scripts/global_place.tcl,\
+	$(call STAGE_RUN,3_1_place,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV) $(if $(TOP_WEST_DENSITY),WEST_DENSITY=$(TOP_WEST_DENSITY)),\
+	  flow/margam_cabac/global_place.tcl,\
 	  $(TOP_FLOW_DIR)/2_3_pdn.odb $(TOP_ENGINE_LIBS))
 
 flow-top-scan-chains:
@@ -152,12 +157,16 @@ flow-top-route-repair:
 	  $(TOP_FLOW_DIR)/5_3_route.odb $(call SPEF_FILES,$(TOP_FLOW_DIR)/5_3_route) $(TOP_ENGINE_LIBS))
 	$(call STAGE_RUN,5_4_extract,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV) EXTRACT_STAGE=5_4_repair,flow/scripts/extract.tcl,\
 	  $(TOP_FLOW_DIR)/5_4_repair.odb $(TOP_ENGINE_LIBS),$(call SPEF_FILES,$(TOP_FLOW_DIR)/5_4_repair))
-	$(call STAGE_RUN,5_5_opens,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV),flow/scripts/route_opens.tcl,\
+	$(call STAGE_RUN,5_5_electrical,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV),flow/margam_cabac/route_electrical.tcl,\
 	  $(TOP_FLOW_DIR)/5_4_repair.odb $(call SPEF_FILES,$(TOP_FLOW_DIR)/5_4_repair) $(TOP_ENGINE_LIBS))
+	$(call STAGE_RUN,5_5_extract,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV) EXTRACT_STAGE=5_5_electrical,flow/scripts/extract.tcl,\
+	  $(TOP_FLOW_DIR)/5_5_electrical.odb $(TOP_ENGINE_LIBS),$(call SPEF_FILES,$(TOP_FLOW_DIR)/5_5_electrical))
+	$(call STAGE_RUN,5_6_opens,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV) OPENS_FROM=5_5_electrical,flow/scripts/route_opens.tcl,\
+	  $(TOP_FLOW_DIR)/5_5_electrical.odb $(call SPEF_FILES,$(TOP_FLOW_DIR)/5_5_electrical) $(TOP_ENGINE_LIBS))
 
 flow-top-final:
-	$(call STAGE_RUN,6_final,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV) FINAL_FROM=5_5_opens,flow/scripts/final.tcl,\
-	  $(TOP_FLOW_DIR)/5_5_opens.odb $(TOP_ENGINE_LIBS),\
+	$(call STAGE_RUN,6_final,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV) FINAL_FROM=5_6_opens,flow/scripts/final.tcl,\
+	  $(TOP_FLOW_DIR)/5_6_opens.odb $(TOP_ENGINE_LIBS),\
 	  $(addprefix $(TOP_FLOW_DIR)/6_final.,odb def v sdc) $(call SPEF_FILES,$(TOP_FLOW_DIR)/6_final))
 
 # GDS

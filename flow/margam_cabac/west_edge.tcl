@@ -4,7 +4,11 @@
 # spine, some 1.4 mm from their pins on the west edge. A placement region,
 # fenced or only suggested, stops timing-driven placement (RSZ-2008), so their
 # cells are moved to the band's west end after global placement instead,
-# keeping their arrangement.
+# keeping their arrangement. Moved into all of the band above staging SRAM 0
+# and legalized there, they displaced channel 0's logic, which cost 1.9 ns.
+# So they take a box of their own at the west edge, sized to their area at
+# WEST_DENSITY, and the caller holds them there while global placement places
+# the rest again around them. The moved cells are left in ::west_moved.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set stage_box [[find_macro *u_channel0*u_stage_ram*] getBBox]
@@ -13,15 +17,14 @@ if {[$stage_box yMin] < [$engine_box yMax]} {
   error "staging SRAM 0 is not in the band above u_engine0"
 }
 
-# Target box
-# From the core's west edge to the east end of staging SRAM 0, and from the
-# first row over that SRAM to the core's top.
+# Target box: from the first row over staging SRAM 0 to the core's top, and
+# from the core's west edge as far east as the cells' area at WEST_DENSITY
+# needs (computed below, once the cells are known).
 set west_x1 [$core xMin]
-set west_x2 [$stage_box xMax]
 set west_y1 [$core yMax]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] >= [$stage_box yMax] && [$box xMin] < $west_x2 && [$box xMax] > [$stage_box xMin]} {
+  if {[$box yMin] >= [$stage_box yMax] && [$box xMin] < [$stage_box xMax] && [$box xMax] > [$stage_box xMin]} {
     set west_y1 [expr {min($west_y1, [$box yMin])}]
   }
 }
@@ -38,6 +41,11 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set west_area [expr {$west_area + [$master getWidth] / 1000.0 * [$master getHeight] / 1000.0}]
   }
+}
+
+set west_x2 [expr {$west_x1 + round($west_area / $::env(WEST_DENSITY) / (($west_y2 - $west_y1) / 1000.0) * 1000)}]
+if {$west_x2 > [$stage_box xMax]} {
+  error "the west-end cells need more than the band above staging SRAM 0"
 }
 
 # Top-level buffers and inverters that placement put on the nets of these
@@ -158,8 +166,4 @@ puts [format "west end: %d cells (%.0f um2) and %d buffers moved into (%.2f %.2f
   [llength $west_cells] $west_area [llength $followers] \
   [expr {$west_x1 / 1000.0}] [expr {$west_y1 / 1000.0}] [expr {$west_x2 / 1000.0}] [expr {$west_y2 / 1000.0}]]
 
-# Legalized at once, so that placement repair sees the cells where they will
-# stay. Repairs made while the moved cells overlapped the band's own logic
-# were undone when detailed placement later spread them.
-move_off_blocks
-detailed_placement
+set ::west_moved [concat $west_cells $followers]
