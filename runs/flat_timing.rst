@@ -110,3 +110,27 @@ The setup miss is the AHB read data path from the register file to ahb_hrdata[2]
 AXI inputs, which fail only with the engines flat. Run 19 itself could not be checked, since its three open
 trunk nets left 8 driven pins without parasitics and both scripts stopped on them. Both runs are recorded with
 the top's detailed routing, under Run 19.
+
+Port budget references (top run 19c, flow at 0bb1355, check at the next commit)
+================================================================================
+
+The port budgets stand against the mean clock arrival of the top's own registers, the register nearest it being
+the reference (the SDC asks the sign-off tool's at_mean_arrival). The top's timing views and the integration
+notes give the chip that reference. With the engines flat, their some 7,500 registers counted into the mean as
+well, so the flat sessions timed the ports against another register, and channel 2's AXI inputs missed hold by
+0.061 ns at the fast corner in the flat view only (run 19b). Each flat session now takes the registers that the
+top view's session of its mode and corner chose (``FLAT_OUT/top-MODE-CORNER.reference``), and stops when that
+file is missing or names no register for a clock that the SDC asks about (both seen once: ``cannot read
+.../top-func-fast.reference`` and ``the top view chose no reference register for clk_fab``). On run 19c (run 19
+carried through the open-net and final stages by make, in the main build)::
+
+    timing flat-func-fast hold WNS -0.007 TNS -0.021
+    timing flat-func-slow setup WNS -0.086 TNS -0.086
+    timing flat-func-slow hold WNS -0.000 TNS -0.000
+    flat_timing flat-func-fast FAIL: hold WNS -0.007
+
+The references are u_channel0/u_reader/axi_araddr[18] (clk_core, fast), u_channel1/u_reader/words_left[12]
+(clk_core, slow) and u_reg_file/fifo_entry[126] (clk_fab). The fast hold miss is now 7 ps on axi2_rdata[28] into
+u_channel2/u_reader/stage_data[28], a path of the top alone, whose capture clock runs 7 ps later with the
+engines' clock pins loaded by their netlists; the setup miss is unchanged (the AHB read data from the register
+file in the spine to ahb_hrdata[2]).

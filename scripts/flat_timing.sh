@@ -15,7 +15,7 @@ if [ "${1:-}" = "--bad" ]; then
   sessions="func-slow"
 fi
 mkdir -p $out
-rm -f $out/*.log $out/*.rc $out/*.summary $out/*.tsv $out/*.rpt
+rm -f $out/*.log $out/*.rc $out/*.summary $out/*.tsv $out/*.rpt $out/*.reference
 export FLAT_OUT=$out
 
 if [ $bad = 1 ]; then

@@ -184,8 +184,62 @@ if {[llength $unannotated]} {
 # The SDC bounds the reset at the engines' rst_core_n pins, which are leaf pins of
 # the top but hierarchical ones here: sta skips them, and the paths go on to the
 # engines' reset synchronizers, which the same bound from rst_core_n covers.
+#
+# Port budgets stand against the mean clock arrival of the top's own registers,
+# the register nearest it being the reference (the sign-off tool's
+# at_mean_arrival, which the SDC calls). That is what the top's timing views
+# and the integration notes give the chip. With the engines flat, their 7,500
+# registers would count into the mean too and move the reference, so each
+# flat session takes the reference registers that the top view's session of
+# its mode and corner chose, by name, and stops if it finds none or they are
+# not used.
 set ::clock_tree_built 1
+set reference_file $out/top-$mode-$corner.reference
+if {$view eq "flat"} {
+  set ::flat_references {}
+  set handle [open [readable $reference_file]]
+  while {[gets $handle line] >= 0} {
+    lassign $line clock pin
+    dict set ::flat_references $clock $pin
+  }
+  close $handle
+  if {![dict size $::flat_references]} {
+    error "$reference_file names no reference register"
+  }
+  set ::flat_references_used 0
+  proc flat_reference {clock} {
+    if {![dict exists $::flat_references $clock]} {
+      error "the top view chose no reference register for $clock"
+    }
+    incr ::flat_references_used
+    return [list -clock $clock -reference_pin [get_pins [dict get $::flat_references $clock]]]
+  }
+  # After the SDC sources the tool's helper, at_mean_arrival answers with the
+  # top view's register.
+  proc flat_reference_hook {command code result op} {
+    if {[string match "*/signoff/sdc.tcl" [lindex $command end]]} {
+      rename ::at_mean_arrival {}
+      proc ::at_mean_arrival {clock} {
+        return [flat_reference $clock]
+      }
+    }
+  }
+  trace add execution source leave flat_reference_hook
+}
 set text [captured {read_sdc $sdc_file}]
+if {$view eq "flat"} {
+  trace remove execution source leave flat_reference_hook
+  if {!$::flat_references_used} {
+    error "the SDC took no port budget reference from the top view"
+  }
+} else {
+  set handle [open $reference_file w]
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    puts $handle [list [lindex [split $key ,] 0] [get_full_name $::clock_arrival::chosen($key)]]
+  }
+  close $handle
+}
+puts "timing $session port budget references: [exec cat $reference_file]"
 without_warnings constraints $text {
   {'u_engine[0-9]+/rst_core_n' is not a valid endpoint}
   {No common period was found between clocks clk_core and clk_fab}
