@@ -10,12 +10,15 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLO
   DESIGN_CONFIG=$(abspath flow/margam_cabac/config.mk) WORK_HOME=$(abspath $(TOP_FLOW_DIR)/orfs) \
   BLOCK_VIEWS=$(TOP_FLOW_VIEWS)
 
+# TOP_GRT_EXACT=1 keeps the global router's region adjustments off the macros
+# (flow/margam_cabac/route_layers.tcl); it is not yet the flow's default.
 # The outline's utilization target is set 0.15 point above the 52% of the
 # specification, since the floorplan's estimate runs about 0.3 point above the
 # placed figure (run 17: 52.0% estimated, 51.7% placed).
 TOP_FLOW_ENV := LEVEL=margam_cabac STAGE_DIR=$(TOP_FLOW_DIR) FLOW_HOME=$(FLOW_HOME) BLOCK_VIEWS=$(TOP_FLOW_VIEWS) \
   SYNTH_ODB=$(TOP_SYNTH_RESULTS)/1_synth.odb SYNTH_NETLIST=$(TOP_SYNTH_RESULTS)/1_2_yosys.v \
-  PLACE_DENSITY=0.60 TOP_UTILIZATION=0.5215 SCAN_CHAINS="clk_core {16 17 18 19 20} clk_fab {21}"
+  PLACE_DENSITY=0.60 TOP_UTILIZATION=0.5215 SCAN_CHAINS="clk_core {16 17 18 19 20} clk_fab {21}" \
+  $(if $(TOP_GRT_EXACT),GRT_EXACT_CAPACITY=1)
 
 # Every stage reads the engine's timing models, so they count in every stamp.
 # The rest of the views folder (the engine's GDS, the top's own views) does not.

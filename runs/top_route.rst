@@ -89,3 +89,36 @@ corner and 0.299 ns at the fast one. The tree was balanced on placement estimate
 behind the band. A first global route stopped at antenna repair with ``[ERROR ODB-0373] Attempt to connect iterm
 to dont_touch net clk_core_east_1_net``, since the band's 760 um branch needed a diode; the clock structure's nets
 are now freed for that step.
+
+Global-route capacity over the macros (run 20, 2e25eff to 55799cf)
+------------------------------------------------------------------
+
+Run 20's first global route (2e25eff) left one gcell edge over capacity: three of engine 2's link nets ran from
+channel 2 west along Metal5 and 1.6 mm down the engines' unobstructed 10 um margin at the die's west edge,
+3 mm round, where 2 mm through the spine would do. The engines' abstract obstructs only their core, so that
+margin was open to the top. The flow now closes the die-edge margins of the engines (from the south channel's
+top to the band, every routing layer) with obstructions, which the detailed router obeys too.
+
+Reading that log also showed a fault that every top run had: the router's resource table read 44.8 million
+tracks of Metal2 and 45.0 million of Metal4 after adjustment, against 0.48 million before it, with 1,001
+warnings ``GRT-0114 Underflow in reduce: cap, reducedCap: 0, 65534``. A region adjustment on a gcell edge
+that has no capacity, as over the engines and SRAMs on the layers that they obstruct, sets that edge's capacity
+to the reduction's wrapped value (FastRoute's addAdjustment keeps the unsigned result). The top's adjustments
+(Metal2 and Metal4 across the whole core, Metal4 closed over each SRAM) did that over every engine and SRAM, so
+the global route saw free Metal2 and Metal4 across them, and its zero overflow meant little there. With the
+adjustments kept off the macros' boxes (a gcell wider) and Metal4 over the SRAMs closed by obstructions instead
+(55799cf), the table reads 261,580 Metal2 and 397,454 Metal4 tracks after adjustment, and the global route of
+run 20's placement leaves 16 of overflow (21 gcell edges)::
+
+    congestion band: 6 gcell edges over capacity, overflow 6
+    congestion spine: 2 gcell edges over capacity, overflow 2
+    congestion channels: 8 gcell edges over capacity, overflow 8
+
+Most of them sit where the wires between band and spine cross the SRAM row: at its bottom edge beside the
+staging gap (capacity 2, usage 3), and on a detour that a few band-to-spine nets then take round engine 0,
+through the west end of the channel between the engines. With Metal4 closed over the SRAMs, those wires can
+cross the row only in the staging gap, in the 12 um gaps between SRAMs and on TopMetal1 over them. Run 19 routed
+the same demand in detail with no violation, so the crossing is tight rather than impossible; making room for
+it is open. Until then the exact capacity stays behind ``TOP_GRT_EXACT=1`` and run 20 continues with the
+wrapping adjustments, as run 19 did, so that its placement changes are judged on the same global route as run
+19's. 844 GRT-0114 warnings remain with the exact capacity, but its resource table holds no wrapped value.

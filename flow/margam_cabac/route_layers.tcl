@@ -12,12 +12,16 @@
 # over the engines and SRAMs on the layers that they obstruct: the router then
 # sets that edge's capacity to the reduction's wrapped value, 65,534 tracks
 # (GRT-0114, "Underflow in reduce"), and routes freely across the macro.
-# Until run 20 the top's adjustments did that over every engine and SRAM
-# (Metal2 and Metal4 read 44.8 million tracks of derated resource against
-# 0.48 million), so the global route and its congestion map were wrong there.
-# Adjustments now cover only the parts of their region outside the macros,
-# less a gcell, and where a layer must be closed over a macro or a margin,
-# an obstruction closes it, which the detailed router obeys as well.
+# The top's adjustments did that over every engine and SRAM (Metal2 and
+# Metal4 read 44.8 million tracks of derated resource against 0.48 million),
+# so the global route and its congestion map are wrong there. With
+# GRT_EXACT_CAPACITY set, adjustments cover only the parts of their region
+# outside the macros, less a gcell, and Metal4 over the SRAMs is closed by an
+# obstruction, which the detailed router obeys as well. On run 20's placement
+# that global route leaves 16 of overflow, where the wires between band and
+# spine cross the SRAM row (runs/top_route.rst), so the flow keeps the
+# wrapping adjustments, under which run 19 routed in detail with no
+# violation, until that crossing has room.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-TopMetal1
 set_global_routing_layer_adjustment Metal2 0.2
 set_global_routing_layer_adjustment Metal3 0.45
@@ -79,6 +83,10 @@ proc free_rectangles {region boxes} {
 }
 
 proc adjust_outside_macros {region layer adjustment} {
+  if {![info exists ::env(GRT_EXACT_CAPACITY)]} {
+    set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
+    return
+  }
   foreach rectangle [free_rectangles $region $::macro_boxes] {
     set_global_routing_region_adjustment $rectangle -layer $layer -adjustment $adjustment
   }
@@ -116,7 +124,12 @@ foreach {y1 y2} [list [microns [$core yMin]] $strip_bottom $strip_top [microns [
 foreach inst [block_macros] {
   if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
     set box [$inst getBBox]
-    close_layer Metal4 [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
+    if {[info exists ::env(GRT_EXACT_CAPACITY)]} {
+      close_layer Metal4 [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
+    } else {
+      set_global_routing_region_adjustment [list [microns [$box xMin]] [microns [$box yMin]] \
+        [microns [$box xMax]] [microns [$box yMax]]] -layer Metal4 -adjustment 1.0
+    }
   }
 }
 
