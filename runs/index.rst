@@ -231,6 +231,16 @@ apply at that stage. Each run that decided something has a record of its own.
      - \-
      - 5,144,710 with the blocks
      - `top_detail_route`_
+   * - top run 19c (run 19 finished by make)
+     - 0bb1355
+     - routed, sign-off whole with --record
+     - +0.011 (sign-off)
+     - 0
+     - +0.037 (sign-off)
+     - 0
+     - 0
+     - 6,191,880 die
+     - `top_detail_route`_
    * - flat timing and clock skew, top run 14
      - 0213ad5
      - routed top, both levels flat

@@ -403,3 +403,28 @@ ends of the three open trunk nets, and none at the engines' pin edges, where run
 
 Of those, gatesim, equiv, rtl, antenna, slack and clocks failed only on pending rows that no longer had a miss
 under them, and levels read the engine's sign-off of 837e280, whose inputs predate the top's last RTL changes.
+
+Run 19c
+-------
+
+Run 19c is run 19's route-repair database carried through the open-net and final stages, the GDS, the views and
+the picture by make in the main build (the committed flow at 0bb1355, from a clean worktree), and signed off
+whole with ``--record`` (DRC included, 2 h 18 min). The open-net stage found the same three trunk nets and
+routed them again. Every check that had failed on run 19 for those nets now passes; the verdict still reads
+FAIL, but each failure is a pending row with nothing under it, and only the electrical limits stay open::
+
+    FAIL  routing      fail pending/opens: nothing fails under the pending row margam_cabac:routing:opens: remove the row
+    FAIL  drc          fail pending/rule/M5.d: nothing fails under the pending row margam_cabac:drc:rule/M5.d: remove the row
+    FAIL  levels       fail pending/*: nothing fails under the pending row margam_cabac:levels: remove the row
+    FAIL  record       note: 16 figures were written to runs/signoff.csv, not compared
+    OPEN  electrical   11 of 19 items passed
+    SIGNOFF FAIL margam_cabac (not signed off): 24 passed; failed: routing, drc, lvs, parasitics, levels, record;
+      open: electrical; not applicable: frozen, rebuilt, faults
+
+Its figures: setup +0.011 ns, hold +0.037 ns, power 70.59 mW, die 6.192 mm2, 27,015 timed endpoints, bench
+472.26 and 434.52 Mbin/s. The levels check now finds the engine's sign-off of f23f8bc, which postdates the top's
+RTL. The electrical misses are run 19's: 13 pins over their capacitance limit and 2 over the slew limit at the
+slow corner, 6 of the former staging SRAM outputs. On the same database the flat timing check, with the port
+budgets' references taken from the top view (1dc472c), gives -0.086 ns setup on the AHB read data to
+ahb_hrdata[2], through the same 1.45 mm net of place10602 that misses the capacitance and slew limits, and
+-0.007 ns hold at the fast corner (runs/flat_timing.rst).
