@@ -192,10 +192,12 @@ if {[llength $unannotated]} {
 # registers would count into the mean too and move the reference, so each
 # flat session takes the reference registers that the top view's session of
 # its mode and corner chose, by name, and stops if it finds none or they are
-# not used.
+# not used. The clock check, which reads only the clocks, leaves the SDC as
+# it is.
 set ::clock_tree_built 1
 set reference_file $out/top-$mode-$corner.reference
-if {$view eq "flat"} {
+set take_references [expr {$view eq "flat" && ![info exists ::flat_session_only]}]
+if {$take_references} {
   set ::flat_references {}
   set handle [open [readable $reference_file]]
   while {[gets $handle line] >= 0} {
@@ -227,19 +229,20 @@ if {$view eq "flat"} {
   trace add execution source leave flat_reference_hook
 }
 set text [captured {read_sdc $sdc_file}]
-if {$view eq "flat"} {
+if {$take_references} {
   trace remove execution source leave flat_reference_hook
   if {!$::flat_references_used} {
     error "the SDC took no port budget reference from the top view"
   }
-} else {
+  puts "timing $session port budget references: [dict get $::flat_references]"
+} elseif {$view eq "top"} {
   set handle [open $reference_file w]
   foreach key [lsort [array names ::clock_arrival::chosen]] {
     puts $handle [list [lindex [split $key ,] 0] [get_full_name $::clock_arrival::chosen($key)]]
   }
   close $handle
+  puts "timing $session port budget references: [exec cat $reference_file]"
 }
-puts "timing $session port budget references: [exec cat $reference_file]"
 without_warnings constraints $text {
   {'u_engine[0-9]+/rst_core_n' is not a valid endpoint}
   {No common period was found between clocks clk_core and clk_fab}

@@ -15,15 +15,16 @@ along the north edge, the four engines 2x2, and the spine between them with the 
 
 **Status: the engine is signed off, the top is not.** The engine of route 6 (commit 837e280) gives SIGNOFF PASS in
 a whole run from a clean checkout, 29 checks passed, and again at f23f8bc on the present RTL and bench, on the
-cached database (30 checks passed). The top's run 19, on the frozen RTL (7802fa8) and the views of engine route 6,
-is the first top to pass sign-off's setup and hold in every mode and corner (+0.011 ns setup, +0.024 ns hold), with
-the clocks, power, IR drop, antenna, bench, coverage, mutant, equivalence and RTL checks. Its whole run (at
-f2ee895) still fails on two faults. Three clock-trunk nets left open by route repair's detailed route failed
-routing, parasitics, LVS and DRC (7 Metal5 minimum-area markers at their broken ends); the flow now finds such nets
-on the extraction and routes them again (e04901b), and on that database (run 19b) routing, parasitics and LVS pass.
-The electrical misses (13 pins over their capacitance limit, 2 over the slew limit, one staging SRAM output at 90
-fF against 64 fF) and the west-edge logic in the spine stay open, and every miss stands in `signoff/pending`. The
-figures below come from the runs named beside them, at the commits given; `runs/` has a record of each.
+cached database (30 checks passed). The top's run 19c (run 19, on the frozen RTL 7802fa8 and the views of engine
+route 6, carried through the open-net and final stages by make at 0bb1355) was signed off whole with `--record`:
+setup, hold, clocks, power, IR drop, antenna, routing, parasitics, DRC, LVS, levels, record, bench, coverage,
+mutants, equivalence and RTL pass. Its verdict is still SIGNOFF FAIL, for one open class: 13 pins over their
+capacitance limit and 2 over the slew limit at the slow corner, 6 of the former staging SRAM outputs. The other
+failures in its report were pending rows with nothing left under them, since removed. The flow since 2e25eff
+holds the SRAMs' capture registers at their pins and repairs slew and capacitance once more after route repair;
+run 20 takes it through routing, and no run with it has been signed off yet. Every miss stands in
+`signoff/pending`. The figures below come from the runs named beside them, at the commits given; `runs/` has a
+record of each.
 
 ## Targets and results
 
@@ -31,33 +32,34 @@ figures below come from the runs named beside them, at the commits given; `runs/
 |---|---|---|---|
 | clk_core setup, engine, slow corner | 8.47 ns, slack >= 0 | +0.083 ns (sign-off) | engine route 6, 837e280 |
 | hold, engine, fast corner | slack >= 0 | +0.055 ns (sign-off) | engine route 6, 837e280 |
-| clk_core setup, top, slow corner | slack >= 0 | +0.011 ns (sign-off) | top run 19, f2ee895 |
-| hold, top, fast corner | slack >= 0 | +0.024 ns (sign-off) | top run 19, f2ee895 |
-| flat timing, both levels, every mode and corner | slack >= 0 | -0.086 ns setup (AHB read data to its west pin), -0.061 ns hold (35 AXI inputs of channel 2, fast corner) | top run 19b, e04901b |
-| clk_core insertion, through the hierarchy | 5.1 ns | 4.198 ns (flat check) | top run 19b, e04901b |
-| clk_core skew, all sinks of both levels | 0.8 ns | 0.778 ns (flat check, 12,107 registers and SRAM clock pins) | top run 19b, e04901b |
+| clk_core setup, top, slow corner | slack >= 0 | +0.011 ns (sign-off) | top run 19c, 0bb1355 |
+| hold, top, fast corner | slack >= 0 | +0.037 ns (sign-off) | top run 19c, 0bb1355 |
+| flat timing, both levels, every mode and corner | slack >= 0 | -0.086 ns setup (AHB read data to its west pin), -0.007 ns hold (axi2_rdata[28], fast corner) | top run 19c, check at 1dc472c |
+| clk_core insertion, through the hierarchy | 5.1 ns | 4.198 ns (flat check) | top run 19c, 0bb1355 |
+| clk_core skew, all sinks of both levels | 0.8 ns | 0.778 ns (flat check, 12,107 registers and SRAM clock pins) | top run 19c, 0bb1355 |
 | engine clock skew | within the 0.8 ns | 0.32 ns (sign-off) | engine route 6, 837e280 |
 | utilization, engine at freeze | 53% | 52.79% placed | engine route 6, 837e280 |
 | utilization, top at freeze | 52% | 51.77% placed | top run 18, a645810 |
-| die area goals | engine 1.025 mm2, top 6.22 mm2 | engine 1.020 mm2, top 6.192 mm2 | engine route 6, 837e280; top run 19, f2ee895 |
+| die area goals | engine 1.025 mm2, top 6.22 mm2 | engine 1.020 mm2, top 6.192 mm2 (sign-off goals pass) | engine route 6, 837e280; top run 19c, 0bb1355 |
 | plain channels | 30 um | 29.82 um | top run 18, a645810 |
 | static IR drop, engine share | 1.5% | 0.115% | engine route 6, 837e280 |
-| static IR drop, top share | 1.5% | 0.16% VDD, 0.18% VSS (sign-off) | top run 19, f2ee895 |
+| static IR drop, top share | 1.5% | 0.156% VDD, 0.178% VSS (sign-off) | top run 19c, 0bb1355 |
 | DRC and LVS, engine | clean | clean | engine route 6, 837e280 |
-| DRC and LVS, top | clean | 7 M5.d (Metal5 minimum area) markers, all on the three open trunk nets and none elsewhere (density not checked); LVS: 3 opens on run 19, clean on run 19b | top run 19, f2ee895; top run 19b, e04901b |
+| DRC and LVS, top | clean | clean (density not checked by sign-off) | top run 19c, 0bb1355 |
+| electrical limits, top | none over | 13 pins over their capacitance limit (worst 735 fF against 600), 2 over the slew limit (2.947 ns against 2.507), at the slow corner | top run 19c, 0bb1355 |
 | power, engine, workload | | 12.17 mW | engine route 6, 837e280 |
-| power, top, workload | | 70.57 mW (sign-off: 49.25 mW in the engines and SRAMs, each engine at its own 12.17 mW, 10.38 mW clock, 0.009 mW leakage) | top run 19, f2ee895 |
-| throughput, all four engines coding | 472 Mbin/s | 472.26 Mbin/s | bench in top run 19's sign-off, f2ee895 |
-| throughput, whole workload | 300 Mbin/s | 434.52 Mbin/s | bench in top run 19's sign-off, f2ee895 |
+| power, top, workload | | 70.59 mW (sign-off: 48.68 mW in the four engines at their own 12.17 mW each, 0.58 mW in the top's SRAMs; of the top's own 21.34 mW, 10.25 mW in its clock buffers and gates and 0.009 mW leakage, summed from sign-off's instance table) | top run 19c, 0bb1355 |
+| throughput, all four engines coding | 472 Mbin/s | 472.26 Mbin/s | bench in top run 19c's sign-off, 0bb1355 |
+| throughput, whole workload | 300 Mbin/s | 434.52 Mbin/s | bench in top run 19c's sign-off, 0bb1355 |
 | cells, engine (estimate 16,000) | at most 48,000 synthesized | 9,391 with FWD_DEPTH 16 | engine route 6, 837e280 |
 | cells, top (estimate 12,000) | at most 36,000 synthesized | 18,917 | top run 18 synthesis, a645810 |
 | scan chains, top | about 1,000 flops | 921 to 924 flops (5 clk_core chains), 506 (clk_fab), shift simulation passes | top run 19, f2ee895 |
 | bench on both kits' memory models | identical streams and cycles | identical, 12 runs | kit comparison at 7802fa8 |
 | sky130 reference at 85 MHz, ss 1.60 V 100 C | slack >= 0, all mapped | +4.510 ns clk_core, +2.446 ns clk_fab, all mapped | sky130 reference at 7802fa8 |
 | coverage, engine | 90% lines and branches | 99.4%, 98.8% | engine route 6, 837e280 |
-| coverage, top | 90% lines and branches | 99.6%, 99.0% | top run 19 sign-off, f2ee895 |
+| coverage, top | 90% lines and branches | 99.6%, 99.0% | top run 19c sign-off, 0bb1355 |
 | mutants, engine | 85% of 30, 70% of 20 in control | 96.7%, 90% | engine route 6, 837e280 |
-| mutants, top | 85% of 30, 70% of 20 in control | 86.7%, 90% | top run 19 sign-off, f2ee895 |
+| mutants, top | 85% of 30, 70% of 20 in control | 86.7%, 90% | top run 19c sign-off, 0bb1355 |
 
 ## What is closed and what is open
 
