@@ -68,31 +68,36 @@ both levels with all 17 SRAMs at size, the self-checking bench (all twelve runs 
 the engine from synthesis to GDS and views with its sign-off, the sky130 reference, the hand-off scripts
 (`make handoff`: GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode and a manifest), the
 integration notes, and the project's own checks (four-state run, kit comparison, flat timing, clock skew, scan
-shift, floorplan targets), each seen to fail once on a bad input. On the top, sign-off's timing, clocks, power,
-IR drop and antenna checks pass (run 19), the flat clock check passes at 4.198 ns of insertion and 0.778 ns of
-skew (run 19b), and the scan shift runs through all 22 chains of the top and the 4 of the engine (run 19).
+shift, floorplan targets), each seen to fail once on a bad input. On the top, every sign-off check but the
+electrical limits passes on run 19c's whole run (timing in both modes at every corner, clocks, power, IR drop,
+antenna, routing, parasitics, DRC, LVS, levels, record), the flat clock check passes at 4.198 ns of insertion and
+0.778 ns of skew (run 19c), and the scan shift runs through all 22 chains of the top and the 4 of the engine (run
+19).
 
 Open, each with its figure in `signoff/pending`:
 
-- The top is not signed off. Run 19's whole sign-off passed timing at every corner and mode but failed
-  electrical limits: 13 pins over their capacitance limit at the slow corner (worst 735 fF against 600 fF on a
-  buffer that placement repair put on a long net), 2 over the slew limit, and B_DOUT[19] of channel 2's staging
-  SRAM at 90 fF against 64 fF, because placement pulls the staging data registers south of the SRAM toward the
-  engine link, 230 um from the SRAM's pins. Route repair runs one round of electrical repair, and its detailed
-  route lengthens some nets again.
-- DRC has not been run on run 19b. On run 19 it found only the 7 minimum-area markers at the open trunk nets,
-  none at the engines' pin edges, where run 14 had its M3.b markers.
+- The top is not signed off: on run 19c, 13 pins are over their capacitance limit at the slow corner (worst
+  735 fF against 600 fF, a sg13g2_buf_2 in the spine driving 1.45 mm to the west-edge output buffer of
+  ahb_hrdata[2]) and 2 over the slew limit on that net; 6 of the 13 are staging SRAM outputs over 64 fF, whose
+  capture registers placed up to 1.3 mm from the SRAM's pins. The flow since 2e25eff holds those registers at
+  the pins (at most 33 um away on run 20's placement) and repairs slew and capacitance once more, with 20%
+  margins, after route repair. Run 20 takes these changes through routing; no run with them has been signed
+  off.
 - The flat timing check across both levels misses by 0.086 ns of setup on the AHB read data path to its west
-  pin and by 0.061 ns of hold at the fast corner on channel 2's AXI inputs, where the engines' flat clock moves
-  the port budgets' reference register (run 19b). Sign-off, which times the engines by their Liberty views,
-  passes both.
+  pin, through the same 1.45 mm net, and by 0.007 ns of hold at the fast corner on axi2_rdata[28], whose capture
+  clock runs 7 ps later with the engines' clock pins loaded by their netlists (run 19c). Sign-off, which times
+  the engines by their Liberty views, passes both.
 - The top's AHB-Lite slave, register file and rate-control registers place in the spine, up to 2,067 um from
-  their west-edge pins, against the floorplan check's 900 um. A placement step that moves them to the band's west
-  end exists (`flow/margam_cabac/west_edge.tcl`), but the west end is half full of channel 0's logic and the move
-  cost 1.9 ns there, so it is not in the flow.
-- Run 19b is run 19 with the open-net stages run on a copy of its folder; the committed flow runs the same
-  stages, but a whole `make signoff` from an empty build has not been run on it. The hand-off views, their
-  manifest and release 1.0 wait for a top that passes.
+  their west-edge pins, against the floorplan check's 900 um. Three attempts have missed: a placement fence
+  (RSZ-2008), a move into the band above staging SRAM 0 (-1.9 ns in channel 0), and a box of its own at the west
+  edge with the rest placed again around it, which meets the bound at 436 um but costs 31% of wire length and
+  takes the top to 52.38% utilization against 52% (runs/top_placement.rst). It stays pending.
+- The global router's region adjustments wrap to 65,534 tracks on gcell edges without capacity, so every top
+  run so far was globally routed with free Metal2 and Metal4 over the engines and SRAMs. The exact capacity
+  (`TOP_GRT_EXACT=1`) leaves 16 of overflow where band-to-spine wires cross the SRAM row on run 20's placement;
+  the flow keeps the old adjustments until that crossing has room (runs/top_route.rst).
+- No whole `make signoff` from an empty build has been run on the present flow; run 19c was made by make on
+  the cached stages of run 19, and run 20 in a copy of the flow folder. Release 1.0 is not made.
 
 ## Using the repository
 
