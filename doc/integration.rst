@@ -3,17 +3,17 @@ Integration notes
 =================
 
 margam_cabac is delivered as a hard block for IHP SG13G2. It is a 3:2 rectangle of 3,050.40 x 2,029.86 um
-(top run 19) with its AXI4 masters on the north edge, its AHB-Lite slave and status pins on the west edge, and
+(top run 19c) with its AXI4 masters on the north edge, its AHB-Lite slave and status pins on the west edge, and
 clk_core entering at the southwest corner. It contains four placements of the hardened ``cabac_engine``
 partition (1,237.44 x 824.04 um each, engine route 6) and 17 SRAM macros. Ports, registers and the outcome of
 each reset are given in the interface document, and the budgets and the floorplan are derived in the
 specification. This page gives what the chip must provide and how the hand-off views are used.
 
-The figures on this page come from the runs named beside them. The views are those of top run 19, built on
-engine route 6. The engine is signed off. The top is not signed off, and its figures will still move. The
-whole sign-off of top run 19 fails on electrical limits (slew and capacitance at a few pins) and on three
-clock-trunk nets that the router left open. Top run 19b is run 19 with those three nets routed again, and its
-own sign-off still misses the same electrical limits.
+The figures on this page come from the runs named beside them. The views are those of top run 19c, built on
+engine route 6: run 19's database with three clock-trunk nets that its route repair had left open routed again,
+and carried to GDS and views by make. The engine is signed off. The top is not signed off, and its figures will
+still move: the whole sign-off of top run 19c passes every check but the electrical limits (13 pins over their
+capacitance limit and 2 over the slew limit at the slow corner).
 
 Outline and pins
 ================
@@ -38,7 +38,7 @@ Outline and pins
      - none
 
 The chip's NoC port should sit directly north of the block, because the AXI budget assumes it is adjacent.
-The pin map by edge of top run 19, with the span of every port, is at the end of this page.
+The pin map by edge of top run 19c, with the span of every port, is at the end of this page.
 
 Clocks
 ======
@@ -58,37 +58,39 @@ must budget the difference in its own port timing. The Liberty views carry the b
    :widths: 16 28 28 28
 
    * - Corner
-     - Mean arrival at port registers, clk_core / clk_fab (top run 14 sign-off)
-     - Clock tree path in the Liberty view, clk_core (top run 19)
-     - Clock tree path in the Liberty view, clk_fab (top run 19)
+     - Mean arrival at port registers, clk_core / clk_fab (top run 19c sign-off)
+     - Clock tree path in the Liberty view, clk_core (top run 19c)
+     - Clock tree path in the Liberty view, clk_fab (top run 19c)
    * - slow
-     - 3.389 / 1.806 ns
-     - 1.58 to 3.90 ns
+     - 3.540 / 1.937 ns
+     - 1.66 to 3.95 ns
      - 1.70 to 2.13 ns
    * - typical
-     - 2.179 / 1.177 ns
-     - 1.01 to 2.57 ns
+     - 2.288 / 1.279 ns
+     - 1.07 to 2.61 ns
      - 1.13 to 1.44 ns
    * - fast
-     - 1.499 / 0.814 ns
-     - 1.30 to 1.79 ns
+     - 1.578 / 0.900 ns
+     - 1.33 to 1.82 ns
      - 0.79 to 1.03 ns
 
-The mean arrivals are still those of top run 14, because the sign-off of top run 19 has not yet reported
-its own. The clock tree has changed since run 14, so the chip should treat them as estimates.
+The mean arrivals are those that sign-off reports over the port registers (1,520 on clk_core, 392 on clk_fab)
+in its port-skew check; the port registers lie within 0.353 ns of them at the slow corner. The Liberty views'
+clock tree paths have two features not yet explained: at the slow corner the minimum path of a falling
+clk_core edge is 3.08 ns against 1.66 ns rising, and the fast corner's minimum (1.33 ns) lies above the
+typical one (1.07 ns). The mean arrivals above come from the sign-off's own timing, not from the views.
 
 Over both levels, from the block's clk_core pin to every register and SRAM clock pin (12,107 sinks), the
 insertion at the slow corner is at most 4.198 ns against the specification's 5.1 ns, and the skew is
-0.778 ns against its 0.8 ns (flat clock check on top run 19b). The top's tree reaches the clock pins of
+0.778 ns against its 0.8 ns (flat clock check on top run 19c). The top's tree reaches the clock pins of
 ``u_engine0`` and ``u_engine1`` at 1.825 ns and those of ``u_engine2`` and ``u_engine3`` at 1.800 ns, and
-the tree inside an engine adds at most 1.956 ns. The check cannot run on top run 19 itself, because its three
-open clock-trunk nets have no parasitics.
+the tree inside an engine adds at most 1.956 ns.
 
 Power
 =====
 
 The block's supply pins are horizontal TopMetal2 straps across its full width, from x = 10.08 to 3,040.32 um
-(top run 19). VDD has 50 straps and VSS 51, all 5 um wide at a 40 um pitch, and each VDD strap lies 10 um
+(top runs 19 and 19c). VDD has 50 straps and VSS 51, all 5 um wide at a 40 um pitch, and each VDD strap lies 10 um
 above a VSS strap. TopMetal2 is the kit's top metal, so the chip joins the straps on TopMetal2 at the block's
 west and east edges, for example from a ring around the block. Inside, TopMetal2 joins each engine's TopMetal1
 straps, and the SRAMs' Metal4 supply pins (VDD!, VDDARRAY! and VSS!) are reached through Metal5 macro grids,
@@ -104,7 +106,7 @@ level.
 
    * - Rail
      - Engine (engine route 6, sign-off)
-     - Top (top run 19, sign-off)
+     - Top (top run 19c, sign-off)
      - Left to the chip
    * - VDD
      - 0.115% (1.38 mV)
@@ -114,8 +116,6 @@ level.
      - 0.068% (0.82 mV)
      - 0.178% (2.14 mV)
      - 2.75%
-
-The sign-off of top run 19b gives the same drops (0.16% on VDD, 0.18% on VSS).
 
 Resets
 ======
@@ -216,13 +216,13 @@ placed design, so their lengths come from the runs named.
    * - 16 to 20
      - clk_core
      - the top's core registers
-     - 922, 924, 921, 921, 922 (top run 19)
+     - 922, 924, 921, 921, 922 (top runs 19 and 19c)
    * - 21
      - clk_fab
      - the top's fab registers
-     - 506 (top run 19)
+     - 506 (top runs 19 and 19c)
 
-There are 22 chains and 12,584 flops in all (engine route 6 and top run 19). The longest chain, 924 flops,
+There are 22 chains and 12,584 flops in all (engine route 6 and top runs 19 and 19c). The longest chain, 924 flops,
 shifts in 37.0 us at 25 MHz.
 
 Routing over the block
@@ -366,7 +366,7 @@ remap is exact.
 
 The IHP hold repair puts a delay cell directly in front of an SRAM input where the input needs it. In
 engine route 6, 137 SRAM inputs of an engine are driven by one (54 on the context state memory, 54 on the
-bit buffer, 29 on the neighbor line), among 480 delay cells in the engine. In top run 19 the four staging
+bit buffer, 29 on the neighbor line), among 480 delay cells in the engine. In top runs 19 and 19c the four staging
 memories have 50 to 52 each and the (m,n) table 44, among 903 delay cells in the top.
 
 Pin map
@@ -424,7 +424,7 @@ same heights.
 
 Supply pins: VDD on TopMetal1 (16 vertical straps, 2.2 um wide), VSS on TopMetal1 (16 vertical straps, 2.2 um wide).
 
-``margam_cabac``, 3050.40 x 2029.86 um, 1303 signal pins (top run 19).
+``margam_cabac``, 3050.40 x 2029.86 um, 1303 signal pins (top run 19c).
 
 .. csv-table::
    :header: "Edge", "Port", "Bits", "Layer", "From (um)", "To (um)"

@@ -231,9 +231,9 @@ apply at that stage. Each run that decided something has a record of its own.
      - \-
      - 5,144,710 with the blocks
      - `top_detail_route`_
-   * - top run 19c (run 19 finished by make)
+   * - top run 19c
      - 0bb1355
-     - routed, sign-off whole with --record
+     - run 19 finished by make, sign-off whole with --record
      - +0.011 (sign-off)
      - 0
      - +0.037 (sign-off)

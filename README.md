@@ -120,7 +120,9 @@ flow-engine-route` (engine to GDS and views, with its repair after routing), `ma
 flow-top-route` (top to GDS and views), `make handoff` (the hand-off views of both levels and their manifest),
 `make sky130-check`, `make xprop-check`, `make compare-kits`, `make check-flat-timing check-clock-skew check-scan
 check-own-bad`. `make views` rebuilds both levels to GDS and writes the hand-off views, and `make signoff` runs
-the whole sign-off of every level and the project's own checks after it; both take hours and run outside CI.
+the whole sign-off of every level and the project's own checks after it; both take hours and run outside CI. Two
+switches of the top's flow stay off by default: `TOP_WEST_DENSITY=0.65` (the west-end placement step) and
+`TOP_GRT_EXACT=1` (global-route adjustments kept off the macros); `runs/` says why.
 
 A flow step (ORFS synthesis, each of our stages, GDS, views and reports) runs only when its stamp in the level's
 `logs/` folder no longer matches. The stamp holds the sha256 of the step's settings and thread count, its script
