@@ -10,15 +10,12 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLO
   DESIGN_CONFIG=$(abspath flow/margam_cabac/config.mk) WORK_HOME=$(abspath $(TOP_FLOW_DIR)/orfs) \
   BLOCK_VIEWS=$(TOP_FLOW_VIEWS)
 
-# TOP_GRT_EXACT=1 keeps the global router's region adjustments off the macros
-# (flow/margam_cabac/route_layers.tcl); it is not yet the flow's default.
 # The outline's utilization target is set 0.15 point above the 52% of the
 # specification, since the floorplan's estimate runs about 0.3 point above the
 # placed figure (run 17: 52.0% estimated, 51.7% placed).
 TOP_FLOW_ENV := LEVEL=margam_cabac STAGE_DIR=$(TOP_FLOW_DIR) FLOW_HOME=$(FLOW_HOME) BLOCK_VIEWS=$(TOP_FLOW_VIEWS) \
   SYNTH_ODB=$(TOP_SYNTH_RESULTS)/1_synth.odb SYNTH_NETLIST=$(TOP_SYNTH_RESULTS)/1_2_yosys.v \
-  PLACE_DENSITY=0.60 TOP_UTILIZATION=0.5215 SCAN_CHAINS="clk_core {16 17 18 19 20} clk_fab {21}" \
-  $(if $(TOP_GRT_EXACT),GRT_EXACT_CAPACITY=1)
+  PLACE_DENSITY=0.60 TOP_UTILIZATION=0.5215 SCAN_CHAINS="clk_core {16 17 18 19 20} clk_fab {21}"
 
 # Every stage reads the engine's timing models, so they count in every stamp.
 # The rest of the views folder (the engine's GDS, the top's own views) does not.
@@ -77,13 +74,17 @@ flow-top-pdn:
 	$(call STAGE_RUN,2_3_pdn,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV),flow/margam_cabac/pdn.tcl,\
 	  $(TOP_FLOW_DIR)/2_2_scan.odb $(TOP_ENGINE_LIBS))
 
-# The west-end step of global placement (flow/margam_cabac/west_edge.tcl) runs
-# only when TOP_WEST_DENSITY is given, the density of its box (0.65 in the
-# recorded attempt). It is left out of the flow: see runs/top_placement.rst.
+# Two steps of global placement are left out of the flow (runs/top_placement.rst):
+# the west-end step (flow/margam_cabac/west_edge.tcl) runs when TOP_WEST_DENSITY
+# gives the density of its box (0.65 in the recorded attempt), and the SRAM
+# capture registers go to their pins (flow/margam_cabac/capture_registers.tcl)
+# with TOP_CAPTURE_AT_PINS=1, whose global route does not yet pass (run 20).
 TOP_WEST_DENSITY ?=
+TOP_CAPTURE_AT_PINS ?=
 flow-top-global-place:
-	$(call STAGE_RUN,3_1_place,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV) $(if $(TOP_WEST_DENSITY),WEST_DENSITY=$(TOP_WEST_DENSITY)),\
-	  flow/margam_cabac/global_place.tcl,\
+	$(call STAGE_RUN,3_1_place,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV) $(if $(TOP_WEST_DENSITY),WEST_DENSITY=$(TOP_WEST_DENSITY)) \
+	  $(if $(TOP_CAPTURE_AT_PINS),CAPTURE_AT_PINS=1),\
+	  $(if $(TOP_WEST_DENSITY)$(TOP_CAPTURE_AT_PINS),flow/margam_cabac/global_place.tcl,flow/scripts/global_place.tcl),\
 	  $(TOP_FLOW_DIR)/2_3_pdn.odb $(TOP_ENGINE_LIBS))
 
 flow-top-scan-chains:
