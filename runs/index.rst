@@ -241,6 +241,16 @@ apply at that stage. Each run that decided something has a record of its own.
      - 0
      - 6,191,880 die
      - `top_detail_route`_
+   * - top run 20 (capture registers at the SRAM pins)
+     - 2e25eff to 88824f5
+     - global route, stopped on overflow
+     - +0.433 (placed)
+     - 0
+     - \-
+     - 1, 16, 4
+     - \-
+     - 508,649 cells placed
+     - `top_route`_
    * - flat timing and clock skew, top run 14
      - 0213ad5
      - routed top, both levels flat

@@ -105,11 +105,11 @@ Capture registers at the SRAM pins (run 20, 2e25eff)
 Top run 19 signed off with channel 2's staging SRAM output B_DOUT[19] at 90 fF (typical) against its 64 fF
 limit, and five more B_DOUT pins over it at the slow corner. At detailed placement every staging SRAM output
 drove a buffer, since timing-driven placement had pulled the capture registers ``se_data`` toward the engine
-links that they feed, up to 1,332 um from the SRAM's pins. The top's global placement now moves each register
-whose D input an SRAM output drives (alone, or through buffers that nothing else loads) to just outside the
-macro beside that pin, holds the 160 of them (four staging SRAMs and the (m,n) table), and places the rest again
-around them. At detailed placement each SRAM output drives only its register, at most 33 um away, and the
-placed design times better than run 19's:
+links that they feed, up to 1,332 um from the SRAM's pins. With ``TOP_CAPTURE_AT_PINS=1`` the top's global
+placement moves each register whose D input an SRAM output drives (alone, or through buffers that nothing else
+loads) to just outside the macro beside that pin, holds the 160 of them (four staging SRAMs and the (m,n)
+table), and places the rest again around them. At detailed placement each SRAM output drives only its register,
+at most 33 um away, and the placed design times better than run 19's:
 
 .. list-table::
    :header-rows: 1
@@ -135,3 +135,7 @@ placed design times better than run 19's:
    * - farthest SRAM output sink
      - 1,332 um (a buffer)
      - 33 um (its register)
+
+Run 20's clock tree balanced to 0.828 ns of skew at the slow corner (run 19: 1.059 ns at the same stage). Its
+global route did not pass in any of three tries (runs/top_route.rst), so run 20 stopped there, and the step
+stays behind its switch until the wires between band and spine have room to cross the SRAM row.

@@ -90,7 +90,7 @@ behind the band. A first global route stopped at antenna repair with ``[ERROR OD
 to dont_touch net clk_core_east_1_net``, since the band's 760 um branch needed a diode; the clock structure's nets
 are now freed for that step.
 
-Global-route capacity over the macros (run 20, 2e25eff to 55799cf)
+Global-route capacity over the macros (run 20, 2e25eff to 88824f5)
 ------------------------------------------------------------------
 
 Run 20's first global route (2e25eff) left one gcell edge over capacity: three of engine 2's link nets ran from
@@ -119,6 +119,28 @@ staging gap (capacity 2, usage 3), and on a detour that a few band-to-spine nets
 through the west end of the channel between the engines. With Metal4 closed over the SRAMs, those wires can
 cross the row only in the staging gap, in the 12 um gaps between SRAMs and on TopMetal1 over them. Run 19 routed
 the same demand in detail with no violation, so the crossing is tight rather than impossible; making room for
-it is open. Until then the exact capacity stays behind ``TOP_GRT_EXACT=1`` and run 20 continues with the
-wrapping adjustments, as run 19 did, so that its placement changes are judged on the same global route as run
-19's. 844 GRT-0114 warnings remain with the exact capacity, but its resource table holds no wrapped value.
+it is open. 844 GRT-0114 warnings remain with the exact capacity, but its resource table holds no wrapped value.
+
+A third try put run 20 back on the wrapping adjustments with the die-edge margins still closed (88824f5). It
+left 4 of overflow: two of channel 2's writer nets to engine 2 still ran to the die's west edge, now through
+the west end of the channel between the engines, where the closed margin meets it. Under the wrapping
+adjustments the margins' obstruction does not hold either, since the adjustment over the whole core wraps the
+closed edges too. So run 20 stops at the global route, and the flow keeps run 19's capacity
+(flow/margam_cabac/route_layers.tcl, unchanged since run 19) and run 19's placement; the exact variant, with
+the margins closed, is kept in flow/margam_cabac/route_layers_exact.tcl, which the flow does not source.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run 20 global route (placement with the capture registers at their pins)
+     - Overflow
+     - Where
+   * - run 19's adjustments (2e25eff)
+     - 1
+     - die's west edge, three engine-2 link nets round engine 0
+   * - exact capacity, die-edge margins closed (55799cf)
+     - 16
+     - SRAM row's bottom edge beside the staging gap, channel between the engines, spine
+   * - run 19's adjustments, die-edge margins closed (88824f5)
+     - 4
+     - west end of the channel between the engines, two channel-2 writer nets

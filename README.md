@@ -20,9 +20,10 @@ route 6, carried through the open-net and final stages by make at 0bb1355) was s
 setup, hold, clocks, power, IR drop, antenna, routing, parasitics, DRC, LVS, levels, record, bench, coverage,
 mutants, equivalence and RTL pass. Its verdict is still SIGNOFF FAIL, for one open class: 13 pins over their
 capacitance limit and 2 over the slew limit at the slow corner, 6 of the former staging SRAM outputs. The other
-failures in its report were pending rows with nothing left under them, since removed. The flow since 2e25eff
-holds the SRAMs' capture registers at their pins and repairs slew and capacitance once more after route repair;
-run 20 takes it through routing, and no run with it has been signed off yet. Every miss stands in
+failures in its report were pending rows with nothing left under them, since removed. The flow now repairs
+slew and capacitance once more after route repair, with 20% margins (run 19d takes run 19 through it). Holding
+the SRAMs' capture registers at their pins (run 20) placed better than run 19 but its global route did not
+pass, so that step stays behind a switch. Every miss stands in
 `signoff/pending`. The figures below come from the runs named beside them, at the commits given; `runs/` has a
 record of each.
 
@@ -79,10 +80,10 @@ Open, each with its figure in `signoff/pending`:
 - The top is not signed off: on run 19c, 13 pins are over their capacitance limit at the slow corner (worst
   735 fF against 600 fF, a sg13g2_buf_2 in the spine driving 1.45 mm to the west-edge output buffer of
   ahb_hrdata[2]) and 2 over the slew limit on that net; 6 of the 13 are staging SRAM outputs over 64 fF, whose
-  capture registers placed up to 1.3 mm from the SRAM's pins. The flow since 2e25eff holds those registers at
-  the pins (at most 33 um away on run 20's placement) and repairs slew and capacitance once more, with 20%
-  margins, after route repair. Run 20 takes these changes through routing; no run with them has been signed
-  off.
+  capture registers placed up to 1.3 mm from the SRAM's pins. The flow now repairs slew and capacitance once
+  more after route repair, with 20% margins (5_5_electrical). Holding the capture registers at their pins
+  (`TOP_CAPTURE_AT_PINS=1`, at most 33 um away on run 20's placement) is left out of the flow, since run 20's
+  global route left overflow in three tries.
 - The flat timing check across both levels misses by 0.086 ns of setup on the AHB read data path to its west
   pin, through the same 1.45 mm net, and by 0.007 ns of hold at the fast corner on axi2_rdata[28], whose capture
   clock runs 7 ps later with the engines' clock pins loaded by their netlists (run 19c). Sign-off, which times
@@ -94,10 +95,10 @@ Open, each with its figure in `signoff/pending`:
   takes the top to 52.38% utilization against 52% (runs/top_placement.rst). It stays pending.
 - The global router's region adjustments wrap to 65,534 tracks on gcell edges without capacity, so every top
   run so far was globally routed with free Metal2 and Metal4 over the engines and SRAMs. The exact capacity
-  (`TOP_GRT_EXACT=1`) leaves 16 of overflow where band-to-spine wires cross the SRAM row on run 20's placement;
-  the flow keeps the old adjustments until that crossing has room (runs/top_route.rst).
-- No whole `make signoff` from an empty build has been run on the present flow; run 19c was made by make on
-  the cached stages of run 19, and run 20 in a copy of the flow folder. Release 1.0 is not made.
+  (flow/margam_cabac/route_layers_exact.tcl) leaves 16 of overflow where band-to-spine wires cross the SRAM row
+  on run 20's placement; the flow keeps run 19's adjustments until that crossing has room (runs/top_route.rst).
+- No whole `make signoff` from an empty build has been run on the present flow; runs 19c and 19d were made by
+  make on the cached stages of run 19, and run 20 in a copy of the flow folder. Release 1.0 is not made.
 
 ## Using the repository
 
@@ -121,8 +122,8 @@ flow-top-route` (top to GDS and views), `make handoff` (the hand-off views of bo
 `make sky130-check`, `make xprop-check`, `make compare-kits`, `make check-flat-timing check-clock-skew check-scan
 check-own-bad`. `make views` rebuilds both levels to GDS and writes the hand-off views, and `make signoff` runs
 the whole sign-off of every level and the project's own checks after it; both take hours and run outside CI. Two
-switches of the top's flow stay off by default: `TOP_WEST_DENSITY=0.65` (the west-end placement step) and
-`TOP_GRT_EXACT=1` (global-route adjustments kept off the macros); `runs/` says why.
+steps of the top's placement stay off by default: `TOP_WEST_DENSITY=0.65` (the west-end logic in a box at the
+west edge) and `TOP_CAPTURE_AT_PINS=1` (the SRAM capture registers at their pins); `runs/` says why.
 
 A flow step (ORFS synthesis, each of our stages, GDS, views and reports) runs only when its stamp in the level's
 `logs/` folder no longer matches. The stamp holds the sha256 of the step's settings and thread count, its script
