@@ -161,16 +161,20 @@ flow-top-route-repair:
 	  $(TOP_FLOW_DIR)/5_3_route.odb $(call SPEF_FILES,$(TOP_FLOW_DIR)/5_3_route) $(TOP_ENGINE_LIBS))
 	$(call STAGE_RUN,5_4_extract,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV) EXTRACT_STAGE=5_4_repair,flow/scripts/extract.tcl,\
 	  $(TOP_FLOW_DIR)/5_4_repair.odb $(TOP_ENGINE_LIBS),$(call SPEF_FILES,$(TOP_FLOW_DIR)/5_4_repair))
+	$(call STAGE_RUN,5_5_opens,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV),flow/scripts/route_opens.tcl,\
+	  $(TOP_FLOW_DIR)/5_4_repair.odb $(call SPEF_FILES,$(TOP_FLOW_DIR)/5_4_repair) $(TOP_ENGINE_LIBS))
+
+# A second electrical repair after route repair, with margins
+# (flow/margam_cabac/route_electrical.tcl), is not in the chain: on run 19 its
+# incremental global route of the 309 nets that it touched stopped with
+# GRT-0232 (runs/top_detail_route.rst, run 19d).
+flow-top-route-electrical:
 	$(call STAGE_RUN,5_5_electrical,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV),flow/margam_cabac/route_electrical.tcl,\
 	  $(TOP_FLOW_DIR)/5_4_repair.odb $(call SPEF_FILES,$(TOP_FLOW_DIR)/5_4_repair) $(TOP_ENGINE_LIBS))
-	$(call STAGE_RUN,5_5_extract,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV) EXTRACT_STAGE=5_5_electrical,flow/scripts/extract.tcl,\
-	  $(TOP_FLOW_DIR)/5_5_electrical.odb $(TOP_ENGINE_LIBS),$(call SPEF_FILES,$(TOP_FLOW_DIR)/5_5_electrical))
-	$(call STAGE_RUN,5_6_opens,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV) OPENS_FROM=5_5_electrical,flow/scripts/route_opens.tcl,\
-	  $(TOP_FLOW_DIR)/5_5_electrical.odb $(call SPEF_FILES,$(TOP_FLOW_DIR)/5_5_electrical) $(TOP_ENGINE_LIBS))
 
 flow-top-final:
-	$(call STAGE_RUN,6_final,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV) FINAL_FROM=5_6_opens,flow/scripts/final.tcl,\
-	  $(TOP_FLOW_DIR)/5_6_opens.odb $(TOP_ENGINE_LIBS),\
+	$(call STAGE_RUN,6_final,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV) FINAL_FROM=5_5_opens,flow/scripts/final.tcl,\
+	  $(TOP_FLOW_DIR)/5_5_opens.odb $(TOP_ENGINE_LIBS),\
 	  $(addprefix $(TOP_FLOW_DIR)/6_final.,odb def v sdc) $(call SPEF_FILES,$(TOP_FLOW_DIR)/6_final))
 
 # GDS

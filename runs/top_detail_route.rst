@@ -428,3 +428,21 @@ slow corner, 6 of the former staging SRAM outputs. On the same database the flat
 budgets' references taken from the top view (1dc472c), gives -0.086 ns setup on the AHB read data to
 ahb_hrdata[2], through the same 1.45 mm net of place10602 that misses the capacitance and slew limits, and
 -0.007 ns hold at the fast corner (runs/flat_timing.rst).
+
+Run 19d
+-------
+
+Run 19d took run 19's route-repair database, in the main build by make, into a second electrical repair
+(flow/margam_cabac/route_electrical.tcl, 0c69402): repair_design on route repair's extraction with 20% margins
+on slew and capacitance, then an incremental global and detailed route of the nets that it touched. The repair
+found 14 slew, 3 fanout and 101 capacitance violations at those margins, resized 6 cells and inserted 67 buffers
+in 112 nets, and 309 nets lost their wires. The incremental global route of those nets then ran its maze
+iterations for about 25 minutes and stopped::
+
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+So the stage is not in the flow's chain (it stays as ``make -f flow/flow.mk -f flow/top.mk
+flow-top-route-electrical``), and the main build is run 19c again, every stage up to date. Route repair's
+incremental route of 1,435 nets on the same database had passed, so the new buffers' nets, not their number,
+meet the congestion; where, the router did not say, and no congestion report was written. A try with
+``-allow_congestion`` on a copy of the folder, leaving the rest to the detailed router, was started after this.

@@ -1,5 +1,4 @@
-# Nets that the last repair's detailed route left open (OPENS_FROM, with its
-# extraction), routed again
+# Nets that route repair's detailed route left open, routed again
 # In run 19 the incremental detailed route after the repairs broke three of
 # the top's clock-trunk nets (non-default rule), though it reported no
 # violation. An open shows in the extraction as pins outside the net's
@@ -8,11 +7,11 @@ set ::clock_tree_built 1
 source flow/scripts/stage.tcl
 source flow/scripts/antenna.tcl
 source flow/scripts/annotation.tcl
-open_stage $stage_dir/$::env(OPENS_FROM).odb
+open_stage $stage_dir/5_4_repair.odb
 set reports $stage_dir/reports
 file mkdir $reports
 foreach corner $::corners {
-  read_spef -corner $corner $stage_dir/$::env(OPENS_FROM)_$corner.spef
+  read_spef -corner $corner $stage_dir/5_4_repair_$corner.spef
 }
 
 set block [ord::get_db_block]
@@ -35,4 +34,4 @@ if {[llength $open]} {
     error "nets are left unrouted"
   }
 }
-save_stage 5_6_opens
+save_stage 5_5_opens
