@@ -20,10 +20,10 @@ route 6, carried through the open-net and final stages by make at 0bb1355) was s
 setup, hold, clocks, power, IR drop, antenna, routing, parasitics, DRC, LVS, levels, record, bench, coverage,
 mutants, equivalence and RTL pass. Its verdict is still SIGNOFF FAIL, for one open class: 13 pins over their
 capacitance limit and 2 over the slew limit at the slow corner, 6 of the former staging SRAM outputs. The other
-failures in its report were pending rows with nothing left under them, since removed. The flow now repairs
-slew and capacitance once more after route repair, with 20% margins (run 19d takes run 19 through it). Holding
-the SRAMs' capture registers at their pins (run 20) placed better than run 19 but its global route did not
-pass, so that step stays behind a switch. Every miss stands in
+failures in its report were pending rows with nothing left under them, since removed. Two fixes for it were
+tried this far and neither is in the flow: holding the SRAMs' capture registers at their pins (run 20) placed
+better than run 19, but its global route left overflow in three tries; a second repair after route repair with
+20% margins (run 19d) stopped in its incremental global route (GRT-0232). Every miss stands in
 `signoff/pending`. The figures below come from the runs named beside them, at the commits given; `runs/` has a
 record of each.
 
@@ -80,10 +80,10 @@ Open, each with its figure in `signoff/pending`:
 - The top is not signed off: on run 19c, 13 pins are over their capacitance limit at the slow corner (worst
   735 fF against 600 fF, a sg13g2_buf_2 in the spine driving 1.45 mm to the west-edge output buffer of
   ahb_hrdata[2]) and 2 over the slew limit on that net; 6 of the 13 are staging SRAM outputs over 64 fF, whose
-  capture registers placed up to 1.3 mm from the SRAM's pins. The flow now repairs slew and capacitance once
-  more after route repair, with 20% margins (5_5_electrical). Holding the capture registers at their pins
-  (`TOP_CAPTURE_AT_PINS=1`, at most 33 um away on run 20's placement) is left out of the flow, since run 20's
-  global route left overflow in three tries.
+  capture registers placed up to 1.3 mm from the SRAM's pins. Two fixes were tried and are left out of the
+  flow: holding the capture registers at their pins (`TOP_CAPTURE_AT_PINS=1`, at most 33 um away on run 20's
+  placement), whose global route left overflow in three tries, and a second repair after route repair with 20%
+  margins (`flow-top-route-electrical`, run 19d), whose incremental global route stopped with GRT-0232.
 - The flat timing check across both levels misses by 0.086 ns of setup on the AHB read data path to its west
   pin, through the same 1.45 mm net, and by 0.007 ns of hold at the fast corner on axi2_rdata[28], whose capture
   clock runs 7 ps later with the engines' clock pins loaded by their netlists (run 19c). Sign-off, which times
@@ -97,8 +97,9 @@ Open, each with its figure in `signoff/pending`:
   run so far was globally routed with free Metal2 and Metal4 over the engines and SRAMs. The exact capacity
   (flow/margam_cabac/route_layers_exact.tcl) leaves 16 of overflow where band-to-spine wires cross the SRAM row
   on run 20's placement; the flow keeps run 19's adjustments until that crossing has room (runs/top_route.rst).
-- No whole `make signoff` from an empty build has been run on the present flow; runs 19c and 19d were made by
-  make on the cached stages of run 19, and run 20 in a copy of the flow folder. Release 1.0 is not made.
+- No whole `make signoff` from an empty build has been run on the present flow; run 19c was made by make on
+  the cached stages of run 19, which the present flow reproduces stage by stage, and run 20 in a copy of the
+  flow folder. Release 1.0 is not made.
 
 ## Using the repository
 
