@@ -216,7 +216,7 @@ if {$take_references} {
     incr ::flat_references_used
     return [list -clock $clock -reference_pin [get_pins [dict get $::flat_references $clock]]]
   }
-  # After the SDC sources the tool's helper, at_mean_arrival answers with the
+  # After the SDC sources the sign-off tool's SDC procedures, at_mean_arrival answers with the
   # top view's register.
   proc flat_reference_hook {command code result op} {
     if {[string match "*/signoff/sdc.tcl" [lindex $command end]]} {
