@@ -444,5 +444,12 @@ iterations for about 25 minutes and stopped::
 So the stage is not in the flow's chain (it stays as ``make -f flow/flow.mk -f flow/top.mk
 flow-top-route-electrical``), and the main build is run 19c again, every stage up to date. Route repair's
 incremental route of 1,435 nets on the same database had passed, so the new buffers' nets, not their number,
-meet the congestion; where, the router did not say, and no congestion report was written. A try with
-``-allow_congestion`` on a copy of the folder, leaving the rest to the detailed router, was started after this.
+meet the congestion; where, the router did not say, and no congestion report was written. A try on a copy of
+the folder with ``-allow_congestion -congestion_iterations 30`` on the incremental global route, leaving the rest
+to the detailed router, ended worse: the global route finished with congestion (GRT-0115), the detailed route
+stood at 227,013 violations after its first iteration and about as many after its third, and stopped::
+
+    INSTTERM: (INST/CELL/TERM/NET) clk_core_u_engine0 sg13g2_buf_8 A clk_core_engines_2_net
+    [ERROR DRT-0206] checkConnectivity error.
+
+That is the trunk net that route repair's detailed route had broken on run 19. Neither try gave a database.
