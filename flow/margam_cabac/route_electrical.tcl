@@ -4,9 +4,10 @@
 # them came out longer than its estimate: top run 19 signed off with 13 pins
 # up to 22% over their capacitance limit and 2 over the slew limit, each on a
 # net that route repair had buffered. This stage repairs once more on the
-# extraction of route repair's database, with a margin on both limits that
-# covers such detours, and routes again only the nets of new, resized or moved
-# cells. The engine's route repair has met its limits without it.
+# extraction of route repair's database, the nets over a limit only, with a
+# margin on both limits that covers such detours, and routes again only the
+# nets of new, resized or moved cells. The engine's route repair has met its
+# limits without it.
 set ::clock_tree_built 1
 source flow/scripts/stage.tcl
 source flow/scripts/antenna.tcl
@@ -34,7 +35,28 @@ foreach inst [$block getInsts] {
 remove_fillers
 source flow/margam_cabac/route_layers.tcl
 global_route -start_incremental
-repair_design -slew_margin $margin -cap_margin $margin -verbose
+# Only the nets that miss a limit on the extraction are repaired, with the
+# margins: a repair_design of the whole design at those margins touched 309
+# nets, whose incremental global route stopped with GRT-0232 (run 19d).
+set report [sta::redirect_string_begin; report_check_types -max_slew -max_capacitance -violators; \
+  sta::redirect_string_end]
+set repair_nets {}
+foreach line [split $report "\n"] {
+  if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "electrical repair: no pin $pin_name"
+    }
+    set net [$pin net]
+    if {$net ne "NULL" && $net ne ""} {
+      dict set repair_nets [get_full_name $net] $net
+    }
+  }
+}
+puts "electrical repair: [dict size $repair_nets] nets over a limit: [dict keys $repair_nets]"
+dict for {name net} $repair_nets {
+  rsz::repair_net_cmd $net 0 $margin $margin
+}
 global_connect
 move_off_blocks
 detailed_placement
