@@ -166,8 +166,8 @@ flow-top-route-repair:
 
 # A second electrical repair after route repair, with margins
 # (flow/margam_cabac/route_electrical.tcl), is not in the chain: on run 19 its
-# incremental global route of the 309 nets that it touched stopped with
-# GRT-0232 (runs/top_detail_route.rst, run 19d).
+# detailed route broke two clock-trunk nets and stopped with DRT-0206
+# (runs/top_detail_route.rst, run 19d).
 flow-top-route-electrical:
 	$(call STAGE_RUN,5_5_electrical,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV),flow/margam_cabac/route_electrical.tcl,\
 	  $(TOP_FLOW_DIR)/5_4_repair.odb $(call SPEF_FILES,$(TOP_FLOW_DIR)/5_4_repair) $(TOP_ENGINE_LIBS))

@@ -452,4 +452,19 @@ stood at 227,013 violations after its first iteration and about as many after it
     INSTTERM: (INST/CELL/TERM/NET) clk_core_u_engine0 sg13g2_buf_8 A clk_core_engines_2_net
     [ERROR DRT-0206] checkConnectivity error.
 
-That is the trunk net that route repair's detailed route had broken on run 19. Neither try gave a database.
+That is the trunk net that route repair's detailed route had broken on run 19.
+
+A third try (8722bd0, on the copy) repaired only the 14 nets that our session finds over a limit on route
+repair's extraction, the same pins as sign-off's, each with ``rsz::repair_net_cmd`` at 20% margins. Its
+incremental global route of the 100 nets that lost their wires passed at once, but the detailed route stayed at
+18 violations from its fifth iteration on (6 Metal1 spacing, 5 Metal5 minimum area, 7 Metal5 shorts) and then
+stopped on two clock-trunk nets that it had broken::
+
+    Error: clk_core_engines_1_net 1 pin not visited #guides = 7
+    Error: clk_core_engines_2_net 3 pin not visited #guides = 21
+    [ERROR DRT-0206] checkConnectivity error.
+
+None of the three tries gave a database. What limits them is the same as in run 19's route repair: an
+incremental detailed route near the clock trunk (non-default rule, Metal5 and TopMetal1) rips trunk wires up
+and does not put them back, and there the router stops where route repair's pass had left the nets open.
+Protecting the trunk from the detailed router is open.

@@ -20,10 +20,11 @@ route 6, carried through the open-net and final stages by make at 0bb1355) was s
 setup, hold, clocks, power, IR drop, antenna, routing, parasitics, DRC, LVS, levels, record, bench, coverage,
 mutants, equivalence and RTL pass. Its verdict is still SIGNOFF FAIL, for one open class: 13 pins over their
 capacitance limit and 2 over the slew limit at the slow corner, 6 of the former staging SRAM outputs. The other
-failures in its report were pending rows with nothing left under them, since removed. Two fixes for it were
-tried this far and neither is in the flow: holding the SRAMs' capture registers at their pins (run 20) placed
-better than run 19, but its global route left overflow in three tries; a second repair after route repair with
-20% margins (run 19d) stopped in its incremental global route (GRT-0232). Every miss stands in
+failures in its report were pending rows with nothing left under them, since removed. Three fixes for it were
+tried and none is in the flow: holding the SRAMs' capture registers at their pins (run 20) placed better than
+run 19, but its global route left overflow in three tries; a second repair after route repair with 20% margins
+stopped in its incremental global route (GRT-0232, run 19d); the same repair of only the 14 nets over a limit
+routed, but its detailed route broke two clock-trunk nets and stopped (DRT-0206). Every miss stands in
 `signoff/pending`. The figures below come from the runs named beside them, at the commits given; `runs/` has a
 record of each.
 
@@ -80,10 +81,13 @@ Open, each with its figure in `signoff/pending`:
 - The top is not signed off: on run 19c, 13 pins are over their capacitance limit at the slow corner (worst
   735 fF against 600 fF, a sg13g2_buf_2 in the spine driving 1.45 mm to the west-edge output buffer of
   ahb_hrdata[2]) and 2 over the slew limit on that net; 6 of the 13 are staging SRAM outputs over 64 fF, whose
-  capture registers placed up to 1.3 mm from the SRAM's pins. Two fixes were tried and are left out of the
+  capture registers placed up to 1.3 mm from the SRAM's pins. Three fixes were tried and are left out of the
   flow: holding the capture registers at their pins (`TOP_CAPTURE_AT_PINS=1`, at most 33 um away on run 20's
-  placement), whose global route left overflow in three tries, and a second repair after route repair with 20%
-  margins (`flow-top-route-electrical`, run 19d), whose incremental global route stopped with GRT-0232.
+  placement), whose global route left overflow in three tries; a second repair after route repair with 20%
+  margins over the whole design, whose incremental global route stopped with GRT-0232; and the same repair of
+  only the 14 nets over a limit (`flow-top-route-electrical`), whose detailed route broke two clock-trunk nets
+  (DRT-0206, run 19d). The trunk's wires are what an incremental detailed route near them breaks, as route
+  repair did on run 19; keeping the router off them is the next step.
 - The flat timing check across both levels misses by 0.086 ns of setup on the AHB read data path to its west
   pin, through the same 1.45 mm net, and by 0.007 ns of hold at the fast corner on axi2_rdata[28], whose capture
   clock runs 7 ps later with the engines' clock pins loaded by their netlists (run 19c). Sign-off, which times
