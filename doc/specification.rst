@@ -865,10 +865,15 @@ from Metal2 up to TopMetal1. TopMetal2 carries only power.
 Open point
 ----------
 
-In the first placed run the AHB slave and the register file, with the fab halves of the mailboxes, are placed
-in the spine next to the scheduler rather than at the band's west end, so the 127 west-edge nets run about
-1.4 mm across the band. A placement fence that holds them at the west end is planned. Until it is in, the
-congestion at the band's west end is not settled.
+The AHB slave and the register file, with the fab halves of the mailboxes, the reset flags and the
+rate-control status, place in the spine next to the scheduler rather than at the band's west end, so the
+west-edge nets run up to about 2 mm across the band (top runs 18 to 19c). Three ways to hold them at the west
+end have been tried. A placement fence stops timing-driven placement (RSZ-2008). Moving them into the band above
+staging SRAM 0 after global placement displaced channel 0's logic and cost 1.9 ns there. A box of their own at
+the west edge, with the rest placed again around it, meets the floorplan check's 900 um bound (436 um), but
+their some 300 connections to the core halves and the scheduler in the spine then run about 1.2 mm each, which
+costs 31% of the top's wire length and 11,600 um2 of buffers and takes the top over its 52% utilization. The
+point stays open: the plan's west end and its mailbox halves in the spine pull against each other.
 
 Timing
 ======
