@@ -213,8 +213,12 @@ if {$take_references} {
     if {![dict exists $::flat_references $clock]} {
       error "the top view chose no reference register for $clock"
     }
+    set pin [sta::find_pin [dict get $::flat_references $clock]]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "no pin [dict get $::flat_references $clock] in the flat netlist"
+    }
     incr ::flat_references_used
-    return [list -clock $clock -reference_pin [get_pins [dict get $::flat_references $clock]]]
+    return [list -clock $clock -reference_pin $pin]
   }
   # After the SDC sources the sign-off tool's SDC procedures, at_mean_arrival answers with the
   # top view's register.
