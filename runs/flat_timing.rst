@@ -120,8 +120,9 @@ notes give the chip that reference. With the engines flat, their some 7,500 regi
 well, so the flat sessions timed the ports against another register, and channel 2's AXI inputs missed hold by
 0.061 ns at the fast corner in the flat view only (run 19b). Each flat session now takes the registers that the
 top view's session of its mode and corner chose (``FLAT_OUT/top-MODE-CORNER.reference``), and stops when that
-file is missing or names no register for a clock that the SDC asks about (both seen once: ``cannot read
-.../top-func-fast.reference`` and ``the top view chose no reference register for clk_fab``). On run 19c (run 19
+file is missing, names no register for a clock that the SDC asks about, or names a pin that the flat netlist
+lacks (each seen once: ``cannot read .../top-func-fast.reference``, ``the top view chose no reference register
+for clk_fab``, ``no pin nosuch/CLK in the flat netlist``). On run 19c (run 19
 carried through the open-net and final stages by make, in the main build)::
 
     timing flat-func-fast hold WNS -0.007 TNS -0.021
