@@ -464,7 +464,11 @@ stopped on two clock-trunk nets that it had broken::
     Error: clk_core_engines_2_net 3 pin not visited #guides = 21
     [ERROR DRT-0206] checkConnectivity error.
 
-None of the three tries gave a database. What limits them is the same as in run 19's route repair: an
+A rerun of that try with every dont_touch cell of the clock structure held (FIRM) through legalization, and a
+stop if a dont_touch net were among the rerouted ones, went the same way, violation for violation (538, 80, 76,
+18) and on the same two nets; none of the clock structure's nets had lost its wires. So the detailed router
+rips up the trunk's existing wires itself while it clears the violations around the rerouted nets, and does
+not put them back. That change was not kept. None of the three tries gave a database. What limits them is the same as in run 19's route repair: an
 incremental detailed route near the clock trunk (non-default rule, Metal5 and TopMetal1) rips trunk wires up
 and does not put them back, and there the router stops where route repair's pass had left the nets open.
 Protecting the trunk from the detailed router is open.
