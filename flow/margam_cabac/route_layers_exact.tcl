@@ -1,8 +1,8 @@
 # margam_cabac global-route capacity, exact variant
 # Not sourced by the flow, which keeps flow/margam_cabac/route_layers.tcl (the
-# capacity that run 19 was routed with). Run 20's probes ran with this content
-# in route_layers.tcl and GRT_EXACT_CAPACITY set (commits 55799cf and 88824f5);
-# to try it, source this file in its place and set GRT_EXACT_CAPACITY.
+# capacity that run 19 was routed with). Run 20's exact-capacity probe ran
+# this content from route_layers.tcl with GRT_EXACT_CAPACITY set (commit
+# 55799cf); to try it, source this file in place of route_layers.tcl.
 # Everything that joins the south half of the top to the north half passes
 # the (m,n) table at mid-height, which blocks Metal1 to Metal4 over 417 of the
 # spine's 548 um: the southern engines' links alone are about 360 nets. Across
@@ -18,10 +18,10 @@
 # (GRT-0114, "Underflow in reduce"), and routes freely across the macro.
 # The top's adjustments did that over every engine and SRAM (Metal2 and
 # Metal4 read 44.8 million tracks of derated resource against 0.48 million),
-# so the global route and its congestion map are wrong there. With
-# GRT_EXACT_CAPACITY set, adjustments cover only the parts of their region
-# outside the macros, less a gcell, and Metal4 over the SRAMs is closed by an
-# obstruction, which the detailed router obeys as well. On run 20's placement
+# so the global route and its congestion map are wrong there. Here the
+# adjustments cover only the parts of their region outside the macros, less a
+# gcell, and Metal4 over the SRAMs is closed by an obstruction, which the
+# detailed router obeys as well. On run 20's placement
 # that global route leaves 16 of overflow, where the wires between band and
 # spine cross the SRAM row (runs/top_route.rst), so the flow keeps the
 # wrapping adjustments, under which run 19 routed in detail with no
@@ -87,10 +87,6 @@ proc free_rectangles {region boxes} {
 }
 
 proc adjust_outside_macros {region layer adjustment} {
-  if {![info exists ::env(GRT_EXACT_CAPACITY)]} {
-    set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
-    return
-  }
   foreach rectangle [free_rectangles $region $::macro_boxes] {
     set_global_routing_region_adjustment $rectangle -layer $layer -adjustment $adjustment
   }
@@ -128,12 +124,7 @@ foreach {y1 y2} [list [microns [$core yMin]] $strip_bottom $strip_top [microns [
 foreach inst [block_macros] {
   if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
     set box [$inst getBBox]
-    if {[info exists ::env(GRT_EXACT_CAPACITY)]} {
-      close_layer Metal4 [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
-    } else {
-      set_global_routing_region_adjustment [list [microns [$box xMin]] [microns [$box yMin]] \
-        [microns [$box xMax]] [microns [$box yMax]]] -layer Metal4 -adjustment 1.0
-    }
+    close_layer Metal4 [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
   }
 }
 
@@ -159,7 +150,7 @@ if {$foot ne "NULL" && $root ne "NULL"} {
 # the engines, where an adjustment would wrap. Under the wrapping adjustments
 # the obstruction does not hold (run 20 then detoured two nets through the
 # channel between the engines to the die's edge, 4 of overflow), so it comes
-# with GRT_EXACT_CAPACITY only.
+# only with the exact capacity of this file.
 set engine_boxes {}
 foreach inst [block_macros] {
   if {[[$inst getMaster] getName] eq "cabac_engine"} {
@@ -167,7 +158,7 @@ foreach inst [block_macros] {
   }
 }
 set middle [expr {([$core xMin] + [$core xMax]) / 2}]
-foreach side [expr {[info exists ::env(GRT_EXACT_CAPACITY)] ? {west east} : {}}] {
+foreach side {west east} {
   set y1 [microns [$core yMax]]
   set y2 [microns [$core yMin]]
   foreach box $engine_boxes {
