@@ -47,7 +47,6 @@ foreach macro [block_macros] {
     }
     set name "[$macro getName]/[[$iterm getMTerm] getName]"
     if {[llength $sinks] != 1 || [lindex $sinks 0] eq "port" ||
-        [[[lindex $sinks 0] getInst] getMaster] eq "NULL" ||
         [[[[lindex $sinks 0] getInst] getMaster] findMTerm CLK] eq "NULL" ||
         [[[lindex $sinks 0] getMTerm] getName] ne "D"} {
       lappend skipped $name

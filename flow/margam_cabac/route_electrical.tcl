@@ -1,13 +1,13 @@
 # Electrical repair of the routed top, with margins
-# Route repair meets the slew and capacitance limits on the extracted wires,
-# but the nets of its new buffers are routed after it, and on the top some of
-# them came out longer than its estimate: top run 19 signed off with 13 pins
-# up to 22% over their capacitance limit and 2 over the slew limit, each on a
-# net that route repair had buffered. This stage repairs once more on the
-# extraction of route repair's database, the nets over a limit only, with a
-# margin on both limits that covers such detours, and routes again only the
-# nets of new, resized or moved cells. The engine's route repair has met its
-# limits without it.
+# Route repair runs one round of repair_design on the extracted wires and
+# then routes its edits again, and on the top some nets stay over a limit:
+# top run 19 signed off with 13 pins up to 22% over their capacitance limit
+# and 2 over the slew limit (place10602/X read 0.70 pF before route repair
+# and 0.74 pF after it). This stage repairs once more on the extraction of
+# route repair's database, the nets over a limit only, each with a margin on
+# both limits, and routes again only the nets of new, resized or moved cells.
+# It is not in the flow's chain (runs/top_detail_route.rst, run 19d). The
+# engine's route repair has met its limits without it.
 set ::clock_tree_built 1
 source flow/scripts/stage.tcl
 source flow/scripts/antenna.tcl
