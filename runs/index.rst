@@ -251,6 +251,16 @@ apply at that stage. Each run that decided something has a record of its own.
      - \-
      - 508,649 cells placed
      - `top_route`_
+   * - top run 19d (second electrical repair on run 19)
+     - 0c69402 to 8722bd0
+     - electrical repair stage, stopped (GRT-0232, then DRT-0206)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 18 (detailed route, last try)
+     - \-
+     - `top_detail_route`_
    * - flat timing and clock skew, top run 14
      - 0213ad5
      - routed top, both levels flat

@@ -136,6 +136,10 @@ at most 33 um away, and the placed design times better than run 19's:
      - 1,332 um (a buffer)
      - 33 um (its register)
 
-Run 20's clock tree balanced to 0.828 ns of skew at the slow corner (run 19: 1.059 ns at the same stage). Its
+.. image:: images/top_run20_place.png
+   :width: 600
+   :alt: top run 20 after detailed placement, the capture registers in a row along each SRAM's north edge
+
+Run 20 after detailed placement (cells only, routing layers hidden). Run 20's clock tree balanced to 0.828 ns of skew at the slow corner (run 19: 1.059 ns at the same stage). Its
 global route did not pass in any of three tries (runs/top_route.rst), so run 20 stopped there, and the step
 stays behind its switch until the wires between band and spine have room to cross the SRAM row.
