@@ -100,13 +100,10 @@ views:
 	$(MAKE) flow-top-route FLOW_THREADS=8
 	$(MAKE) handoff FLOW_THREADS=8
 
-signoff: views sky130-synth
-	signoff run signoff/cabac_engine.toml -j $(JOBS) --out build/signoff/cabac_engine
-	signoff run signoff/margam_cabac.toml -j $(JOBS) --out build/signoff/margam_cabac
-	signoff run signoff/margam_cabac_sky130.toml -j $(JOBS) --only function,logic,timing --out build/signoff/margam_cabac_sky130
-	scripts/sky130_check.sh
-	$(MAKE) -f flow/flow.mk flow-engine-check flow-top-check flow-top-check-bad
-	$(MAKE) xprop-check compare-kits check-flat-timing check-clock-skew check-scan check-own-bad
+# The engine's sign-off runs beside the top's flow, and every part runs to its
+# end; build/signoff/all holds each part's log and the closing list.
+signoff:
+	JOBS=$(JOBS) scripts/signoff_all.sh
 
 # What CI runs on every landing
 

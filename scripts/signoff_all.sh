@@ -1,0 +1,80 @@
+#!/usr/bin/env bash
+# make signoff: every level from synthesis to its views, the sign-off tool on each level and the
+# project's own checks. Every part runs to its end and a closing list gives each part's result.
+set -u
+cd "$(dirname "$0")/.."
+
+out=build/signoff/all
+rm -rf "$out"
+mkdir -p "$out"
+jobs=${JOBS:-4}
+names=()
+
+# One part in the foreground, with its log, exit code and time
+run() {
+  local name=$1
+  shift
+  local begin=$SECONDS
+  echo "$(date -u +%H:%M:%S) start $name"
+  "$@" > "$out/$name.log" 2>&1
+  echo $? > "$out/$name.rc"
+  echo $((SECONDS - begin)) > "$out/$name.seconds"
+  echo "$(date -u +%H:%M:%S) end $name (exit $(cat "$out/$name.rc"))"
+}
+
+# A part that waits for an earlier one and fails without running when that failed
+after() {
+  local first=$1 name=$2
+  shift 2
+  if [ "$(cat "$out/$first.rc" 2>/dev/null)" = 0 ]; then
+    run "$name" "$@"
+  else
+    echo "not run: $first failed" > "$out/$name.log"
+    echo 98 > "$out/$name.rc"
+    echo 0 > "$out/$name.seconds"
+  fi
+}
+
+# Engine flow, beside the sky130 reference synthesis and the RTL checks
+names+=(engine_flow sky130_synth xprop compare_kits)
+( run engine_flow bash -c "make flow-ci && make -f flow/flow.mk flow-engine-route" ) &
+( run sky130_synth make sky130-synth ) &
+( run xprop make xprop-check ) &
+( run compare_kits make compare-kits ) &
+wait
+
+# Top flow on 8 threads, beside the engine's sign-off and the sky130 reference
+names+=(top_flow signoff_engine engine_floorplan signoff_sky130 sky130_check)
+( after engine_flow top_flow bash -c "make flow-top-to-detail-place FLOW_THREADS=8 && \
+    make flow-top-route FLOW_THREADS=8 && make handoff FLOW_THREADS=8" ) &
+( after engine_flow signoff_engine signoff run signoff/cabac_engine.toml -j "$jobs" --out build/signoff/cabac_engine
+  after engine_flow engine_floorplan make -f flow/flow.mk flow-engine-check ) &
+( after sky130_synth signoff_sky130 signoff run signoff/margam_cabac_sky130.toml -j "$jobs" --only function,logic,timing \
+    --out build/signoff/margam_cabac_sky130
+  after sky130_synth sky130_check scripts/sky130_check.sh ) &
+wait
+
+# Top sign-off, beside the checks across the hierarchy
+names+=(signoff_top top_floorplan top_floorplan_bad flat_timing clock_skew scan_shift own_bad)
+( after top_flow signoff_top signoff run signoff/margam_cabac.toml -j "$jobs" --out build/signoff/margam_cabac ) &
+( after top_flow top_floorplan make -f flow/flow.mk flow-top-check
+  after top_flow top_floorplan_bad make -f flow/flow.mk flow-top-check-bad
+  after top_flow flat_timing make check-flat-timing
+  after top_flow clock_skew make check-clock-skew
+  after top_flow scan_shift make check-scan
+  after top_flow own_bad make check-own-bad ) &
+wait
+
+failed=0
+for name in "${names[@]}"; do
+  rc=$(cat "$out/$name.rc" 2>/dev/null || echo 99)
+  seconds=$(cat "$out/$name.seconds" 2>/dev/null || echo 0)
+  if [ "$rc" = 0 ]; then
+    printf 'PASS %-18s %6d s\n' "$name" "$seconds"
+  else
+    printf 'FAIL %-18s %6d s (exit %s, %s)\n' "$name" "$seconds" "$rc" "$out/$name.log"
+    failed=$((failed + 1))
+  fi
+done
+echo "$(( ${#names[@]} - failed )) of ${#names[@]} parts passed"
+[ "$failed" = 0 ]
