@@ -28,7 +28,7 @@ module margam_cabac_xprop_tb;
   // memory image and case files
   logic [63:0] memory [0:(1 << 18) - 1];
   logic [31:0] table_words [0:511];
-  logic [31:0] descriptor [0:16];
+  logic [31:0] descriptor [0:4096];
   string       case_dir = "tests/cases/smoke";
 
   // AHB-Lite
@@ -273,17 +273,31 @@ module margam_cabac_xprop_tb;
     logic [31:0] info;
     logic [31:0] bytes;
     int          cycles;
-    int          descriptor_file;
 
     $timeformat(-9, 2, " ns", 12);
     void'($value$plusargs("case=%s", case_dir));
     $readmemh({case_dir, "/mem.hex"}, memory);
     $readmemh({case_dir, "/mn.hex"}, table_words);
-    descriptor_file = $fopen({case_dir, "/desc.hex"}, "r");
+    $readmemh({case_dir, "/desc.hex"}, descriptor);
+
+    // The case files begin with a comment line, which $readmemh skips. An unknown word written
+    // to SE_WORDS leaves the PUSH waiting for good, so every word used is checked first.
     for (int i = 0; i < 17; i++) begin
-      void'($fscanf(descriptor_file, "%h", descriptor[i]));
+      if ($isunknown(descriptor[i])) begin
+        $display("XPROP FAIL: word %0d of %s/desc.hex is unknown", i, case_dir);
+        $finish;
+      end
     end
-    $fclose(descriptor_file);
+    if (descriptor[0] == 0) begin
+      $display("XPROP FAIL: %s/desc.hex holds no descriptor", case_dir);
+      $finish;
+    end
+    for (int i = 0; i < 512; i++) begin
+      if ($isunknown(table_words[i])) begin
+        $display("XPROP FAIL: word %0d of %s/mn.hex is unknown", i, case_dir);
+        $finish;
+      end
+    end
 
     // both resets with the clocks running
     #1;
