@@ -44,7 +44,7 @@ module margam_cabac_xprop_tb;
   logic        rc_valid;
   logic [1:0]  rc_engine;
   logic [7:0]  rc_slice_index;
-  logic [19:0] scan_out;
+  logic [21:0] scan_out;
 
   // AXI4, one row a port
   logic [3:0]  arid [4];
@@ -92,7 +92,7 @@ module margam_cabac_xprop_tb;
     .rst_fab_n      (rst_fab_n),
     .test_mode      (1'b0),
     .scan_en        (1'b0),
-    .scan_in        (20'd0),
+    .scan_in        (22'd0),
     .scan_out       (scan_out),
     .axi0_arid (arid[0]), .axi0_araddr (araddr[0]), .axi0_arlen (arlen[0]), .axi0_arsize (arsize[0]),
     .axi0_arburst (arburst[0]), .axi0_arlock (arlock[0]), .axi0_arcache (arcache[0]), .axi0_arprot (arprot[0]),
