@@ -229,6 +229,21 @@ module margam_cabac_xprop_tb;
     if (checking) check_fab();
   end
 
+  // watchdog
+  // A passing run ends at about 95 us, and the completion wait alone may take 267 us
+  // (20,000 clk_fab cycles). A run still going at 500 us has stalled in a handshake, so it
+  // fails here instead of running into the wall-clock limit of the script.
+  localparam int WATCHDOG_NS = 500_000;
+
+  string step = "reset";
+
+  initial begin
+    #(WATCHDOG_NS);
+    $display("XPROP FAIL: no verdict after %t, stalled in %s (HADDR %h, HREADYOUT %b, %0d misses)",
+             $realtime, step, ahb_haddr, ahb_hreadyout, misses);
+    $finish;
+  end
+
   // AHB-Lite master, one transfer at a time
   task automatic ahb_transfer(input bit write, input logic [31:0] address, input logic [31:0] data,
                               output logic [31:0] read_data, output bit error);
@@ -312,13 +327,16 @@ module margam_cabac_xprop_tb;
     rst_core_n = 1'b1;
 
     // idle
+    step = "idle";
     repeat (400) @(posedge clk_core);
     $display("idle after reset: %0d misses", misses);
 
     // one descriptor of the case
+    step = "table load";
     for (int i = 0; i < 512; i++) begin
       reg_write(MN_TABLE + 32'(4 * i), table_words[i]);
     end
+    step = "descriptor";
     reg_write(CTRL, 32'h1);
     reg_write(OUT_BASE, descriptor[5]);
     reg_write(SLICE_SIZE, descriptor[6]);
@@ -328,6 +346,7 @@ module margam_cabac_xprop_tb;
     reg_write(SLICE_PARAMS, descriptor[3]);
     reg_write(PUSH, 32'h0);
 
+    step = "slice";
     cycles = 0;
     while (irq !== 1'b1 && cycles < 20000) begin
       @(posedge clk_fab);
@@ -337,6 +356,7 @@ module margam_cabac_xprop_tb;
       $display("XPROP MISS: no completion after %0d fab cycles", cycles);
       misses++;
     end else begin
+      step = "record";
       reg_read(COMP_INFO, info);
       reg_read(COMP_BYTES, bytes);
       reg_write(COMP_POP, 32'h0);
@@ -351,6 +371,7 @@ module margam_cabac_xprop_tb;
         misses++;
       end
     end
+    step = "drain";
     repeat (200) @(posedge clk_core);
 
     if (misses == 0) begin
