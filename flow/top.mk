@@ -164,17 +164,17 @@ flow-top-route-repair:
 	$(call STAGE_RUN,5_5_opens,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV),flow/scripts/route_opens.tcl,\
 	  $(TOP_FLOW_DIR)/5_4_repair.odb $(call SPEF_FILES,$(TOP_FLOW_DIR)/5_4_repair) $(TOP_ENGINE_LIBS))
 
-# A second electrical repair after route repair, with margins
-# (flow/margam_cabac/route_electrical.tcl), is not in the chain: on run 19 its
-# detailed route broke two clock-trunk nets and stopped with DRT-0206
-# (runs/top_detail_route.rst, run 19d).
-flow-top-route-electrical:
-	$(call STAGE_RUN,5_5_electrical,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV),flow/margam_cabac/route_electrical.tcl,\
-	  $(TOP_FLOW_DIR)/5_4_repair.odb $(call SPEF_FILES,$(TOP_FLOW_DIR)/5_4_repair) $(TOP_ENGINE_LIBS))
+# Electrical ECO on the routed top, on the extraction of the open-net stage
+# (flow/margam_cabac/route_eco.tcl)
+flow-top-route-eco:
+	$(call STAGE_RUN,5_5_extract,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV) EXTRACT_STAGE=5_5_opens,flow/scripts/extract.tcl,\
+	  $(TOP_FLOW_DIR)/5_5_opens.odb $(TOP_ENGINE_LIBS),$(call SPEF_FILES,$(TOP_FLOW_DIR)/5_5_opens))
+	$(call STAGE_RUN,5_6_eco,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV) ECO_FROM=5_5_opens,flow/margam_cabac/route_eco.tcl,\
+	  $(TOP_FLOW_DIR)/5_5_opens.odb $(call SPEF_FILES,$(TOP_FLOW_DIR)/5_5_opens) $(TOP_ENGINE_LIBS))
 
 flow-top-final:
-	$(call STAGE_RUN,6_final,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV) FINAL_FROM=5_5_opens,flow/scripts/final.tcl,\
-	  $(TOP_FLOW_DIR)/5_5_opens.odb $(TOP_ENGINE_LIBS),\
+	$(call STAGE_RUN,6_final,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV) FINAL_FROM=5_6_eco,flow/scripts/final.tcl,\
+	  $(TOP_FLOW_DIR)/5_6_eco.odb $(TOP_ENGINE_LIBS),\
 	  $(addprefix $(TOP_FLOW_DIR)/6_final.,odb def v sdc) $(call SPEF_FILES,$(TOP_FLOW_DIR)/6_final))
 
 # GDS
@@ -258,6 +258,7 @@ flow-top-route:
 	$(MAKE) --no-print-directory -f flow/flow.mk -f flow/top.mk flow-top-route-hold
 	$(MAKE) --no-print-directory -f flow/flow.mk -f flow/top.mk flow-top-detail-route
 	$(MAKE) --no-print-directory -f flow/flow.mk -f flow/top.mk flow-top-route-repair
+	$(MAKE) --no-print-directory -f flow/flow.mk -f flow/top.mk flow-top-route-eco
 	$(MAKE) --no-print-directory -f flow/flow.mk -f flow/top.mk flow-top-final
 	$(MAKE) --no-print-directory -f flow/flow.mk -f flow/top.mk flow-top-gds
 	$(MAKE) --no-print-directory -f flow/flow.mk -f flow/top.mk flow-top-handoff
