@@ -49,8 +49,10 @@ names+=(top_flow signoff_engine engine_floorplan signoff_sky130 sky130_check)
     make flow-top-route FLOW_THREADS=8 && make handoff FLOW_THREADS=8" ) &
 ( after engine_flow signoff_engine signoff run signoff/cabac_engine.toml -j "$jobs" --out build/signoff/cabac_engine
   after engine_flow engine_floorplan make -f flow/flow.mk flow-engine-check ) &
-( after sky130_synth signoff_sky130 signoff run signoff/margam_cabac_sky130.toml -j "$jobs" --only function,logic,timing \
-    --out build/signoff/margam_cabac_sky130
+# The sky130 reference is a synthesis only, so its sign-off is the function and size checks, and
+# sky130_check.sh times it at 85 MHz.
+( after sky130_synth signoff_sky130 signoff run signoff/margam_cabac_sky130.toml -j "$jobs" \
+    --only lock,design,size,bench,coverage,mutants --out build/signoff/margam_cabac_sky130
   after sky130_synth sky130_check scripts/sky130_check.sh ) &
 wait
 
