@@ -261,6 +261,26 @@ apply at that stage. Each run that decided something has a record of its own.
      - 18 (detailed route, last try)
      - \-
      - `top_detail_route`_
+   * - top run 21 (electrical ECO on run 19c)
+     - f9c38dc
+     - ECO stage, final, GDS and views by make
+     - +0.15
+     - 0
+     - +0.04
+     - 0
+     - 0 (detailed route)
+     - 5,144,884 with the blocks
+     - `top_detail_route`_
+   * - release 1.0
+     - the release commit (README)
+     - make signoff from an empty build
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - README
    * - flat timing and clock skew, top run 14
      - 0213ad5
      - routed top, both levels flat
