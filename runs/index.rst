@@ -261,9 +261,9 @@ apply at that stage. Each run that decided something has a record of its own.
      - 18 (detailed route, last try)
      - \-
      - `top_detail_route`_
-   * - top run 21 (electrical ECO on run 19c)
+   * - top run 21
      - f9c38dc
-     - ECO stage, final, GDS and views by make
+     - run 19c through the electrical ECO stage, final, GDS and views by make
      - +0.15
      - 0
      - +0.04
