@@ -3,9 +3,10 @@
 # estimate beside the SPEF), and run 19c signed off with pins over their
 # capacitance and slew limits. Here every driver within 10% of a limit is
 # sized up in place, and a staging SRAM output, which cannot be sized, gets a
-# buffer at its pin. The clock trunk is held FIXED through the detailed
-# route, which otherwise rips its wires up near new ones and leaves them open
-# (run 19d).
+# buffer at its pin. Registers that take engine outputs get hold margin for
+# the engine's Liberty view. The clock trunk is held FIXED through the
+# detailed route, which otherwise rips its wires up near new ones and leaves
+# them open (run 19d).
 set ::clock_tree_built 1
 source flow/scripts/stage.tcl
 source flow/scripts/antenna.tcl
@@ -174,6 +175,52 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 puts "route eco: $sized drivers sized up, [llength $buffered] macro outputs buffered"
 puts "route eco: within the margin with no larger cell: [lsort -unique $unsized]"
+
+# Hold at the engines' boundary
+# The engine's Liberty view reads hold at the fast corner up to 61 ps above
+# its netlist (the flat check on run 21, 748 boundary pins), so the top's
+# registers that take engine outputs, and the engine inputs, get a margin
+# that covers it. A buffer goes before each such pin, a delay cell
+# where the buffer is not enough.
+set hold_margin 0.065
+set hold_ends {}
+foreach engine [block_macros] {
+  if {[[$engine getMaster] getName] ne "cabac_engine"} {
+    continue
+  }
+  set cell [get_cells [$engine getName]]
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    foreach path [find_timing_paths -from $pin -path_delay min -corner fast -group_path_count 50 \
+                    -endpoint_path_count 1 -slack_max $hold_margin] {
+      set end [get_property $path endpoint]
+      dict set hold_ends [get_full_name $end] $end
+    }
+  }
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    set path [find_timing_paths -to $pin -path_delay min -corner fast]
+    if {$path ne "" && [get_property $path slack] < $hold_margin} {
+      dict set hold_ends [get_full_name $pin] $pin
+    }
+  }
+}
+set held_count 0
+dict for {name pin} $hold_ends {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set before [get_property [find_timing_paths -to $pin -path_delay min -corner fast] slack]
+  insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $pin -location [list [expr {double([$box xCenter]) / $dbu}] \
+    [expr {double([$box yCenter]) / $dbu}]] -buffer_name eco_hold_$held_count -net_name eco_hold_net_$held_count
+  set buffer [[[[$inst findITerm [get_property $pin lib_pin_name]] getNet] getFirstOutput] getInst]
+  set after [get_property [find_timing_paths -to $pin -path_delay min -corner fast] slack]
+  if {$after < $hold_margin} {
+    replace_cell [get_cells [$buffer getName]] sg13g2_dlygate4sd1_1
+    set after [get_property [find_timing_paths -to $pin -path_delay min -corner fast] slack]
+  }
+  puts [format "route eco: hold at %s, %+.3f to %+.3f ns with %s" $name $before $after [[$buffer getMaster] getName]]
+  incr held_count
+}
+puts "route eco: $held_count boundary pins below $hold_margin ns of hold at the fast corner"
 
 global_connect
 move_off_blocks
