@@ -3,17 +3,17 @@ Integration notes
 =================
 
 margam_cabac is delivered as a hard block for IHP SG13G2. It is a 3:2 rectangle of 3,050.40 x 2,029.86 um
-(top run 19c) with its AXI4 masters on the north edge, its AHB-Lite slave and status pins on the west edge, and
+(top run 21) with its AXI4 masters on the north edge, its AHB-Lite slave and status pins on the west edge, and
 clk_core entering at the southwest corner. It contains four placements of the hardened ``cabac_engine``
 partition (1,237.44 x 824.04 um each, engine route 6) and 17 SRAM macros. Ports, registers and the outcome of
 each reset are given in the interface document, and the budgets and the floorplan are derived in the
 specification. This page gives what the chip must provide and how the hand-off views are used.
 
-The figures on this page come from the runs named beside them. The views are those of top run 19c, built on
-engine route 6: run 19's database with three clock-trunk nets that its route repair had left open routed again,
-and carried to GDS and views by make. The engine is signed off. The top is not signed off, and its figures will
-still move: the whole sign-off of top run 19c passes every check but the electrical limits (13 pins over their
-capacitance limit and 2 over the slew limit at the slow corner).
+The figures on this page come from the runs named beside them. The views are those of top run 21, built on
+engine route 6: run 19's routed database with its open clock-trunk nets routed again and its electrical misses
+repaired by the ECO stage, carried to GDS and views by make. The engine is signed off. The top's whole sign-off
+of run 21 passes every check, but a whole run has not yet printed SIGNOFF PASS for it (its last one still listed
+two pending rows that had nothing under them), so its figures can still move.
 
 Outline and pins
 ================
@@ -38,7 +38,7 @@ Outline and pins
      - none
 
 The chip's NoC port should sit directly north of the block, because the AXI budget assumes it is adjacent.
-The pin map by edge of top run 19c, with the span of every port, is at the end of this page.
+The pin map by edge of top run 21, with the span of every port, is at the end of this page.
 
 Clocks
 ======
@@ -58,31 +58,31 @@ must budget the difference in its own port timing. The Liberty views carry the b
    :widths: 16 28 28 28
 
    * - Corner
-     - Mean arrival at port registers, clk_core / clk_fab (top run 19c sign-off)
-     - Clock tree path in the Liberty view, clk_core (top run 19c)
-     - Clock tree path in the Liberty view, clk_fab (top run 19c)
+     - Mean arrival at port registers, clk_core / clk_fab (top run 21 sign-off)
+     - Clock tree path in the Liberty view, clk_core (top run 21)
+     - Clock tree path in the Liberty view, clk_fab (top run 21)
    * - slow
-     - 3.540 / 1.937 ns
+     - 3.537 / 1.938 ns
      - 1.66 to 3.95 ns
      - 1.70 to 2.13 ns
    * - typical
-     - 2.288 / 1.279 ns
+     - 2.286 / 1.280 ns
      - 1.07 to 2.61 ns
      - 1.13 to 1.44 ns
    * - fast
-     - 1.578 / 0.900 ns
+     - 1.577 / 0.901 ns
      - 1.33 to 1.82 ns
      - 0.79 to 1.03 ns
 
 The mean arrivals are those that sign-off reports over the port registers (1,520 on clk_core, 392 on clk_fab)
-in its port-skew check; the port registers lie within 0.353 ns of them at the slow corner. The Liberty views'
+in its port-skew check; the port registers lie within 0.346 ns of them at the slow corner. The Liberty views'
 clock tree paths have two features not yet explained: at the slow corner the minimum path of a falling
 clk_core edge is 3.08 ns against 1.66 ns rising, and the fast corner's minimum (1.33 ns) lies above the
 typical one (1.07 ns). The mean arrivals above come from the sign-off's own timing, not from the views.
 
 Over both levels, from the block's clk_core pin to every register and SRAM clock pin (12,107 sinks), the
 insertion at the slow corner is at most 4.198 ns against the specification's 5.1 ns, and the skew is
-0.778 ns against its 0.8 ns (flat clock check on top run 19c). The top's tree reaches the clock pins of
+0.778 ns against its 0.8 ns (flat clock check on top run 21). The top's tree reaches the clock pins of
 ``u_engine0`` and ``u_engine1`` at 1.825 ns and those of ``u_engine2`` and ``u_engine3`` at 1.800 ns, and
 the tree inside an engine adds at most 1.956 ns.
 
@@ -90,7 +90,7 @@ Power
 =====
 
 The block's supply pins are horizontal TopMetal2 straps across its full width, from x = 10.08 to 3,040.32 um
-(top runs 19 and 19c). VDD has 50 straps and VSS 51, all 5 um wide at a 40 um pitch, and each VDD strap lies 10 um
+(top runs 19 to 21). VDD has 50 straps and VSS 51, all 5 um wide at a 40 um pitch, and each VDD strap lies 10 um
 above a VSS strap. TopMetal2 is the kit's top metal, so the chip joins the straps on TopMetal2 at the block's
 west and east edges, for example from a ring around the block. Inside, TopMetal2 joins each engine's TopMetal1
 straps, and the SRAMs' Metal4 supply pins (VDD!, VDDARRAY! and VSS!) are reached through Metal5 macro grids,
@@ -106,7 +106,7 @@ level.
 
    * - Rail
      - Engine (engine route 6, sign-off)
-     - Top (top run 19c, sign-off)
+     - Top (top run 21, sign-off)
      - Left to the chip
    * - VDD
      - 0.115% (1.38 mV)
@@ -114,8 +114,8 @@ level.
      - 2.73%
    * - VSS
      - 0.068% (0.82 mV)
-     - 0.178% (2.14 mV)
-     - 2.75%
+     - 0.176% (2.12 mV)
+     - 2.76%
 
 Resets
 ======
@@ -216,13 +216,13 @@ placed design, so their lengths come from the runs named.
    * - 16 to 20
      - clk_core
      - the top's core registers
-     - 922, 924, 921, 921, 922 (top runs 19 and 19c)
+     - 922, 924, 921, 921, 922 (top runs 19 to 21)
    * - 21
      - clk_fab
      - the top's fab registers
-     - 506 (top runs 19 and 19c)
+     - 506 (top runs 19 to 21)
 
-There are 22 chains and 12,584 flops in all (engine route 6 and top runs 19 and 19c). The longest chain, 924 flops,
+There are 22 chains and 12,584 flops in all (engine route 6 and top runs 19 to 21). The longest chain, 924 flops,
 shifts in 37.0 us at 25 MHz.
 
 Routing over the block
@@ -424,7 +424,7 @@ same heights.
 
 Supply pins: VDD on TopMetal1 (16 vertical straps, 2.2 um wide), VSS on TopMetal1 (16 vertical straps, 2.2 um wide).
 
-``margam_cabac``, 3050.40 x 2029.86 um, 1303 signal pins (top run 19c).
+``margam_cabac``, 3050.40 x 2029.86 um, 1303 signal pins (top run 21).
 
 .. csv-table::
    :header: "Edge", "Port", "Bits", "Layer", "From (um)", "To (um)"

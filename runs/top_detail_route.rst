@@ -472,3 +472,104 @@ not put them back. That change was not kept. None of the three tries gave a data
 incremental detailed route near the clock trunk (non-default rule, Metal5 and TopMetal1) rips trunk wires up
 and does not put them back, and there the router stops where route repair's pass had left the nets open.
 Protecting the trunk from the detailed router is open.
+
+Run 21
+------
+
+Run 21 takes run 19c's open-net database through a new stage, the electrical ECO
+(flow/margam_cabac/route_eco.tcl, 5_6_eco, at f9c38dc), and then the final stage, GDS, views and hand-off by make
+in the main build, on 8 threads. The same stage on 4 threads in a copy of the folder gave the same edits and the
+same violation counts in every router iteration.
+
+Two causes lay under run 19c's electrical misses. Route repair's one round of repair_design runs on SPEF parasitics
+with no wire estimate beside them, so it times the nets of its own new buffers as if they had no wire::
+
+    [WARNING EST-0027] no estimated parasitics. Using wire load models.
+    [INFO RSZ-0036] Found 30 capacitance violations.
+    [INFO RSZ-0038] Inserted 69 buffers in 56 nets.
+
+place10602/X read 0.70 pF before that repair and 0.74 pF after it. The second cause is what stopped run 19d's
+tries: an incremental detailed route rips up the clock trunk's wires (non-default rule, Metal5 and TopMetal1) near
+the nets that it routes and leaves them open.
+
+The stage works on the extraction of the open-net database and repairs only by sizing where it can. Every driver
+whose capacitance or slew is within 10% of its limit is sized up in its own family (sg13g2_buf_1 to sg13g2_buf_2,
+sg13g2_sdfrbpq_1 to sg13g2_sdfrbpq_2), and a staging SRAM output, which cannot be sized, gets one sg13g2_buf_2 at
+its pin. The six nets with a non-default rule are encoded again with the FIXED wire type
+(flow/scripts/wire_type.tcl, which checks that every path, point and via comes back the same), and their cells
+are held FIRM, so the detailed router treats the trunk as fixed metal and rips up only the other nets::
+
+    route eco: round 1, 44 nets near a limit
+    route eco: 30 drivers sized up, 11 macro outputs buffered
+    route eco: within the margin with no larger cell: {init_addr[1]} u_completion_queue/_0158_ u_ctx_init/_0262_
+    max displacement           22.3 u
+    route eco: 331 nets routed again
+    [INFO DRT-0199]   Number of violations = 1404.
+    [INFO DRT-0199]   Number of violations = 110.
+    [INFO DRT-0199]   Number of violations = 101.
+    [INFO DRT-0199]   Number of violations = 0.
+
+The first try stopped in the antenna repair, which cannot build the graph of a FIXED wire::
+
+    [ERROR ANT-0016] Cannot create wire for net clk_core_south_net.
+
+So the trunk is ROUTED for each antenna repair and FIXED again for the router after it. One net had an antenna
+violation; its diode's route went from 20 violations to none, and the last check found no antenna. The three nets
+left within the margin have no larger cell (sg13g2_sdfrbpq_2 and sg13g2_a221oi_1 are the largest of their
+families); all three meet their limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - run 19c
+     - run 21
+   * - pins over the capacitance limit, slow corner (our session)
+     - 14 (worst place10602/X 0.74 pF against 0.60)
+     - 0 (worst staging B_DOUT at 0.05 pF against 0.064)
+   * - pins over the slew limit, slow corner (our session)
+     - 2 (wire4790/A 2.95 ns against 2.51)
+     - 0 (worst 2.37 ns)
+   * - setup, slow corner (our final session)
+     - +0.011 (sign-off)
+     - +0.15
+   * - hold, fast corner (our final session)
+     - +0.037 (sign-off)
+     - +0.04
+   * - flat timing, setup
+     - -0.086 ns (ahb_hrdata[2])
+     - +0.087 ns
+   * - flat timing, hold at the fast corner
+     - -0.007 ns (axi2_rdata[28])
+     - -0.004 ns (axi2_rdata[28], and 5 more endpoints from -0.004 to 0.000)
+   * - clock insertion and skew over both levels (flat)
+     - 4.198 ns, 0.778 ns
+     - 4.198 ns, 0.778 ns
+   * - area with the blocks
+     - 5,144,710 um2
+     - 5,144,884 um2
+
+.. image:: images/top_run21.png
+   :width: 600
+
+Run 21 after the ECO (TopMetal2 hidden).
+
+Its whole sign-off with ``--record`` (at 2ca89e9, DRC included, 2 h 4 min) passed every check and failed only
+on the pending rows of the misses that it no longer has::
+
+    FAIL  electrical   19 of 21 items passed, 1087 s
+            fail pending/slew/*: nothing fails under the pending row margam_cabac:electrical:slew/*: remove the row
+            fail pending/capacitance/*: nothing fails under the pending row margam_cabac:electrical:capacitance/*: remove the row
+    PASS  drc          3 of 3 items passed, 7437 s
+    SIGNOFF FAIL margam_cabac (not signed off): 29 passed; failed: electrical; not applicable: frozen, rebuilt, faults, record
+
+Sign-off's figures: setup +0.147 ns, hold +0.037 ns (u_channel2/out_data_q[16] from u_engine2), no pin over a
+capacitance or slew limit at any corner (worst 52 fF against 64 at a staging SRAM output), IR drop 0.156% on VDD
+and 0.176% on VSS, 70.59 mW, bench 472.26 and 434.52 Mbin/s, coverage 99.6% and 99.0%, mutants 86.7% and 90%.
+The rows are removed (07e2fbc); a whole run after that has not finished.
+
+The flat check's hold misses are at the fast corner only. Two are AXI read data inputs of channel 2 whose hold
+slack is -0.004 and -0.002 ns in the top's own session at that corner alone; the final stage, with both corners
+loaded, reads +0.04 ns. Four are engine outputs into the top's registers, which the engine's Liberty view gives
++0.011 to +0.017 ns and its netlist -0.004 to 0.000 ns (over the 748 boundary pins the flat hold slack is 17 ps
+lower than the view's on average). Neither was repaired here.
