@@ -3,8 +3,8 @@
 # estimate beside the SPEF), and run 19c signed off with pins over their
 # capacitance and slew limits. Here every driver within 10% of a limit is
 # sized up in place, and a staging SRAM output, which cannot be sized, gets a
-# buffer at its pin. Registers that take engine outputs get hold margin for
-# the engine's Liberty view. The clock trunk is held FIXED through the
+# buffer at its pin. Registers that take engine outputs or input ports get
+# hold margin at the fast corner. The clock trunk is held FIXED through the
 # detailed route, which otherwise rips its wires up near new ones and leaves
 # them open (run 19d).
 set ::clock_tree_built 1
@@ -193,18 +193,37 @@ foreach engine [block_macros] {
     foreach path [find_timing_paths -from $pin -path_delay min -corner fast -group_path_count 50 \
                     -endpoint_path_count 1 -slack_max $hold_margin] {
       set end [get_property $path endpoint]
-      dict set hold_ends [get_full_name $end] $end
+      dict set hold_ends [get_full_name $end] [list $end $hold_margin]
     }
   }
   foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
     set path [find_timing_paths -to $pin -path_delay min -corner fast]
     if {$path ne "" && [get_property $path slack] < $hold_margin} {
-      dict set hold_ends [get_full_name $pin] $pin
+      dict set hold_ends [get_full_name $pin] [list $pin $hold_margin]
     }
   }
 }
+
+# The registers behind the input ports get a larger margin: their budgets
+# count from a reference register nearest the mean clock arrival, and the
+# register chosen moves between sessions by up to about 70 ps of fast-corner
+# latency (sign-off read axi2_rdata[28] 55 ps above the flat check on run 21,
+# and run 22 moved a miss to axi2_rdata[27], which this session read at
+# +0.067 ns).
+set port_hold_margin 0.1
+foreach port [get_ports -filter "direction == input"] {
+  foreach path [find_timing_paths -from $port -path_delay min -corner fast -group_path_count 50 \
+                  -endpoint_path_count 1 -slack_max $port_hold_margin] {
+    set end [get_property $path endpoint]
+    dict set hold_ends [get_full_name $end] [list $end $port_hold_margin]
+  }
+}
 set held_count 0
-dict for {name pin} $hold_ends {
+dict for {name end} $hold_ends {
+  lassign $end pin margin
+  if {[get_cells -quiet -of_objects $pin] eq ""} {
+    continue
+  }
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
   set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
   set dbu [$block getDbUnitsPerMicron]
@@ -213,14 +232,14 @@ dict for {name pin} $hold_ends {
     [expr {double([$box yCenter]) / $dbu}]] -buffer_name eco_hold_$held_count -net_name eco_hold_net_$held_count
   set buffer [[[[$inst findITerm [get_property $pin lib_pin_name]] getNet] getFirstOutput] getInst]
   set after [get_property [find_timing_paths -to $pin -path_delay min -corner fast] slack]
-  if {$after < $hold_margin} {
+  if {$after < $margin} {
     replace_cell [get_cells [$buffer getName]] sg13g2_dlygate4sd1_1
     set after [get_property [find_timing_paths -to $pin -path_delay min -corner fast] slack]
   }
   puts [format "route eco: hold at %s, %+.3f to %+.3f ns with %s" $name $before $after [[$buffer getMaster] getName]]
   incr held_count
 }
-puts "route eco: $held_count boundary pins below $hold_margin ns of hold at the fast corner"
+puts "route eco: $held_count pins at the engines and input ports below their hold margin at the fast corner"
 
 global_connect
 move_off_blocks
