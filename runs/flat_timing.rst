@@ -135,3 +135,30 @@ The references are u_channel0/u_reader/axi_araddr[18] (clk_core, fast), u_channe
 u_channel2/u_reader/stage_data[28], a path of the top alone, whose capture clock runs 7 ps later with the
 engines' clock pins loaded by their netlists; the setup miss is unchanged (the AHB read data from the register
 file in the spine to ahb_hrdata[2]).
+
+Top runs 21 and 22 (the electrical ECO stage)
+=============================================
+
+Run 21 sizes up place10602, the sg13g2_buf_2 behind ahb_hrdata[2], so the setup miss goes; six hold misses of
+at most 4 ps stay at the fast corner::
+
+    timing flat-func-slow setup WNS 0.087 TNS 0.000
+    timing flat-func-fast hold WNS -0.004 TNS -0.014
+    compare func-fast hold boundary pins 748 flat minus top: mean -0.017 min -0.061 max 0.034
+    compare func-fast hold worst u_engine2/out_data[16]                   output flat  -0.004 top   0.011
+
+Two are channel 2's AXI read data inputs, which also miss in the top's own session at that corner, and four are
+engine outputs into the top's registers, which pass with the engine's Liberty view and miss with its netlist.
+Sign-off reads +0.037 ns on u_channel2/out_data_q[16] and +0.051 ns on axi2_rdata[28]. Its reference register for
+clk_core at the fast corner is u_channel3/u_writer/bursts_out[1], where this check's top session chose
+u_channel3/u_reader/stage_data[2]; the reference path gets no credit for reconvergence pessimism, so the choice
+moves the ports' hold by tens of picoseconds.
+
+Run 22 (a copy of run 21's folder, the ECO stage at eea714c) gives those registers a hold margin in the flow, 65 ps
+behind the engines and 100 ps behind the input ports, and the check passes::
+
+    timing flat-func-fast hold WNS 0.008 TNS 0.000
+    timing flat-func-slow setup WNS 0.080 TNS 0.000
+    timing flat-func-slow hold WNS 0.004 TNS 0.000
+    flat_timing: PASS
+    clock_skew insertion 4.198 ns (limit 5.100), skew 0.778 ns (limit 0.800) over 12107 registers and SRAM clock pins

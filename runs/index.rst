@@ -271,6 +271,16 @@ apply at that stage. Each run that decided something has a record of its own.
      - 0 (detailed route)
      - 5,144,884 with the blocks
      - `top_detail_route`_
+   * - top run 22
+     - eea714c
+     - run 21's open-net database through the ECO stage with hold margins, copy folder, by hand
+     - +0.14
+     - 0
+     - +0.04
+     - 0
+     - 0 (detailed route)
+     - \-
+     - `top_detail_route`_
    * - release 1.0
      - the release commit (README)
      - make signoff from an empty build

@@ -573,3 +573,49 @@ slack is -0.004 and -0.002 ns in the top's own session at that corner alone; the
 loaded, reads +0.04 ns. Four are engine outputs into the top's registers, which the engine's Liberty view gives
 +0.011 to +0.017 ns and its netlist -0.004 to 0.000 ns (over the 748 boundary pins the flat hold slack is 17 ps
 lower than the view's on average). Neither was repaired here.
+
+Run 22
+------
+
+Run 22 is the ECO stage as the flow now has it (eea714c), run on a copy of run 21's folder from the same
+open-net database, by running the stage scripts on 4 threads, not by make. Beside the electrical edits, it gives
+a hold margin at the fast corner to the pins where the views and the flat check disagree: 65 ps for the top's
+registers behind the engine outputs and for the engine inputs, since the engine's Liberty view reads hold up to
+61 ps above its netlist over the 748 boundary pins, and 100 ps for the registers behind the input ports, since
+the port budgets' reference register (the one nearest the mean clock arrival) moves between sessions. A
+sg13g2_buf_1 goes before each such pin, and a sg13g2_dlygate4sd1_1 where the buffer is not enough::
+
+    route eco: hold at u_channel2/out_data_q[16]$_DFF_P_/D, +0.037 to +0.100 ns with sg13g2_dlygate4sd1_1
+    route eco: hold at u_channel2/u_reader/stage_data[28]$_DFF_P_/D, +0.054 to +0.068 ns with sg13g2_buf_1
+    route eco: 92 pins at the engines and input ports below their hold margin at the fast corner
+    route eco: 675 nets routed again
+
+The first try, with 65 ps at the input ports too (d49cdef), cleared the four engine-side misses of the flat check
+(the worst boundary pin went from -0.004 to +0.018 ns flat) but left axi2_rdata[27] at -0.002 ns, a pin that the
+stage had read at +0.067 ns; the flat session had chosen another reference register
+(u_channel1/u_writer/write_addr[26], against u_channel3/u_reader/stage_data[2] on run 21 and sign-off's
+u_channel3/u_writer/bursts_out[1]). The detailed route ended with no violation, and three antenna rounds with no
+antenna. The final stage reads setup +0.14 ns and hold +0.04 ns, no capacitance or slew miss, and the project's
+checks on the copy give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - run 21
+     - run 22
+   * - flat timing, setup (func, slow)
+     - +0.087 ns
+     - +0.080 ns
+   * - flat timing, hold (fast)
+     - -0.004 ns, 6 endpoints
+     - +0.008 ns, PASS in every mode and corner
+   * - flat timing, hold (slow)
+     - 0.000 ns
+     - +0.004 ns
+   * - clock insertion and skew (flat)
+     - 4.198 ns, 0.778 ns
+     - 4.198 ns, 0.778 ns
+
+Run 22 is not signed off and was not made by make; the next run of the flow from its routed stages carries the
+same stage.

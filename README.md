@@ -34,7 +34,7 @@ commits given; `runs/` has a record of each.
 | hold, engine, fast corner | slack >= 0 | +0.055 ns (sign-off) | engine route 6, 837e280 |
 | clk_core setup, top, slow corner | slack >= 0 | +0.147 ns (sign-off) | top run 21, sign-off at 2ca89e9 |
 | hold, top, fast corner | slack >= 0 | +0.037 ns (sign-off) | top run 21, sign-off at 2ca89e9 |
-| flat timing, both levels, every mode and corner | slack >= 0 | setup +0.087 ns; hold -0.004 ns at the fast corner (2 AXI read data inputs and 4 engine outputs into the top, -0.004 to 0.000 ns) | top run 21, f9c38dc |
+| flat timing, both levels, every mode and corner | slack >= 0 | setup +0.087 ns; hold -0.004 ns at the fast corner (2 AXI read data inputs and 4 engine outputs into the top, -0.004 to 0.000 ns); run 22 passes (hold +0.008 ns, setup +0.080 ns) | top run 21, f9c38dc; run 22 (copy folder, not by make), eea714c |
 | clk_core insertion, through the hierarchy | 5.1 ns | 4.198 ns (flat check) | top run 21, f9c38dc |
 | clk_core skew, all sinks of both levels | 0.8 ns | 0.778 ns (flat check, 12,107 registers and SRAM clock pins) | top run 21, f9c38dc |
 | engine clock skew | within the 0.8 ns | 0.32 ns (sign-off) | engine route 6, 837e280 |
@@ -86,9 +86,9 @@ Open, each with its figure in `signoff/pending`:
 - The flat timing check across both levels misses by 0.004 ns of hold at the fast corner on run 21: two AXI read
   data inputs of channel 2 and four engine outputs into the top's registers. Sign-off, which times the engines by
   their Liberty views and takes its own reference register for the port budgets, reads +0.037 ns and more on the
-  same paths. The present flow's ECO stage also gives those registers a hold margin (65 ps behind the engines,
-  100 ps behind the input ports). On a copy of run 21's folder (run 22, not by make and not signed off) that
-  margin took the four engine-side misses to +0.018 ns and more; the port inputs are in the record.
+  same paths. The present flow's ECO stage gives those registers a hold margin (65 ps behind the engines, 100 ps
+  behind the input ports); on a copy of run 21's folder (run 22, stage scripts run by hand, not by make and not
+  signed off) the check passes at every mode and corner (hold +0.008 ns at the fast corner).
 - The top's AHB-Lite slave, register file and rate-control registers place in the spine, up to 2,067 um from
   their west-edge pins, against the floorplan check's 900 um. Three attempts have missed: a placement fence
   (RSZ-2008), a move into the band above staging SRAM 0 (-1.9 ns in channel 0), and a box of its own at the west
