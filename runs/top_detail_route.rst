@@ -441,8 +441,9 @@ iterations for about 25 minutes and stopped::
 
     [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
 
-So the stage is not in the flow's chain (it stays as ``make -f flow/flow.mk -f flow/top.mk
-flow-top-route-electrical``), and the main build is run 19c again, every stage up to date. Route repair's
+So the stage was kept out of the flow's chain (as ``make -f flow/flow.mk -f flow/top.mk
+flow-top-route-electrical``, both removed when the ECO stage of run 21 replaced them), and the main build was
+run 19c again, every stage up to date. Route repair's
 incremental route of 1,435 nets on the same database had passed, so the new buffers' nets, not their number,
 meet the congestion; where, the router did not say, and no congestion report was written. A try on a copy of
 the folder with ``-allow_congestion -congestion_iterations 30`` on the incremental global route, leaving the rest
