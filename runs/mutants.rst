@@ -250,3 +250,45 @@ for an accepted PUSH: the mutant gives 3 wait states and the real RTL at least 7
 never seen, since every good PUSH after a reset is accepted; a PUSH refused by the core (queue full) right after
 such a reset would show it, but filling the queue at every offset costs too much simulated time. And the sweep
 holds rst_fab_n low for two clk_fab cycles, where the interface asks for at least three.
+
+
+Sky130 reference level
+======================
+
+The sky130 level draws its own 30 and 20 mutants from the same RTL with the sky130 wrappers. Its run
+(``signoff run signoff/margam_cabac_sky130.toml --only lock,design,size,bench,coverage,mutants``, on b304515)
+misses the "all" bar by two mutants:
+
+::
+
+    FAIL  mutants      1 of 2 items passed, 929 s
+            fail all: 80 % (at least 85), 24 of 30 caught (4 others proved equivalent)
+
+The control draw catches 18 of 20 (90%). Six of the eight survivors are the top's, in other instances, and have
+the reasons given above: 1 (the packer's end flag without reset, engine 3), 6 (bit 22 of the byte count,
+engine 2), 18 (the AHB slave's state constant), 24 (the record receiver's acknowledge pulse), 100 (the size
+check's ``!room``, engine 1) and 106 (channel 1's unreset ``start_valid``). The other two sit in engine 1's
+memory wrappers, which the IHP level does not have.
+
+Mutant 25 holds the low byte's write enable of the context SRAM on, so a write-back of the high context also
+writes the low byte. That byte is written with its own current value. The write data is the coder's merged
+word, and both of its bytes come from one source: the word in stage D, the newest window entry of the word, or
+the SRAM when neither holds it. Matching is by word address, so that source is the newest version of the whole
+word, and the second byte equals what the SRAM holds. The SRAM contents therefore never differ from the real
+design's, and the mutant is equivalent. The tool's proof cuts the SRAM out, so it cannot show this, and no bench
+can see it at the ports.
+
+Mutant 30 holds the chip select of the bit buffer's write port on, so the macro writes ``in_data`` at
+``write_ptr`` on every edge. That slot is free, except when the ring holds 512 words. Then ``write_ptr`` equals
+``read_ptr``, and the oldest stored word is overwritten by the word that waits for room. Only the backpressure
+run fills a bit buffer, and it fills engine 0's alone. A copy of the largest slice on each of the four engines,
+all with W held, fills every buffer. On a build of the tool's mutated netlist that run fails with mutant 30 on:
+
+::
+
+    ERROR: scoreboard cycle 24827: slice 6 (descriptor 3, index 3): bytes at 00401db0 (offset 32) are 0300000300030000, expected 0300000300000300
+
+It passes on the RTL with the sky130 memory models (28,444 cycles, 334 us simulated) and with mutant 25 on. The
+change is not in the bench yet, because the sign-off runs of both levels that it needs had not finished. With
+it the sky130 draw should catch 25 of 30 (83.3%), still one short of its bar, since the other five survivors are
+equivalent or out of reach.
