@@ -89,6 +89,10 @@ Open, each with its figure in `signoff/pending`:
   same paths. The present flow's ECO stage gives those registers a hold margin (65 ps behind the engines, 100 ps
   behind the input ports); on a copy of run 21's folder (run 22, stage scripts run by hand, not by make and not
   signed off) the check passes at every mode and corner (hold +0.008 ns at the fast corner).
+- The sky130 reference level's own mutant draw catches 80% (24 of 30) against its 85% bar. Six of its survivors
+  are the top's survivors in other instances, one in the context SRAM's sky130 wrapper is equivalent, and one in
+  the bit buffer's wrapper shows only when a bit buffer fills, which only engine 0's does in the bench
+  (runs/mutants.rst).
 - The top's AHB-Lite slave, register file and rate-control registers place in the spine, up to 2,067 um from
   their west-edge pins, against the floorplan check's 900 um. Three attempts have missed: a placement fence
   (RSZ-2008), a move into the band above staging SRAM 0 (-1.9 ns in channel 0), and a box of its own at the west
