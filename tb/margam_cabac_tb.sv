@@ -1078,13 +1078,14 @@ module margam_cabac_tb;
     run_slots(0, slot_count - 1);
   endtask
 
-  // W of engine 0 held while it codes the slice with the most output, so that its bit buffer fills and the
-  // engine stops. The held W must stop the reads of the slice too, or the buffer never filled.
+  // W of every engine held while it codes the slice with the most output, so that each bit buffer fills and
+  // its engine stops. Every engine gets a copy, because a fault in one engine's buffer shows only when that
+  // buffer is full. The held W must stop the reads of each copy too, or its buffer never filled.
   task automatic test_backpressure();
     int slot;
-    int job;
+    int held [4];
     longint wait_start;
-    bit stopped;
+    bit stopped [4];
     test_plain();
     slot = 0;
     for (int candidate = 1; candidate < slot_count; candidate++) begin
@@ -1094,21 +1095,30 @@ module margam_cabac_tb;
     end
     u_board.hold_w_slot = slot;
     u_board.hold_w_cycles = 12000;
-    push_retry(slot, job);
+    for (int k = 0; k < 4; k++) begin
+      push_retry(slot, held[k]);
+    end
     wait_start = u_board.cycle;
-    while (!u_board.job_dispatched(job) && u_board.cycle - wait_start < 2000) begin
+    while (!u_board.job_dispatched(held[0]) && u_board.cycle - wait_start < 2000) begin
       core_cycles(1);
     end
+
     core_cycles(11900);
-    stopped = !u_board.job_read_all(job);
+    for (int k = 0; k < 4; k++) begin
+      stopped[k] = !u_board.job_read_all(held[k]);
+    end
     drain();
     u_board.hold_w_slot = -1;
-    if (u_board.job_engine(job) != 0) begin
-      fail($sformatf("held writes: the slice ran on engine %0d, not on engine 0", u_board.job_engine(job)));
-    end
-    if (!stopped) begin
-      fail($sformatf("held writes: every SE word of descriptor %0d was read while W was held, so the bit buffer never filled",
-                     slot));
+
+    for (int k = 0; k < 4; k++) begin
+      if (u_board.job_engine(held[k]) != k) begin
+        fail($sformatf("held writes: copy %0d of the slice ran on engine %0d, not on engine %0d", k,
+                       u_board.job_engine(held[k]), k));
+      end
+      if (!stopped[k]) begin
+        fail($sformatf("held writes: every SE word of copy %0d of descriptor %0d was read while W was held, so the bit buffer of engine %0d never filled",
+                       k, slot, k));
+      end
     end
   endtask
 
