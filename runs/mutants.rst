@@ -288,7 +288,11 @@ all with W held, fills every buffer. On a build of the tool's mutated netlist th
 
     ERROR: scoreboard cycle 24827: slice 6 (descriptor 3, index 3): bytes at 00401db0 (offset 32) are 0300000300030000, expected 0300000300000300
 
-It passes on the RTL with the sky130 memory models (28,444 cycles, 334 us simulated) and with mutant 25 on. The
-change is not in the bench yet, because the sign-off runs of both levels that it needs had not finished. With
-it the sky130 draw should catch 25 of 30 (83.3%), still one short of its bar, since the other five survivors are
-equivalent or out of reach.
+It passes on the RTL with the sky130 memory models (28,444 cycles, 334 us simulated) and with mutant 25 on, and
+the backpressure run now does this. With it the sky130 draw catches 25 of 30, still one short of its bar, since
+the other five survivors are equivalent or out of reach; the top's own draw is unchanged:
+
+::
+
+    sky130   fail all: 83.333 % (at least 85), 25 of 30 caught
+    top      PASS  mutants      2 of 2 items passed (86.667 %, 90 %)
