@@ -21,7 +21,8 @@ sign-off at 2ca89e9, DRC included, passed 29 checks, among them setup, hold, clo
 routing, parasitics, DRC, LVS, levels, bench, coverage, mutants, equivalence and RTL. It failed only the
 electrical check, and only because that check still found two pending rows for misses that run 21 no longer
 has (no pin over its capacitance or slew limit at any corner). Those rows are removed (07e2fbc), but a whole run
-after their removal has not finished. Two of the project's own checks miss: flat timing across both levels, by
+after their removal has not finished. The sky130 reference level's function checks miss their mutant bar
+(83.3% against 85%). Two of the project's own checks miss: flat timing across both levels, by
 a few picoseconds of hold at the fast corner, and the west-edge bound of the floorplan check, which three
 attempts have missed. Release 1.0 is not made. The figures below come from the runs named beside them, at the
 commits given; `runs/` has a record of each.
@@ -89,10 +90,10 @@ Open, each with its figure in `signoff/pending`:
   same paths. The present flow's ECO stage gives those registers a hold margin (65 ps behind the engines, 100 ps
   behind the input ports); on a copy of run 21's folder (run 22, stage scripts run by hand, not by make and not
   signed off) the check passes at every mode and corner (hold +0.008 ns at the fast corner).
-- The sky130 reference level's own mutant draw catches 80% (24 of 30) against its 85% bar. Six of its survivors
-  are the top's survivors in other instances, one in the context SRAM's sky130 wrapper is equivalent, and one in
-  the bit buffer's wrapper shows only when a bit buffer fills, which only engine 0's does in the bench
-  (runs/mutants.rst).
+- The sky130 reference level's own mutant draw catches 83.3% (25 of 30) against its 85% bar. Six of its
+  survivors are the top's survivors in other instances, and one in the context SRAM's sky130 wrapper is
+  equivalent; the bit buffer wrapper's survivor is now caught by a backpressure run that fills every engine's
+  buffer (runs/mutants.rst).
 - The top's AHB-Lite slave, register file and rate-control registers place in the spine, up to 2,067 um from
   their west-edge pins, against the floorplan check's 900 um. Three attempts have missed: a placement fence
   (RSZ-2008), a move into the band above staging SRAM 0 (-1.9 ns in channel 0), and a box of its own at the west
