@@ -83,6 +83,13 @@ proc larger_cell {master} {
   return [lindex $best 0]
 }
 
+# Centre of an instance's pin in microns, where a new buffer for it is placed
+proc pin_location {inst pin} {
+  set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
+}
+
 proc cell_state {inst} {
   return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
@@ -144,13 +151,9 @@ for {set round 1} {$round <= 3} {incr round} {
       if {[lsearch -exact $buffered $name] >= 0} {
         continue
       }
-      set box [[$inst findITerm [get_property $driver lib_pin_name]] getBBox]
-      set x [$box xCenter]
-      set y [$box yCenter]
-      set dbu [$block getDbUnitsPerMicron]
       set loads [get_pins -of_objects $net -filter "direction == input"]
-      insert_buffer -buffer_cell $buffer_cell -load_pins $loads -location [list [expr {double($x) / $dbu}] \
-        [expr {double($y) / $dbu}]] -buffer_name eco_buffer_[llength $buffered] -net_name eco_net_[llength $buffered]
+      insert_buffer -buffer_cell $buffer_cell -load_pins $loads -location [pin_location $inst $driver] \
+        -buffer_name eco_buffer_[llength $buffered] -net_name eco_net_[llength $buffered]
       puts "route eco: $name, buffer at the pin of $master"
       lappend buffered $name
       continue
@@ -225,11 +228,9 @@ dict for {name end} $hold_ends {
     continue
   }
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
-  set dbu [$block getDbUnitsPerMicron]
   set before [get_property [find_timing_paths -to $pin -path_delay min -corner fast] slack]
-  insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $pin -location [list [expr {double([$box xCenter]) / $dbu}] \
-    [expr {double([$box yCenter]) / $dbu}]] -buffer_name eco_hold_$held_count -net_name eco_hold_net_$held_count
+  insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $pin -location [pin_location $inst $pin] \
+    -buffer_name eco_hold_$held_count -net_name eco_hold_net_$held_count
   set buffer [[[[$inst findITerm [get_property $pin lib_pin_name]] getNet] getFirstOutput] getInst]
   set after [get_property [find_timing_paths -to $pin -path_delay min -corner fast] slack]
   if {$after < $margin} {
