@@ -6,7 +6,7 @@ HANDOFF_DIR := build/handoff
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # Runs that made the final databases, as the table of runs names them
-HANDOFF_ENGINE_RUN ?= engine route 6
+HANDOFF_ENGINE_RUN ?= engine route 7
 HANDOFF_TOP_RUN ?= top run 19c
 
 # The final stage writes each corner's SPEF at sign-off's capacitance scale.

@@ -300,3 +300,46 @@ was run again on the same database, from a worktree of f23f8bc with the cached b
 
 The figures did not move (mutants 96.7% and 90%, power 12.17 mW, 9,391 synthesized cells). Its report now stands
 where the top's configuration reads it; no top run has been judged against it yet.
+
+Run 7
+-----
+
+Run 7 is the engine of ``make signoff`` from a clean checkout of 387ebe7 with an empty build, on 8 threads (the
+release rehearsal, logs in ``build/signoff/all``). Its inputs are those of HEAD: no engine script, constraint or
+RTL file changed after 387ebe7. It differs from run 6, which the main build had kept: run 6's stages were made
+before two shared scripts changed (flow/scripts/stage.tcl and flow/scripts/detail_place.tcl, whose stamps no
+longer matched), and the top's runs 19 to 22 had been built on run 6's views. The engine flow took 24 min 44 s
+and its whole sign-off 31 min 50 s::
+
+    SIGNOFF PASS cabac_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - run 6 (837e280)
+     - run 7 (387ebe7, empty build)
+   * - setup, slow corner (sign-off)
+     - +0.083 ns
+     - +0.068 ns
+   * - hold, fast corner (sign-off)
+     - +0.055 ns
+     - +0.054 ns
+   * - clock skew, latency (sign-off)
+     - 0.32 ns
+     - 0.31 ns, 1.876 ns at the slow corner
+   * - IR drop
+     - 0.115%
+     - 0.115% (1.38 mV)
+   * - power
+     - 12.17 mW
+     - 12.175 mW
+   * - die, cell area
+     - 1.020 mm2
+     - 1.0197 mm2, 232,499 um2 of cells
+   * - coverage, mutants
+     - 99.4%, 98.8%; 96.7%, 90%
+     - 99.4%, 98.8%; 96.7%, 90%
+
+``record`` found the figures in ``runs/signoff.csv`` within its 2%. Every top run from run 23 on is built on run 7's
+views.

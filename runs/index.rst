@@ -281,6 +281,16 @@ apply at that stage. Each run that decided something has a record of its own.
      - 0 (detailed route)
      - \-
      - `top_detail_route`_
+   * - engine route 7
+     - 387ebe7
+     - make signoff from an empty build, whole sign-off (pass)
+     - +0.068
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 232,499 (cells)
+     - `engine_route`_
    * - release 1.0
      - the release commit (README)
      - make signoff from an empty build
