@@ -164,17 +164,23 @@ flow-top-route-repair:
 	$(call STAGE_RUN,5_5_opens,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV),flow/scripts/route_opens.tcl,\
 	  $(TOP_FLOW_DIR)/5_4_repair.odb $(call SPEF_FILES,$(TOP_FLOW_DIR)/5_4_repair) $(TOP_ENGINE_LIBS))
 
-# Electrical ECO on the routed top, on the extraction of the open-net stage
-# (flow/margam_cabac/route_eco.tcl)
+# ECO on the routed top (flow/margam_cabac/route_eco.tcl), on the extraction
+# of the open-net stage, and once more on the extraction of its own result
 flow-top-route-eco:
 	$(call STAGE_RUN,5_5_extract,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV) EXTRACT_STAGE=5_5_opens,flow/scripts/extract.tcl,\
 	  $(TOP_FLOW_DIR)/5_5_opens.odb $(TOP_ENGINE_LIBS),$(call SPEF_FILES,$(TOP_FLOW_DIR)/5_5_opens))
-	$(call STAGE_RUN,5_6_eco,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV) ECO_FROM=5_5_opens,flow/margam_cabac/route_eco.tcl,\
+	$(call STAGE_RUN,5_6_eco,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV) ECO_FROM=5_5_opens ECO_TO=5_6_eco,\
+	  flow/margam_cabac/route_eco.tcl,\
 	  $(TOP_FLOW_DIR)/5_5_opens.odb $(call SPEF_FILES,$(TOP_FLOW_DIR)/5_5_opens) $(TOP_ENGINE_LIBS))
+	$(call STAGE_RUN,5_6_extract,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV) EXTRACT_STAGE=5_6_eco,flow/scripts/extract.tcl,\
+	  $(TOP_FLOW_DIR)/5_6_eco.odb $(TOP_ENGINE_LIBS),$(call SPEF_FILES,$(TOP_FLOW_DIR)/5_6_eco))
+	$(call STAGE_RUN,5_7_eco,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV) ECO_FROM=5_6_eco ECO_TO=5_7_eco,\
+	  flow/margam_cabac/route_eco.tcl,\
+	  $(TOP_FLOW_DIR)/5_6_eco.odb $(call SPEF_FILES,$(TOP_FLOW_DIR)/5_6_eco) $(TOP_ENGINE_LIBS))
 
 flow-top-final:
-	$(call STAGE_RUN,6_final,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV) FINAL_FROM=5_6_eco,flow/scripts/final.tcl,\
-	  $(TOP_FLOW_DIR)/5_6_eco.odb $(TOP_ENGINE_LIBS),\
+	$(call STAGE_RUN,6_final,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV) FINAL_FROM=5_7_eco,flow/scripts/final.tcl,\
+	  $(TOP_FLOW_DIR)/5_7_eco.odb $(TOP_ENGINE_LIBS),\
 	  $(addprefix $(TOP_FLOW_DIR)/6_final.,odb def v sdc) $(call SPEF_FILES,$(TOP_FLOW_DIR)/6_final))
 
 # GDS

@@ -1,22 +1,33 @@
-# Electrical ECO on the routed top
+# ECO on the routed top
 # Route repair times the nets of its new buffers with no wires (EST-0027, no
 # estimate beside the SPEF), and run 19c signed off with pins over their
 # capacitance and slew limits. Here every driver within 10% of a limit is
-# sized up in place, and a staging SRAM output, which cannot be sized, gets a
-# buffer at its pin. Registers that take engine outputs or input ports get
-# hold margin at the fast corner. The clock trunk is held FIXED through the
-# detailed route, which otherwise rips its wires up near new ones and leaves
-# them open (run 19d).
+# sized up in place, a staging SRAM output, which cannot be sized, gets a
+# buffer at its pin, and so does a driver with no larger cell. Endpoints
+# below the setup margin at the slow corner have their paths sized up, which
+# keeps every extracted wire. Registers on a clock leaf spread wide, which set
+# the skew over both levels, move to their leaf buffer. Registers that take
+# engine outputs or input ports get hold margin at the fast corner, and every
+# other endpoint keeps 60 ps of hold there after these edits. The clock
+# trunk is held FIXED through the detailed route, which otherwise rips its
+# wires up near new ones and leaves them open (run 19d).
+# The flow runs this stage twice, the second time on the extraction of the
+# first: a net split here keeps its old wires in this session's SPEF until it
+# is extracted again, so its paths are timed slower than they will be (on the
+# release run's database the split of u_ctx_init/_0265_ left qp[5] 0.054 ns
+# short of hold in the flat check after one pass).
 set ::clock_tree_built 1
 source flow/scripts/stage.tcl
 source flow/scripts/antenna.tcl
 source flow/scripts/wire_type.tcl
 set eco_from $::env(ECO_FROM)
+set eco_to $::env(ECO_TO)
 open_stage $stage_dir/$eco_from.odb
 set reports $stage_dir/reports
 file mkdir $reports
 set margin 0.9
 set buffer_cell sg13g2_buf_2
+set split_cell sg13g2_buf_4
 
 foreach corner $::corners {
   read_spef -corner $corner $stage_dir/${eco_from}_$corner.spef
@@ -177,7 +188,229 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 puts "route eco: $sized drivers sized up, [llength $buffered] macro outputs buffered"
-puts "route eco: within the margin with no larger cell: [lsort -unique $unsized]"
+
+# A driver with no larger cell in its family gets a buffer at its pin that
+# takes every load, so that the long wire hangs on the buffer.
+set split 0
+foreach name [lsort -unique $unsized] {
+  set net [get_nets $name]
+  if {![llength [over_margin capacitance $net 20]] && ![llength [over_margin slew $net 20]]} {
+    continue
+  }
+  set driver [net_driver $net]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  insert_buffer -buffer_cell $split_cell -load_pins $loads -location [pin_location $inst $driver] \
+    -buffer_name eco_split_$split -net_name eco_split_net_$split
+  puts "route eco: $name, [$inst getName] ([[$inst getMaster] getName]) has no larger cell, $split_cell at its pin"
+  incr split
+}
+puts "route eco: $split drivers with no larger cell buffered"
+
+# Setup by sizing
+# Every endpoint below the setup margin at the slow corner has the cells of
+# its worst path sized up in family, the slowest stage first. replace_cell
+# keeps each net's extracted wires, so the session times the edit as sign-off
+# will, but for the new pin capacitance. A size is kept only when the
+# endpoint gains, no path through the cell's input nets falls below the
+# margin (or further, if it was already below), and the fast corner's hold
+# through the cell stays above the hold floor.
+proc worst_slack_through {object kind corner} {
+  set path [find_timing_paths -through $object -path_delay $kind -corner $corner]
+  if {$path eq ""} {
+    return 1e9
+  }
+  return [get_property $path slack]
+}
+
+proc endpoint_slack {pin} {
+  set path [find_timing_paths -to $pin -path_delay max -corner slow]
+  if {$path eq ""} {
+    return 1e9
+  }
+  return [get_property $path slack]
+}
+
+# Cells of a path that may be sized, each with the delay of its stage (the
+# cell and the wire after it), the slowest first
+proc path_stages {path} {
+  set points [get_property $path points]
+  set arrivals [lmap point $points {get_property $point arrival}]
+  set pins [lmap point $points {get_property $point pin}]
+  set stages {}
+  for {set i 1} {$i + 1 < [llength $pins]} {incr i} {
+    set pin [lindex $pins $i]
+    if {[get_property $pin direction] ne "output" || [get_property $pin is_hierarchical]} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set delay [expr {[lindex $arrivals [expr {$i + 1}]] - [lindex $arrivals [expr {$i - 1}]]}]
+    lappend stages [list [get_full_name $cell] $delay]
+  }
+  return [lsort -real -decreasing -index 1 $stages]
+}
+
+proc size_for_setup {margin hold_floor rounds} {
+  set kept 0
+  set tried 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set ends {}
+    foreach path [find_timing_paths -path_delay max -corner slow -slack_max $margin -group_path_count 1000 \
+                    -endpoint_path_count 1] {
+      lappend ends [list [get_full_name [get_property $path endpoint]] [path_stages $path]]
+    }
+    puts "route eco: setup round $round, [llength $ends] endpoints below $margin ns at the slow corner"
+    if {![llength $ends]} {
+      break
+    }
+    set round_kept 0
+    foreach end $ends {
+      lassign $end end_name stages
+      set end_pin [get_pins $end_name]
+      set start_slack [endpoint_slack $end_pin]
+      foreach stage $stages {
+        lassign $stage cell_name delay
+        set slack [endpoint_slack $end_pin]
+        if {$slack >= $margin} {
+          break
+        }
+        set cell [get_cells $cell_name]
+        set inst [sta::sta_to_db_inst $cell]
+        set master [[$inst getMaster] getName]
+        set larger [larger_cell $master]
+        if {$larger eq ""} {
+          continue
+        }
+        set inputs [lmap pin [get_pins -of_objects $cell -filter "direction == input"] {get_nets -quiet -of_objects $pin}]
+        set inputs [lsearch -all -inline -not $inputs ""]
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+        set before_side [lmap net $inputs {worst_slack_through $net max slow}]
+        set before_hold [worst_slack_through $output min fast]
+        replace_cell $cell $larger
+        incr tried
+        set after [endpoint_slack $end_pin]
+        set ok [expr {$after > $slack + 0.002}]
+        if {$ok} {
+          foreach net $inputs before $before_side {
+            if {[worst_slack_through $net max slow] < min($before, $margin) - 0.0005} {
+              set ok 0
+              break
+            }
+          }
+        }
+        if {$ok && [worst_slack_through $output min fast] < min($before_hold, $hold_floor)} {
+          set ok 0
+        }
+        if {$ok} {
+          incr kept
+          incr round_kept
+        } else {
+          replace_cell $cell $master
+        }
+      }
+      puts [format "route eco: setup at %s, %+.3f to %+.3f ns" $end_name $start_slack [endpoint_slack $end_pin]]
+    }
+    if {!$round_kept} {
+      break
+    }
+  }
+  puts "route eco: setup sizing kept $kept of $tried sizes"
+}
+set setup_margin 0.3
+set hold_floor 0.03
+size_for_setup $setup_margin $hold_floor 3
+
+# Clock leaves spread wide
+# The tree can give one leaf buffer sinks half a millimetre away on either
+# side (u_channel2's slice_clk leaf on the release run, 80 ps of wire before
+# slice_qp[3]), and such sinks set the skew over both levels. A leaf net that
+# reaches a top register later than the skew budget allows, and whose sinks
+# span more than leaf_span um, has its far registers moved next to its buffer,
+# where their data paths have the slack for the longer wires.
+proc dbu_point {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc spread_leaf_moves {late_after leaf_span near setup_floor hold_floor} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set leaves {}
+  foreach pin [get_pins -of_objects [all_registers] -filter "is_register_clock"] {
+    set name [get_full_name $pin]
+    if {[string match u_engine* $name] || "clk_core" ni [lmap clock [get_property $pin clocks] {get_name $clock}]
+        || [get_property $pin arrival_max_rise] <= $late_after} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    dict set leaves [get_full_name $net] $net
+  }
+  set moves {}
+  dict for {net_name net} $leaves {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set driver_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    lassign [dbu_point $driver_inst] dx dy
+    set sinks {}
+    set xs {}
+    set ys {}
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $load]]
+      lassign [dbu_point $inst] x y
+      lappend xs $x
+      lappend ys $y
+      lappend sinks [list $inst $load [expr {(abs($x - $dx) + abs($y - $dy)) / double($dbu)}]]
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys]
+                      - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$span <= $leaf_span} {
+      continue
+    }
+    foreach sink $sinks {
+      lassign $sink inst load distance
+      if {$distance <= $near || [[$inst getMaster] isBlock] || [$inst isDoNotTouch]} {
+        continue
+      }
+      set cell [get_cells -of_objects $load]
+      set setup [worst_slack_through $cell max slow]
+      set hold [worst_slack_through [get_pins -of_objects $cell -filter "direction == output"] min fast]
+      if {$setup < $setup_floor || $hold < $hold_floor} {
+        puts [format "route eco: %s, %.0f um from its leaf %s, left in place (setup %+.3f, hold %+.3f ns)" \
+          [$inst getName] $distance $net_name $setup $hold]
+        continue
+      }
+      lappend moves [list $inst $driver_inst $distance $net_name]
+    }
+  }
+  foreach move $moves {
+    lassign $move inst driver_inst distance net_name
+    lassign [dbu_point $driver_inst] dx dy
+    $inst setLocation [expr {$dx - [[$inst getMaster] getWidth] / 2}] [expr {$dy - [[$inst getMaster] getHeight] / 2}]
+    puts [format "route eco: %s moved %.0f um to its leaf buffer %s on %s" [$inst getName] $distance \
+      [$driver_inst getName] $net_name]
+  }
+  return [llength $moves]
+}
+# The latest a top register may see clk_core: the earliest top register plus
+# the skew limit, less a margin for the engines' insides and the flat
+# session's extraction.
+set skew_limit 0.8
+set skew_margin 0.15
+set earliest 1e9
+foreach pin [get_pins -of_objects [all_registers] -filter "is_register_clock"] {
+  if {![string match u_engine* [get_full_name $pin]] && "clk_core" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+    set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
+  }
+}
+set late_after [expr {$earliest + $skew_limit - $skew_margin}]
+puts [format "route eco: earliest top clk_core register %.3f ns, late after %.3f ns" $earliest $late_after]
+set moved [spread_leaf_moves $late_after 400 60 2.0 0.15]
+puts "route eco: $moved registers moved to their leaf buffers"
 
 # Hold at the engines' boundary
 # The engine's Liberty view reads hold at the fast corner up to 61 ps above
@@ -221,6 +454,29 @@ foreach port [get_ports -filter "direction == input"] {
     dict set hold_ends [get_full_name $end] [list $end $port_hold_margin]
   }
 }
+
+# Every other endpoint below the hold floor at the fast corner, after the
+# edits above: a sized or split path is faster (on the release run's
+# database, the split buffer of u_ctx_init/_0265_ left qp[5] at -0.054 ns in
+# the flat check, -0.016 ns in the final session).
+set other_hold_margin 0.06
+foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1000 -endpoint_path_count 1 \
+                -slack_max $other_hold_margin] {
+  set end [get_property $path endpoint]
+  if {![dict exists $hold_ends [get_full_name $end]]} {
+    dict set hold_ends [get_full_name $end] [list $end $other_hold_margin]
+  }
+}
+
+# A delay cell stays only where the slow corner keeps its setup floor.
+set setup_floor 0.1
+proc setup_at {pin} {
+  set path [find_timing_paths -to $pin -path_delay max -corner slow]
+  if {$path eq ""} {
+    return 1e9
+  }
+  return [get_property $path slack]
+}
 set held_count 0
 dict for {name end} $hold_ends {
   lassign $end pin margin
@@ -235,12 +491,16 @@ dict for {name end} $hold_ends {
   set after [get_property [find_timing_paths -to $pin -path_delay min -corner fast] slack]
   if {$after < $margin} {
     replace_cell [get_cells [$buffer getName]] sg13g2_dlygate4sd1_1
+    if {[setup_at $pin] < $setup_floor} {
+      replace_cell [get_cells [$buffer getName]] sg13g2_buf_1
+    }
     set after [get_property [find_timing_paths -to $pin -path_delay min -corner fast] slack]
   }
-  puts [format "route eco: hold at %s, %+.3f to %+.3f ns with %s" $name $before $after [[$buffer getMaster] getName]]
+  puts [format "route eco: hold at %s, %+.3f to %+.3f ns with %s, setup %+.3f ns" $name $before $after \
+    [[$buffer getMaster] getName] [setup_at $pin]]
   incr held_count
 }
-puts "route eco: $held_count pins at the engines and input ports below their hold margin at the fast corner"
+puts "route eco: $held_count pins below their hold margin at the fast corner"
 
 global_connect
 move_off_blocks
@@ -269,10 +529,10 @@ dict for {name net} $touched {
   }
 }
 puts "route eco: [dict size $touched] nets routed again"
-global_route -end_incremental -congestion_report_file $reports/congestion_route_eco.rpt
+global_route -end_incremental -congestion_report_file $reports/congestion_$eco_to.rpt
 filler_placement [fill_cells]
 check_placement -verbose
-set route_args [list -output_drc $reports/route_eco_drc.rpt -output_maze $reports/route_eco_maze.log -verbose 1]
+set route_args [list -output_drc $reports/${eco_to}_drc.rpt -output_maze $reports/${eco_to}_maze.log -verbose 1]
 detailed_route {*}$route_args
 
 # Antenna rounds
@@ -284,7 +544,7 @@ proc trunk_wires {type} {
   }
 }
 trunk_wires ROUTED
-for {set round 1} {$round <= 3 && [check_antennas -report_file $reports/antennas_route_eco_$round.log]} {incr round} {
+for {set round 1} {$round <= 3 && [check_antennas -report_file $reports/antennas_${eco_to}_$round.log]} {incr round} {
   remove_fillers
   repair_antennas_freed sg13g2_antennanp -iterations 1 -ratio_margin 10
   global_connect
@@ -294,7 +554,7 @@ for {set round 1} {$round <= 3 && [check_antennas -report_file $reports/antennas
   detailed_route {*}$route_args
   trunk_wires ROUTED
 }
-check_antennas -report_file $reports/antennas_route_eco.log
+check_antennas -report_file $reports/antennas_$eco_to.log
 if {![design_is_routed]} {
   error "nets are left unrouted"
 }
@@ -305,4 +565,4 @@ dict for {inst status} $trunk_cells {
 global_connect
 check_supplies 1
 report_design_area
-save_stage 5_6_eco
+save_stage $eco_to
