@@ -291,6 +291,16 @@ apply at that stage. Each run that decided something has a record of its own.
      - 0
      - 232,499 (cells)
      - `engine_route`_
+   * - top run 23
+     - 387ebe7, engine route 7
+     - make signoff from an empty build, sign-off on the open-net stage (cut off after the timing and electrical checks); one ECO pass in its session
+     - -0.282 (sign-off), +0.28 after one ECO pass
+     - -0.309 (sign-off)
+     - -0.02 after one ECO pass
+     - 0
+     - \-
+     - \-
+     - `top_detail_route`_
    * - release 1.0
      - the release commit (README)
      - make signoff from an empty build

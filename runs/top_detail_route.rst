@@ -620,3 +620,85 @@ checks on the copy give:
 
 Run 22 is not signed off and was not made by make; the next run of the flow from its routed stages carries the
 same stage.
+
+Run 23
+------
+
+Run 23 is the top of ``make signoff`` from a clean checkout of 387ebe7 with an empty build (the release
+rehearsal, 8 threads), on engine route 7's views, through the open-net stage and the ECO stage of that commit.
+Its sign-off was stopped after the timing and electrical checks had reported. The new ECO stage below was then
+run by make in the same build, where the stamps of every stage up to 5_5_opens matched.
+
+The rehearsal
+~~~~~~~~~~~~~
+
+From an empty build the engine flow took 25 min and the top's flow 3 h 8 min (02:42 to 05:50); the session ended
+while the top's sign-off ran. Run 21 had not predicted it: run 21 stood on engine route 6, and the engine of an
+empty build is route 7 (runs/engine_route.rst), whose views differ; the top's global placement diverges from its
+first iterations (196 against 195 capacitance violations at the first repair) and the routed top is another
+design. At 387ebe7, whose ECO stage only sized for capacitance and slew and gave hold margins, the rehearsal gave::
+
+    FAIL  slack        41 of 42 items passed, 961 s
+            fail setup/func/slow_1p08V_125C: -0.28213 ns (at least 0), u_scheduler/head_ptr[0]$_DFFE_PN0P_/Q to u_channel1/u_reader/words_left[11]$_DFFE_PN0P_/D; 2 of 11013 endpoints miss, by 0.3089 ns in all
+    FAIL  electrical   17 of 20 items passed, 955 s
+            fail slew/func/slow_1p08V_125C: 5 pins over; worst u_ctx_init/_1902_/A1 2.785 ns (at most 2.507), u_ctx_init/_1806_/A_N 2.785 ns (at most 2.507)
+    clock_skew insertion 4.390 ns (limit 5.100), skew 0.839 ns (limit 0.800) over 12107 registers and SRAM clock pins
+    flat_timing flat-func-slow FAIL: setup WNS -0.505
+    flat_timing flat-func-fast FAIL: hold WNS -0.009
+
+(the electrical check's third miss was a pending row that 387ebe7 still had). Every other part of the rehearsal
+ended as before: the engine's sign-off passed, the four-state run, the kit comparison (12 identical runs), the
+sky130 synthesis and its check, the scan shift on the routed top and the own checks' bad inputs passed; the
+sky130 level's sign-off failed only its mutant draw, and the top's floorplan check only its west-edge bound, both
+pending.
+
+Three causes, read from the paths:
+
+- Setup: the route repair stage ended at +0.077 ns in its own session, where its new buffers had no wires
+  (EST-0027), and at -0.11 ns once they were routed and extracted; the open-net stage, which routes five clock
+  trunk nets again, took it to -0.28 ns. The worst path is u_scheduler's head_ptr[0], fanned out through a chain
+  of eleven sg13g2_buf_1, each driving eight loads, then a sg13g2_buf_1 into 0.16 pF (1.02 ns of slew).
+- Slew: five a221oi/a22oi drivers (u_ctx_init/_1802_, _1805_, u_completion_queue/_1007_, _1111_, u_scheduler/_1992_)
+  drive long nets and have no larger cell; the ECO stage listed them and left them.
+- Skew: one leaf of u_channel2's slice clock, sg13g2_buf_16 at (1471, 794), has four sinks in two pairs, 520 um
+  north-east (slice_qp[3], [5]) and 540 um south-west (start_first_mb[2], [9]); its two far sinks saw 80 ps of
+  wire after the buffer and set the latest arrival (4.352 ns in the top's session, 4.390 ns flat), 0.84 ns after
+  the earliest sinks inside the engines.
+
+The ECO stage
+~~~~~~~~~~~~~
+
+The stage (flow/margam_cabac/route_eco.tcl) gained, each for one of these causes:
+
+- setup by sizing: every endpoint below 0.3 ns at the slow corner has the cells of its worst path sized up in
+  family, the slowest stage first, with replace_cell, which keeps each net's extracted wires; a size stays only
+  if the endpoint gains, no path through the cell's input nets falls below the margin, and the fast corner's hold
+  through the cell stays above 30 ps. The margin is 0.3 ns since the flat check read this path 0.22 ns below
+  sign-off (no reconvergence credit, other clock arrivals);
+- a sg13g2_buf_4 at the pin of each driver that is near a limit and has no larger cell, taking every load;
+- a clock leaf whose sinks span more than 400 um and reach a top register after the earliest top register plus
+  the skew limit less 150 ps has its sinks farther than 60 um moved next to its buffer, where their data paths
+  keep 2 ns of setup and 0.15 ns of hold;
+- every endpoint below 60 ps of hold at the fast corner, not only those behind the engines and input ports, gets
+  a buffer or delay cell, and a delay cell stays only where setup keeps 0.1 ns.
+
+One pass (not kept) on the rehearsal's open-net database::
+
+    route eco: 29 drivers sized up, 6 macro outputs buffered
+    route eco: 5 drivers with no larger cell buffered
+    route eco: setup round 1, 22 endpoints below 0.3 ns at the slow corner
+    route eco: setup at u_channel1/u_reader/words_left[11]$_DFFE_PN0P_/D, -0.281 to +0.552 ns
+    route eco: setup sizing kept 19 of 20 sizes
+    route eco: earliest top clk_core register 3.555 ns, late after 4.205 ns
+    route eco: u_channel2/slice_qp\[3\]$_DFF_PN0_ moved 521 um to its leaf buffer clkbuf_4_4__f_u_channel2\/slice_clk on clknet_4_4__leaf_u_channel2/slice_clk
+    route eco: 4 registers moved to their leaf buffers
+    route eco: 188 pins at the engines and input ports below their hold margin at the fast corner
+
+gave in the final session setup +0.28 ns and hold -0.02 ns, and in the project's checks flat setup +0.209 ns,
+flat skew 0.751 ns (insertion 4.304 ns, PASS) and one flat hold miss, -0.054 ns at u_ctx_init/qp[5], behind the
+new buffer of u_ctx_init/_0265_ (which the setup sizing had taken to sg13g2_buf_8). In that session the split net
+still carried its old extracted wire, so the path looked slow; hence the stage now runs twice, the second time on
+the extraction of the first (5_6_eco, 5_6_extract, 5_7_eco), and the final stage starts from 5_7_eco.
+
+The build folder was lost while the second pass routed, so run 23 has no database after the ECO and no sign-off
+of one. Run 24 takes the same flow from an empty build.

@@ -416,8 +416,9 @@ puts "route eco: $moved registers moved to their leaf buffers"
 # The engine's Liberty view reads hold at the fast corner up to 61 ps above
 # its netlist (the flat check on run 21, 748 boundary pins), so the top's
 # registers that take engine outputs, and the engine inputs, get a margin
-# that covers it. A buffer goes before each such pin, a delay cell
-# where the buffer is not enough.
+# that covers it. A buffer goes before each such pin, and the smallest delay
+# cell that reaches the margin where the buffer is not enough (on the release
+# run's database sd1 left qp[5] at +0.042 ns, under its 0.06 ns, in the second pass).
 set hold_margin 0.065
 set hold_ends {}
 foreach engine [block_macros] {
@@ -489,13 +490,22 @@ dict for {name end} $hold_ends {
     -buffer_name eco_hold_$held_count -net_name eco_hold_net_$held_count
   set buffer [[[[$inst findITerm [get_property $pin lib_pin_name]] getNet] getFirstOutput] getInst]
   set after [get_property [find_timing_paths -to $pin -path_delay min -corner fast] slack]
-  if {$after < $margin} {
-    replace_cell [get_cells [$buffer getName]] sg13g2_dlygate4sd1_1
-    if {[setup_at $pin] < $setup_floor} {
-      replace_cell [get_cells [$buffer getName]] sg13g2_buf_1
+  set kept sg13g2_buf_1
+  foreach delay_cell {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {
+    if {$after >= $margin} {
+      break
     }
+    replace_cell [get_cells [$buffer getName]] $delay_cell
+    if {[setup_at $pin] < $setup_floor} {
+      break
+    }
+    set kept $delay_cell
     set after [get_property [find_timing_paths -to $pin -path_delay min -corner fast] slack]
   }
+  if {[[$buffer getMaster] getName] ne $kept} {
+    replace_cell [get_cells [$buffer getName]] $kept
+  }
+  set after [get_property [find_timing_paths -to $pin -path_delay min -corner fast] slack]
   puts [format "route eco: hold at %s, %+.3f to %+.3f ns with %s, setup %+.3f ns" $name $before $after \
     [[$buffer getMaster] getName] [setup_at $pin]]
   incr held_count
