@@ -1,20 +1,20 @@
 name,figure,value
-cabac_engine,bench_cycles,48362
+cabac_engine,bench_cycles,48354
 cabac_engine,bench_mbin_per_s,472.26
-cabac_engine,bench_workload_mbin_per_s,434.53
-cabac_engine,cell_area_um2,231864
-cabac_engine,core_area_um2,991283
-cabac_engine,die_area_um2,1.03584e+06
+cabac_engine,bench_workload_mbin_per_s,434.52
+cabac_engine,cell_area_um2,232499
+cabac_engine,core_area_um2,975480
+cabac_engine,die_area_um2,1.0197e+06
 cabac_engine,excepted_endpoints,770
 cabac_engine,exceptions,6
-cabac_engine,hold_slack_ns,0.026236
+cabac_engine,hold_slack_ns,0.053584
 cabac_engine,max_delays_ns,48.47
 cabac_engine,period_ns,8.47
-cabac_engine,power_mw,12.355
-cabac_engine,setup_slack_ns,0.057847
-cabac_engine,synth_cells,9327
+cabac_engine,power_mw,12.175
+cabac_engine,setup_slack_ns,0.06761
+cabac_engine,synth_cells,9391
 cabac_engine,timed_endpoints,8705
-cabac_engine,wire_length_um,584544
+cabac_engine,wire_length_um,582412
 margam_cabac,bench_cycles,48354
 margam_cabac,bench_mbin_per_s,472.26
 margam_cabac,bench_workload_mbin_per_s,434.52
