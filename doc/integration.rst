@@ -3,17 +3,14 @@ Integration notes
 =================
 
 margam_cabac is delivered as a hard block for IHP SG13G2. It is a 3:2 rectangle of 3,050.40 x 2,029.86 um
-(top run 21) with its AXI4 masters on the north edge, its AHB-Lite slave and status pins on the west edge, and
+(top run 24) with its AXI4 masters on the north edge, its AHB-Lite slave and status pins on the west edge, and
 clk_core entering at the southwest corner. It contains four placements of the hardened ``cabac_engine``
-partition (1,237.44 x 824.04 um each, engine route 6) and 17 SRAM macros. Ports, registers and the outcome of
+partition (1,237.44 x 824.04 um each, engine route 7) and 17 SRAM macros. Ports, registers and the outcome of
 each reset are given in the interface document, and the budgets and the floorplan are derived in the
 specification. This page gives what the chip must provide and how the hand-off views are used.
 
-The figures on this page come from the runs named beside them. The views are those of top run 21, built on
-engine route 6: run 19's routed database with its open clock-trunk nets routed again and its electrical misses
-repaired by the ECO stage, carried to GDS and views by make. The engine is signed off. The top's whole sign-off
-of run 21 passes every check, but a whole run has not yet printed SIGNOFF PASS for it (its last one still listed
-two pending rows that had nothing under them), so its figures can still move.
+The figures on this page come from the runs named beside them. The views are those of top run 24, built on
+engine route 7, both made by ``make signoff`` from an empty build.
 
 Outline and pins
 ================
@@ -38,7 +35,7 @@ Outline and pins
      - none
 
 The chip's NoC port should sit directly north of the block, because the AXI budget assumes it is adjacent.
-The pin map by edge of top run 21, with the span of every port, is at the end of this page.
+The pin map by edge of top run 24, with the span of every port, is at the end of this page.
 
 Clocks
 ======
@@ -58,39 +55,37 @@ must budget the difference in its own port timing. The Liberty views carry the b
    :widths: 16 28 28 28
 
    * - Corner
-     - Mean arrival at port registers, clk_core / clk_fab (top run 21 sign-off)
-     - Clock tree path in the Liberty view, clk_core (top run 21)
-     - Clock tree path in the Liberty view, clk_fab (top run 21)
+     - Mean arrival at port registers, clk_core / clk_fab (top run 24 sign-off)
+     - Clock tree path in the Liberty view, clk_core, rising (top run 24)
+     - Clock tree path in the Liberty view, clk_fab, rising (top run 24)
    * - slow
-     - 3.537 / 1.938 ns
-     - 1.66 to 3.95 ns
-     - 1.70 to 2.13 ns
+     - 3.749 / 1.958 ns
+     - 1.76 to 4.01 ns
+     - 1.82 to 2.04 ns
    * - typical
-     - 2.286 / 1.280 ns
-     - 1.07 to 2.61 ns
-     - 1.13 to 1.44 ns
+     - 2.405 / 1.296 ns
+     - 1.13 to 2.59 ns
+     - 1.21 to 1.36 ns
    * - fast
-     - 1.577 / 0.901 ns
-     - 1.33 to 1.82 ns
-     - 0.79 to 1.03 ns
+     - 1.651 / 0.911 ns
+     - 0.78 to 1.80 ns
+     - 0.85 to 0.97 ns
 
 The mean arrivals are those that sign-off reports over the port registers (1,520 on clk_core, 392 on clk_fab)
-in its port-skew check; the port registers lie within 0.346 ns of them at the slow corner. The Liberty views'
-clock tree paths have two features not yet explained: at the slow corner the minimum path of a falling
-clk_core edge is 3.08 ns against 1.66 ns rising, and the fast corner's minimum (1.33 ns) lies above the
-typical one (1.07 ns). The mean arrivals above come from the sign-off's own timing, not from the views.
+in its port-skew check; the port registers lie within 0.290 ns (clk_core) and 0.137 ns (clk_fab) of them at the slow corner. The mean
+arrivals come from the sign-off's own timing, not from the views.
 
 Over both levels, from the block's clk_core pin to every register and SRAM clock pin (12,107 sinks), the
-insertion at the slow corner is at most 4.198 ns against the specification's 5.1 ns, and the skew is
-0.778 ns against its 0.8 ns (flat clock check on top run 21). The top's tree reaches the clock pins of
-``u_engine0`` and ``u_engine1`` at 1.825 ns and those of ``u_engine2`` and ``u_engine3`` at 1.800 ns, and
-the tree inside an engine adds at most 1.956 ns.
+insertion at the slow corner is at most 4.299 ns against the specification's 5.1 ns, and the skew is
+0.747 ns against its 0.8 ns (flat clock check on top run 24). The top's tree reaches the clock pins of
+``u_engine0`` and ``u_engine1`` at 1.921 ns and those of ``u_engine2`` and ``u_engine3`` at 1.908 ns, and
+the tree inside an engine adds 1.644 to 1.973 ns.
 
 Power
 =====
 
 The block's supply pins are horizontal TopMetal2 straps across its full width, from x = 10.08 to 3,040.32 um
-(top runs 19 to 21). VDD has 50 straps and VSS 51, all 5 um wide at a 40 um pitch, and each VDD strap lies 10 um
+(top runs 19 to 24). VDD has 50 straps and VSS 51, all 5 um wide at a 40 um pitch, and each VDD strap lies 10 um
 above a VSS strap. TopMetal2 is the kit's top metal, so the chip joins the straps on TopMetal2 at the block's
 west and east edges, for example from a ring around the block. Inside, TopMetal2 joins each engine's TopMetal1
 straps, and the SRAMs' Metal4 supply pins (VDD!, VDDARRAY! and VSS!) are reached through Metal5 macro grids,
@@ -105,17 +100,17 @@ level.
    :widths: 16 28 28 28
 
    * - Rail
-     - Engine (engine route 6, sign-off)
-     - Top (top run 21, sign-off)
+     - Engine (engine route 7, sign-off)
+     - Top (top run 24, sign-off)
      - Left to the chip
    * - VDD
      - 0.115% (1.38 mV)
-     - 0.156% (1.87 mV)
+     - 0.151% (1.81 mV)
      - 2.73%
    * - VSS
      - 0.068% (0.82 mV)
-     - 0.176% (2.12 mV)
-     - 2.76%
+     - 0.164% (1.97 mV)
+     - 2.77%
 
 Resets
 ======
@@ -212,17 +207,17 @@ placed design, so their lengths come from the runs named.
    * - 0 to 15
      - clk_core
      - chain 4k + i through ``u_engine``\ k, its ``scan_in[i]`` and ``scan_out[i]`` (k and i 0 to 3)
-     - 467, 467, 466, 467 in each engine (engine route 6)
+     - 467, 467, 466, 467 in each engine (engine route 7)
    * - 16 to 20
      - clk_core
      - the top's core registers
-     - 922, 924, 921, 921, 922 (top runs 19 to 21)
+     - 922, 924, 921, 921, 922 (top run 24)
    * - 21
      - clk_fab
      - the top's fab registers
-     - 506 (top runs 19 to 21)
+     - 506 (top run 24)
 
-There are 22 chains and 12,584 flops in all (engine route 6 and top runs 19 to 21). The longest chain, 924 flops,
+There are 22 chains and 12,584 flops in all (engine route 7 and top run 24). The longest chain, 924 flops,
 shifts in 37.0 us at 25 MHz.
 
 Routing over the block
@@ -365,9 +360,9 @@ The design writes whole bytes only (the context memory uses the masks 0x00FF and
 remap is exact.
 
 The IHP hold repair puts a delay cell directly in front of an SRAM input where the input needs it. In
-engine route 6, 137 SRAM inputs of an engine are driven by one (54 on the context state memory, 54 on the
-bit buffer, 29 on the neighbor line), among 480 delay cells in the engine. In top runs 19 and 19c the four staging
-memories have 50 to 52 each and the (m,n) table 44, among 903 delay cells in the top.
+engine route 7, 137 SRAM inputs of an engine are driven by one (54 on the context state memory, 54 on the
+bit buffer, 29 on the neighbor line), among 480 delay cells in the engine. In top run 24 the four staging
+memories have 52 each and the (m,n) table 44, among 930 delay cells in the top.
 
 Pin map
 =======
@@ -380,7 +375,7 @@ same heights.
 
 .. pin map: written by scripts/pin_map.py, do not edit
 
-``cabac_engine``, 1237.44 x 824.04 um, 193 signal pins (engine route 6).
+``cabac_engine``, 1237.44 x 824.04 um, 193 signal pins (engine route 7).
 
 .. csv-table::
    :header: "Edge", "Port", "Bits", "Layer", "From (um)", "To (um)"
@@ -424,7 +419,7 @@ same heights.
 
 Supply pins: VDD on TopMetal1 (16 vertical straps, 2.2 um wide), VSS on TopMetal1 (16 vertical straps, 2.2 um wide).
 
-``margam_cabac``, 3050.40 x 2029.86 um, 1303 signal pins (top run 21).
+``margam_cabac``, 3050.40 x 2029.86 um, 1303 signal pins (top run 24).
 
 .. csv-table::
    :header: "Edge", "Port", "Bits", "Layer", "From (um)", "To (um)"

@@ -7,7 +7,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # Runs that made the final databases, as the table of runs names them
 HANDOFF_ENGINE_RUN ?= engine route 7
-HANDOFF_TOP_RUN ?= top run 19c
+HANDOFF_TOP_RUN ?= top run 24
 
 # The final stage writes each corner's SPEF at sign-off's capacitance scale.
 HANDOFF_ENGINE_SOURCES := $(addprefix $(ENGINE_DIR)/6_final.,odb gds v) $(call SPEF_FILES,$(ENGINE_DIR)/6_final) \

@@ -301,6 +301,16 @@ apply at that stage. Each run that decided something has a record of its own.
      - \-
      - \-
      - `top_detail_route`_
+   * - top run 24
+     - 886884a, engine route 7
+     - make signoff from an empty build, two ECO passes, whole sign-off (all checks pass but record, renewed by --record)
+     - +0.297
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 604,250 (cells)
+     - `top_detail_route`_
    * - release 1.0
      - the release commit (README)
      - make signoff from an empty build
@@ -361,6 +371,16 @@ apply at that stage. Each run that decided something has a record of its own.
      - \-
      - \-
      - `mutants`_
+   * - flat timing and clock skew, top run 24
+     - 886884a
+     - routed top, both levels flat (pass at every mode and corner; insertion 4.299 ns, skew 0.747 ns)
+     - +0.195
+     - 0
+     - +0.014
+     - \-
+     - \-
+     - \-
+     - `top_detail_route`_
    * - flat timing and clock skew
      - 8500ffb
      - top clock tree (estimate)

@@ -702,3 +702,69 @@ the extraction of the first (5_6_eco, 5_6_extract, 5_7_eco), and the final stage
 
 The build folder was lost while the second pass routed, so run 23 has no database after the ECO and no sign-off
 of one. Run 24 takes the same flow from an empty build.
+
+Run 24
+------
+
+Run 24 is ``make signoff`` from an empty build on the scripts of 886884a (8 threads for the top, 4 for the
+engine). The engine came out as engine route 7 again, with the same sign-off figures. Up to the open-net stage the
+top is run 23 again: the first ECO pass printed the same lines as the pass on run 23's database above. The whole
+run took 84 minutes to the views on this machine; its hand-off step stopped at the manifest, since the table of
+runs had no row for run 24 yet, and after the row was added ``make handoff`` and the top's sign-off and own checks
+were run by hand on the same build.
+
+The second pass, on the first pass's extraction, found two setup endpoints below 0.3 ns and 43 hold endpoints
+below their margins. Among them was the split path of the first pass::
+
+    route eco: setup round 1, 2 endpoints below 0.3 ns at the slow corner
+    route eco: setup sizing kept 3 of 3 sizes
+    route eco: hold at u_ctx_init/qp[5]$_DFFE_PN0P_/D, -0.021 to +0.078 ns with sg13g2_dlygate4sd2_1, setup +2.521 ns
+    route eco: 43 pins below their hold margin at the fast corner
+    route eco: 720 nets routed again
+
+where sg13g2_dlygate4sd1_1 alone had left +0.042 ns. Detailed routing ended with no violation. The top's whole
+sign-off then passed every check except ``record``, whose figures for the top were still those of run 21::
+
+    PASS  electrical   19 of 19 items passed, 156 s
+    PASS  slack        42 of 42 items passed, 156 s
+    PASS  drc          3 of 3 items passed, 2759 s
+    FAIL  record       16 of 18 items passed, 0 s
+            fail excepted_endpoints: 6376, recorded as 6396 (within 0.02)
+            fail wire_length_um: 2.7841e+06, recorded as 2.7218e+06 (within 5.44e+04)
+    figures: ... power_mw=71.017 period_ns=8.47 setup_slack_ns=0.29713 hold_slack_ns=0.060165 ...
+
+The figures were renewed with ``--record``. The project's checks on the same build::
+
+    flat_timing flat-func-slow PASS    (setup +0.195 ns, hold +0.066 ns)
+    flat_timing flat-func-fast PASS    (hold +0.014 ns)
+    clock_skew insertion 4.299 ns (limit 5.100), skew 0.747 ns (limit 0.800) over 12107 registers and SRAM clock pins
+    scan_shift top PASS: 22 chains, 12584 flops
+    FAIL west_registers: 92 ports, farthest register 2072 um from its pin (pending, runs/top_placement.rst)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 23, sign-off on 5_5_opens
+     - Run 24, sign-off on 6_final
+   * - setup, slow corner
+     - -0.282 ns, 2 endpoints
+     - +0.297 ns
+   * - hold, fast corner
+     - not reached
+     - +0.060 ns
+   * - slew and capacitance
+     - 5 slew pins over
+     - none over (worst slew 2.219 of 2.507 ns, capacitance 53.7 of 64 fF)
+   * - flat setup / hold
+     - -0.505 / -0.009 ns
+     - +0.195 / +0.014 ns
+   * - insertion / skew, both levels
+     - 4.390 / 0.839 ns
+     - 4.299 / 0.747 ns
+   * - power, workload
+     - not reached
+     - 71.02 mW
+
+Not checked here: the stricter antenna deck of the kit's closing notes was not run on this GDS, and DRC density
+is not checked by sign-off.
