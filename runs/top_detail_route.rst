@@ -708,7 +708,7 @@ Run 24
 
 Run 24 is ``make signoff`` from an empty build on the scripts of 886884a (8 threads for the top, 4 for the
 engine). The engine came out as engine route 7 again, with the same sign-off figures. Up to the open-net stage the
-top is run 23 again: the first ECO pass printed the same lines as the pass on run 23's database above. The whole
+top is run 23 again: the first ECO pass printed the same summary lines as the pass on run 23's database above. The whole
 run took 84 minutes to the views on this machine; its hand-off step stopped at the manifest, since the table of
 runs had no row for run 24 yet, and after the row was added ``make handoff`` and the top's sign-off and own checks
 were run by hand on the same build.

@@ -72,7 +72,7 @@ The top's misses of the release rehearsal (run 23: setup -0.282 ns and five slew
 skew over both levels) are closed by the scripted ECO stage on the routed database
 (`flow/margam_cabac/route_eco.tcl`), which runs twice, the second time on the first one's extraction. It sizes
 drivers near a limit and the cells of paths below 0.3 ns of setup, buffers drivers with no larger cell, moves the
-registers of a clock leaf spread over 500 um to its buffer, and keeps 60 ps of hold at every endpoint at the fast
+registers of a clock leaf spread over more than 400 um to its buffer, and keeps 60 ps of hold at every endpoint at the fast
 corner (runs/top_detail_route.rst, runs 23 and 24).
 
 Open, each with its figure in `signoff/pending`:
