@@ -6,8 +6,8 @@ HANDOFF_DIR := build/handoff
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # Runs that made the final databases, as the table of runs names them
-HANDOFF_ENGINE_RUN ?= engine route 7
-HANDOFF_TOP_RUN ?= top run 24
+HANDOFF_ENGINE_RUN ?= release 1.0
+HANDOFF_TOP_RUN ?= release 1.0
 
 # The final stage writes each corner's SPEF at sign-off's capacitance scale.
 HANDOFF_ENGINE_SOURCES := $(addprefix $(ENGINE_DIR)/6_final.,odb gds v) $(call SPEF_FILES,$(ENGINE_DIR)/6_final) \
