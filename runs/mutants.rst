@@ -252,6 +252,24 @@ such a reset would show it, but filling the queue at every offset costs too much
 holds rst_fab_n low for two clk_fab cycles, where the interface asks for at least three.
 
 
+Fab reset held for three cycles
+===============================
+
+Both fab_reset sweeps now hold rst_fab_n low for three clk_fab cycles, the interface's minimum, in place of two.
+The PUSH sweep still queues 22 of its 25 offsets. The record sweep spans 27 offsets instead of 29 and delivers 8
+records where it delivered 9, since the longer reset spans two more of them. The run takes 101,849 cycles
+(104,312 before). All sixteen bench items pass, and the top's mutant draw is unchanged
+(``signoff run signoff/margam_cabac.toml --only lock,design,bench,mutants -j 3``, on 0a4fb21 with the bench
+change):
+
+::
+
+    PASS  mutants      2 of 2 items passed, 535 s
+    all: 86.667 % (at least 85), 26 of 30 caught (4 others proved equivalent, 1 set aside)
+    control: 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+
+The survivors are 1, 7, 20, 26, 100 and 106, as in top run 19.
+
 Sky130 reference level
 ======================
 
