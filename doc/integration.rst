@@ -3,14 +3,15 @@ Integration notes
 =================
 
 margam_cabac is delivered as a hard block for IHP SG13G2. It is a 3:2 rectangle of 3,050.40 x 2,029.86 um
-(top run 24) with its AXI4 masters on the north edge, its AHB-Lite slave and status pins on the west edge, and
+(release 1.0) with its AXI4 masters on the north edge, its AHB-Lite slave and status pins on the west edge, and
 clk_core entering at the southwest corner. It contains four placements of the hardened ``cabac_engine``
-partition (1,237.44 x 824.04 um each, engine route 7) and 17 SRAM macros. Ports, registers and the outcome of
+partition (1,237.44 x 824.04 um each, release 1.0) and 17 SRAM macros. Ports, registers and the outcome of
 each reset are given in the interface document, and the budgets and the floorplan are derived in the
 specification. This page gives what the chip must provide and how the hand-off views are used.
 
-The figures on this page come from the runs named beside them. The views are those of top run 24, built on
-engine route 7, both made by ``make signoff`` from an empty build.
+The figures on this page come from the runs named beside them. The views are those of release 1.0, made by
+``make signoff`` from an empty build at 0a4fb21. That run rebuilt engine route 7 and top run 24 with the same
+sign-off figures and the same layout picture, so figures of those runs also hold for the release.
 
 Outline and pins
 ================
@@ -35,7 +36,7 @@ Outline and pins
      - none
 
 The chip's NoC port should sit directly north of the block, because the AXI budget assumes it is adjacent.
-The pin map by edge of top run 24, with the span of every port, is at the end of this page.
+The pin map by edge of release 1.0, with the span of every port, is at the end of this page.
 
 Clocks
 ======
@@ -55,9 +56,9 @@ must budget the difference in its own port timing. The Liberty views carry the b
    :widths: 16 28 28 28
 
    * - Corner
-     - Mean arrival at port registers, clk_core / clk_fab (top run 24 sign-off)
-     - Clock tree path in the Liberty view, clk_core, rising (top run 24)
-     - Clock tree path in the Liberty view, clk_fab, rising (top run 24)
+     - Mean arrival at port registers, clk_core / clk_fab (release 1.0 sign-off)
+     - Clock tree path in the Liberty view, clk_core, rising (release 1.0)
+     - Clock tree path in the Liberty view, clk_fab, rising (release 1.0)
    * - slow
      - 3.749 / 1.958 ns
      - 1.76 to 4.01 ns
@@ -77,7 +78,7 @@ arrivals come from the sign-off's own timing, not from the views.
 
 Over both levels, from the block's clk_core pin to every register and SRAM clock pin (12,107 sinks), the
 insertion at the slow corner is at most 4.299 ns against the specification's 5.1 ns, and the skew is
-0.747 ns against its 0.8 ns (flat clock check on top run 24). The top's tree reaches the clock pins of
+0.747 ns against its 0.8 ns (flat clock check on release 1.0). The top's tree reaches the clock pins of
 ``u_engine0`` and ``u_engine1`` at 1.921 ns and those of ``u_engine2`` and ``u_engine3`` at 1.908 ns, and
 the tree inside an engine adds 1.644 to 1.973 ns.
 
@@ -100,8 +101,8 @@ level.
    :widths: 16 28 28 28
 
    * - Rail
-     - Engine (engine route 7, sign-off)
-     - Top (top run 24, sign-off)
+     - Engine (release 1.0, sign-off)
+     - Top (release 1.0, sign-off)
      - Left to the chip
    * - VDD
      - 0.115% (1.38 mV)
@@ -207,17 +208,17 @@ placed design, so their lengths come from the runs named.
    * - 0 to 15
      - clk_core
      - chain 4k + i through ``u_engine``\ k, its ``scan_in[i]`` and ``scan_out[i]`` (k and i 0 to 3)
-     - 467, 467, 466, 467 in each engine (engine route 7)
+     - 467, 467, 466, 467 in each engine (release 1.0)
    * - 16 to 20
      - clk_core
      - the top's core registers
-     - 922, 924, 921, 921, 922 (top run 24)
+     - 922, 924, 921, 921, 922 (release 1.0)
    * - 21
      - clk_fab
      - the top's fab registers
-     - 506 (top run 24)
+     - 506 (release 1.0)
 
-There are 22 chains and 12,584 flops in all (engine route 7 and top run 24). The longest chain, 924 flops,
+There are 22 chains and 12,584 flops in all (release 1.0). The longest chain, 924 flops,
 shifts in 37.0 us at 25 MHz.
 
 Routing over the block
@@ -232,6 +233,60 @@ The LEF abstracts of the block and of the engine carry no antenna figures, so a 
 see antenna violations on nets that cross their edges. The chip must place an antenna diode (sg13g2_antennanp)
 beside each gate that a block output drives and beside each block input. The top needs the same at the pins of
 its engines.
+
+Fill
+====
+
+The block carries no metal or active fill, and the sign-off DRC does not check density. The chip's fill must
+cover the block. We ran the kit's density deck once on the top's stream of release 1.0, engines and SRAMs
+included, and every layer but GatPoly and TopMetal2 lies well under its minimum before fill.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Layer
+     - Minimum
+     - Engine (release 1.0)
+     - Top with engines (release 1.0)
+   * - Activ
+     - 35%
+     - 32.93%
+     - 31.39%
+   * - GatPoly
+     - 15%
+     - 23.26%
+     - 20.97%
+   * - Metal1
+     - 35%
+     - 25.43%
+     - 24.98%
+   * - Metal2
+     - 35%
+     - 15.74%
+     - 15.82%
+   * - Metal3
+     - 35%
+     - 18.92%
+     - 18.62%
+   * - Metal4
+     - 35%
+     - 15.43%
+     - 15.29%
+   * - Metal5
+     - 35%
+     - 10.94%
+     - 11.75%
+   * - TopMetal1
+     - 25%
+     - 5.54%
+     - 10.39%
+   * - TopMetal2
+     - 25%
+     - 0%
+     - 24.71%
+
+Every layer's maximum (55% for Activ, 60% for Metal1 to Metal5, 70% for the top metals) leaves the fill room.
 
 Hand-off views
 ==============
@@ -360,8 +415,8 @@ The design writes whole bytes only (the context memory uses the masks 0x00FF and
 remap is exact.
 
 The IHP hold repair puts a delay cell directly in front of an SRAM input where the input needs it. In
-engine route 7, 137 SRAM inputs of an engine are driven by one (54 on the context state memory, 54 on the
-bit buffer, 29 on the neighbor line), among 480 delay cells in the engine. In top run 24 the four staging
+release 1.0, 137 SRAM inputs of an engine are driven by one (54 on the context state memory, 54 on the
+bit buffer, 29 on the neighbor line), among 480 delay cells in the engine. In release 1.0 the four staging
 memories have 52 each and the (m,n) table 44, among 930 delay cells in the top.
 
 Pin map
@@ -375,7 +430,7 @@ same heights.
 
 .. pin map: written by scripts/pin_map.py, do not edit
 
-``cabac_engine``, 1237.44 x 824.04 um, 193 signal pins (engine route 7).
+``cabac_engine``, 1237.44 x 824.04 um, 193 signal pins (release 1.0).
 
 .. csv-table::
    :header: "Edge", "Port", "Bits", "Layer", "From (um)", "To (um)"
@@ -419,7 +474,7 @@ same heights.
 
 Supply pins: VDD on TopMetal1 (16 vertical straps, 2.2 um wide), VSS on TopMetal1 (16 vertical straps, 2.2 um wide).
 
-``margam_cabac``, 3050.40 x 2029.86 um, 1303 signal pins (top run 24).
+``margam_cabac``, 3050.40 x 2029.86 um, 1303 signal pins (release 1.0).
 
 .. csv-table::
    :header: "Edge", "Port", "Bits", "Layer", "From (um)", "To (um)"

@@ -312,15 +312,15 @@ apply at that stage. Each run that decided something has a record of its own.
      - 604,250 (cells)
      - `top_detail_route`_
    * - release 1.0
-     - the release commit (README)
-     - make signoff from an empty build
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
-     - README
+     - 0a4fb21, engine rebuilt in the same run
+     - make signoff from an empty build, unbroken: SIGNOFF PASS at both levels, also at the release bars; own checks pass but the two pending items
+     - +0.297
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 604,250 (cells)
+     - `release`_
    * - flat timing and clock skew, top run 14
      - 0213ad5
      - routed top, both levels flat
@@ -402,3 +402,4 @@ apply at that stage. Each run that decided something has a record of its own.
 .. _sky130_reference: sky130_reference.rst
 .. _mutants: mutants.rst
 .. _flat_timing: flat_timing.rst
+.. _release: release.rst

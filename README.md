@@ -10,54 +10,55 @@ SG13G2 at 118 MHz, as a hardened engine partition (`cabac_engine`) placed four t
 
 <img src="runs/images/top_run24.png" width="400" alt="margam_cabac, top run 24">
 
-The top of run 24 (TopMetal2 hidden): the band with the four AXI masters and the staging SRAMs along the north
-edge, the four engines 2x2, and the spine between them with the (m,n) table at mid-height.
+The top of release 1.0 (TopMetal2 hidden), which is the same picture as top run 24's: the band with the four
+AXI masters and the staging SRAMs along the north edge, the four engines 2x2, and the spine between them with
+the (m,n) table at mid-height.
 
-**Status: both levels are signed off.** `make signoff` from an empty build on the scripts of 886884a built the
-engine (engine route 7) and the top (top run 24) to GDS and views. `signoff run` prints SIGNOFF PASS for
-`cabac_engine` (30 checks) and, with the top's figures renewed by `--record`, for `margam_cabac`. In the first
-whole run of the top every check passed (DRC and LVS with no waiver) except `record`, which still held run 21's
-figures. The project's own checks pass except two pending items: the floorplan check's west-edge bound, which
-three attempts have missed, and the sky130 reference level's mutant bar. Release 1.0 is not made yet (see the
-open list). Every figure below names the run that made it and the commit of its scripts; `runs/` has a record of
-each.
+**Status: release 1.0, not signed off.** Release 1.0 is `make signoff` from an empty build on a clean clone of
+0a4fb21, which ran unbroken in 2 h 35 min. `signoff run` printed SIGNOFF PASS for `cabac_engine` (30 checks)
+and for `margam_cabac` (31 checks, DRC and LVS with no waiver), and again with `--release` on each level. The
+project's own checks pass except two pending items: the floorplan check's west-edge bound, which three attempts
+have missed, and the sky130 reference level's mutant bar, one mutant short, whose survivors are equivalent or out
+of the bench's reach. Until both pass the block is not signed off. Every
+figure below comes from release 1.0 (runs/release.rst), whose levels rebuilt engine route 7 and top run 24
+with the same figures.
 
 ## Targets and results
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| clk_core setup, engine, slow corner | 8.47 ns, slack >= 0 | +0.068 ns (sign-off) | engine route 7, 886884a |
-| hold, engine, fast corner | slack >= 0 | +0.054 ns (sign-off) | engine route 7, 886884a |
-| clk_core setup, top, slow corner | slack >= 0 | +0.297 ns (sign-off) | top run 24, 886884a |
-| hold, top, fast corner | slack >= 0 | +0.060 ns (sign-off) | top run 24, 886884a |
-| flat timing, both levels, every mode and corner | slack >= 0 | setup +0.195 ns (slow), hold +0.014 ns (fast) | top run 24, 886884a |
-| clk_core insertion, through the hierarchy | 5.1 ns | 4.299 ns (flat check) | top run 24, 886884a |
-| clk_core skew, all sinks of both levels | 0.8 ns | 0.747 ns (flat check, 12,107 registers and SRAM clock pins) | top run 24, 886884a |
-| engine clock skew | within the 0.8 ns | 0.310 ns (sign-off) | engine route 7, 886884a |
-| clock slew, typical corner | 150 ps | engine 82.1 ps, top 124.4 ps (sign-off) | engine route 7, top run 24 |
-| utilization, engine at freeze | 53% | 52.79% placed | engine route 7, 886884a |
-| utilization, top at freeze | 52% | 51.77% placed | top run 24, 886884a |
-| die area goals | engine 1.025 mm2, top 6.22 mm2 | engine 1.020 mm2, top 6.192 mm2 (sign-off goals pass) | engine route 7, top run 24 |
-| plain channels | 30 um | 29.82 um | top run 24, 886884a |
-| static IR drop, engine share | 1.5% | 0.115% VDD, 0.068% VSS (sign-off) | engine route 7, 886884a |
-| static IR drop, top share | 1.5% | 0.151% VDD, 0.164% VSS (sign-off) | top run 24, 886884a |
-| DRC and LVS, engine | clean | clean | engine route 7, 886884a |
-| DRC and LVS, top | clean | clean (density not checked by sign-off) | top run 24, 886884a |
-| electrical limits, top | none over | none over at any corner (worst capacitance 53.7 fF against 64 at a staging SRAM output, worst slew 2.219 ns against 2.507) | top run 24, 886884a |
-| power, engine, workload | | 12.18 mW | engine route 7, 886884a |
-| power, top, workload | | 71.02 mW (sign-off: 49.28 mW in the engines and SRAMs, 10.78 mW in the top's clock network, 0.009 mW leakage) | top run 24, 886884a |
-| throughput, all four engines coding | 472 Mbin/s | 472.26 Mbin/s | bench in top run 24's sign-off |
-| throughput, whole workload | 300 Mbin/s | 434.52 Mbin/s | bench in top run 24's sign-off |
-| cells, engine (estimate 16,000) | at most 48,000 synthesized | 9,391 with FWD_DEPTH 16 | engine route 7, 886884a |
-| cells, top (estimate 12,000) | at most 36,000 synthesized | 18,917 | top run 24, 886884a |
-| scan chains, top | about 1,000 flops | 921 to 924 flops (5 clk_core chains), 506 (clk_fab), shift simulation passes | top run 24, 886884a |
-| bench on both kits' memory models | identical streams and cycles | identical, 12 runs | kit comparison in run 24's make signoff, 886884a |
-| sky130 reference at 85 MHz, ss 1.60 V 100 C | slack >= 0, all mapped | +4.510 ns clk_core, +2.446 ns clk_fab, all mapped | sky130 reference in run 24's make signoff, 886884a |
-| coverage, engine | 90% lines and branches | 99.4%, 98.8% | engine route 7, 886884a |
-| coverage, top | 90% lines and branches | 99.6%, 99.0% | top run 24, 886884a |
-| mutants, engine | 85% of 30, 70% of 20 in control | 96.7%, 90% | engine route 7, 886884a |
-| mutants, top | 85% of 30, 70% of 20 in control | 86.7%, 90% | top run 24, 886884a |
-| mutants, sky130 reference | 85% of 30, 70% of 20 in control | 83.3% (pending), 90% | sky130 reference in run 24's make signoff, 886884a |
+| clk_core setup, engine, slow corner | 8.47 ns, slack >= 0 | +0.068 ns (sign-off) | release 1.0, 0a4fb21 |
+| hold, engine, fast corner | slack >= 0 | +0.054 ns (sign-off) | release 1.0, 0a4fb21 |
+| clk_core setup, top, slow corner | slack >= 0 | +0.297 ns (sign-off) | release 1.0, 0a4fb21 |
+| hold, top, fast corner | slack >= 0 | +0.060 ns (sign-off) | release 1.0, 0a4fb21 |
+| flat timing, both levels, every mode and corner | slack >= 0 | setup +0.195 ns (slow), hold +0.014 ns (fast) | release 1.0, 0a4fb21 |
+| clk_core insertion, through the hierarchy | 5.1 ns | 4.299 ns (flat check) | release 1.0, 0a4fb21 |
+| clk_core skew, all sinks of both levels | 0.8 ns | 0.747 ns (flat check, 12,107 registers and SRAM clock pins) | release 1.0, 0a4fb21 |
+| engine clock skew | within the 0.8 ns | 0.310 ns (sign-off) | release 1.0, 0a4fb21 |
+| clock slew, typical corner | 150 ps | engine 82.1 ps, top 124.4 ps (sign-off) | release 1.0, 0a4fb21 |
+| utilization, engine at freeze | 53% | 52.79% placed | release 1.0, 0a4fb21 |
+| utilization, top at freeze | 52% | 51.77% placed | release 1.0, 0a4fb21 |
+| die area goals | engine 1.025 mm2, top 6.22 mm2 | engine 1.020 mm2, top 6.192 mm2 (sign-off goals pass) | release 1.0, 0a4fb21 |
+| plain channels | 30 um | 29.82 um | release 1.0, 0a4fb21 |
+| static IR drop, engine share | 1.5% | 0.115% VDD, 0.068% VSS (sign-off) | release 1.0, 0a4fb21 |
+| static IR drop, top share | 1.5% | 0.151% VDD, 0.164% VSS (sign-off) | release 1.0, 0a4fb21 |
+| DRC and LVS, engine | clean | clean | release 1.0, 0a4fb21 |
+| DRC and LVS, top | clean | clean (density not checked by sign-off) | release 1.0, 0a4fb21 |
+| electrical limits, top | none over | none over at any corner (worst capacitance 53.7 fF against 64 at a staging SRAM output, worst slew 2.219 ns against 2.507) | release 1.0, 0a4fb21 |
+| power, engine, workload | | 12.18 mW | release 1.0, 0a4fb21 |
+| power, top, workload | | 71.02 mW (sign-off: 49.28 mW in the engines and SRAMs, 10.78 mW in the top's clock network, 0.009 mW leakage) | release 1.0, 0a4fb21 |
+| throughput, all four engines coding | 472 Mbin/s | 472.26 Mbin/s | bench in release 1.0's top sign-off, 0a4fb21 |
+| throughput, whole workload | 300 Mbin/s | 434.52 Mbin/s | bench in release 1.0's top sign-off, 0a4fb21 |
+| cells, engine (estimate 16,000) | at most 48,000 synthesized | 9,391 with FWD_DEPTH 16 | release 1.0, 0a4fb21 |
+| cells, top (estimate 12,000) | at most 36,000 synthesized | 18,917 | release 1.0, 0a4fb21 |
+| scan chains, top | about 1,000 flops | 921 to 924 flops (5 clk_core chains), 506 (clk_fab), shift simulation passes | release 1.0, 0a4fb21 |
+| bench on both kits' memory models | identical streams and cycles | identical, 12 runs | kit comparison in release 1.0, 0a4fb21 |
+| sky130 reference at 85 MHz, ss 1.60 V 100 C | slack >= 0, all mapped | +4.510 ns clk_core, +2.446 ns clk_fab, all mapped | sky130 reference in release 1.0, 0a4fb21 |
+| coverage, engine | 90% lines and branches | 99.4%, 98.8% | release 1.0, 0a4fb21 |
+| coverage, top | 90% lines and branches | 99.6%, 99.0% | release 1.0, 0a4fb21 |
+| mutants, engine | 85% of 30, 70% of 20 in control | 96.7%, 90% | release 1.0, 0a4fb21 |
+| mutants, top | 85% of 30, 70% of 20 in control | 86.7%, 90% | release 1.0, 0a4fb21 |
+| mutants, sky130 reference | 85% of 30, 70% of 20 in control | 83.3% (pending), 90% | sky130 reference in release 1.0, 0a4fb21 |
 
 ## What is closed and what is open
 
@@ -75,13 +76,18 @@ drivers near a limit and the cells of paths below 0.3 ns of setup, buffers drive
 registers of a clock leaf spread over more than 400 um to its buffer, and keeps 60 ps of hold at every endpoint at the fast
 corner (runs/top_detail_route.rst, runs 23 and 24).
 
+After the release the bench's fab_reset sweeps hold rst_fab_n for three clk_fab cycles, the interface's minimum,
+in place of two. The bench passes and the top's mutant draw is unchanged (runs/mutants.rst), but the release's
+whole sign-off has not been repeated on that bench.
+
 Open, each with its figure in `signoff/pending`:
 
 - The top's AHB-Lite slave, register file and rate-control registers place in the spine, up to 2,072 um from
   their west-edge pins (run 24), against the floorplan check's 900 um. Three attempts have missed: a placement
   fence (RSZ-2008), a move into the band above staging SRAM 0 (-1.9 ns in channel 0), and a box of its own at the
   west edge with the rest placed again around it, which meets the bound at 436 um but costs 31% of wire length and
-  takes the top to 52.38% utilization against 52% (runs/top_placement.rst). It stays pending.
+  takes the top to 52.38% utilization against 52% (runs/top_placement.rst). It stays pending (2,072 um in
+  release 1.0).
 - The sky130 reference level's own mutant draw catches 83.3% (25 of 30) against its 85% bar. Its survivors are the
   top's survivors in other instances and one equivalent mutant of the context SRAM's sky130 wrapper, each with its
   reason in runs/mutants.rst. One of them (bit 22 of the size check's byte count) needs a 4 MB slice, which does
@@ -93,8 +99,31 @@ Not closed and not pending:
   run so far was globally routed with free Metal2 and Metal4 over the engines and SRAMs. The exact capacity
   (flow/margam_cabac/route_layers_exact.tcl) leaves 16 of overflow where band-to-spine wires cross the SRAM row
   on run 20's placement; the flow keeps run 19's adjustments, and detailed routing ends clean (runs/top_route.rst).
-- Release 1.0 is not made. Run 24's `make signoff` stopped at the hand-off manifest, whose run had no row in the
-  table of runs yet, and its remaining parts were run by hand on the same build.
+- The block has no fill, and no layer but GatPoly and TopMetal2 reaches the kit's minimum density (Metal2 at
+  15.8% against 35% in the top's stream of release 1.0). Sign-off does not check density. The chip's fill must
+  cover the block (doc/integration.rst, Fill).
+
+## Release 1.0
+
+Release 1.0 is commit 0a4fb21, and all of its figures come from one `make signoff` run on it (runs/release.rst).
+It contains the RTL of both levels with the SRAM wrappers of both kits, the reference model and its cases, the
+testbench, the constraints of both modes, the flow of both levels from synthesis through the routed ECO to GDS,
+the sign-off configurations, the specification, interface and integration notes, and the scripts that build
+the hand-off views. `make views` or `make signoff` writes them to `build/handoff`: for each level the GDS, the
+LEF abstract, Liberty at the slow, typical and fast corners, the netlist with and without supply pins, SPEF at
+each corner, the SDC of each mode and a manifest with the checksums, commit and run of every file. No view is
+committed.
+
+Known limitations of 1.0:
+
+- The block is not signed off, for the two pending items above.
+- No fill. The chip's fill must bring every layer to the kit's density.
+- The LEF abstracts carry no antenna figures, so the chip must place antenna diodes at the block's pins as
+  the integration notes describe.
+- Hold at the engines' outputs reads 17 ps worse on average, and up to 61 ps worse, in flat timing than in the
+  top's timing on the engine's Liberty view. Flat timing still passes with +0.014 ns.
+- The top's global routing runs on capacity adjustments that wrap on edges without capacity (see above).
+- Bench survivors of the mutant draws are listed with their reasons in runs/mutants.rst.
 
 ## Using the repository
 
