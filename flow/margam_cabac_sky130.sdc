@@ -63,12 +63,12 @@ set rc_outputs [get_ports rc_*]
 set test_controls [get_ports {test_mode scan_en}]
 set core_scan_inputs {}
 set core_scan_outputs {}
-for {set chain 0} {$chain < 19} {incr chain} {
+for {set chain 0} {$chain < 21} {incr chain} {
   lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
   lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
-set fab_scan_inputs [get_ports {scan_in[19]}]
-set fab_scan_outputs [get_ports {scan_out[19]}]
+set fab_scan_inputs [get_ports {scan_in[21]}]
+set fab_scan_outputs [get_ports {scan_out[21]}]
 
 # Drivers and loads
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [get_ports {clk_core clk_fab rst_core_n}]

@@ -154,3 +154,44 @@ The check failed, as it must, on a netlist whose staging wrapper was left as a b
 max delay instead, and ``scan_in[20]`` and ``scan_in[21]``. The sky130 constraints still name 20 chains
 with chain 19 on clk_fab, while the design has 22 with chain 21 on clk_fab. The reference netlist has no
 scan inserted, so no timed path changes, but those constraints need the new chain count.
+
+Release 1.0
+===========
+
+In release 1.0 (``make signoff`` at 0a4fb21, runs/release.rst) the check gave the lines of 1e90548 again, since
+the RTL has not changed since the freeze::
+
+    mapping: 60973 leaf cells, 21 SRAM macros in 17 memory wrappers, 181 clock gates
+    clock        WNS (ns)     TNS (ns)    failing
+    clk_core        4.510        0.000          0
+    clk_fab         2.446        0.000          0
+    max delay      11.695  rst_core_n to _77847_/A
+    hold WNS (not judged): -0.000 ns
+    SKY130 CHECK PASS
+
+Counted from the written netlist of that run, with the areas of the ss 1.60 V, 100 C Liberty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+     - Area (um2)
+   * - standard cells
+     - 60,952
+     - 530,267
+   * - flip-flops (dfrtp, dfstp, dfxtp, edfxtp)
+     - 12,744
+     -
+   * - clock gates (sky130_fd_sc_hd__sdlclkp_1)
+     - 181
+     -
+   * - SRAM macros
+     - 21 (9 sky130_sram_2kbyte_1rw1r_32x512_8, 12 sky130_sram_1kbyte_1rw1r_32x256_8)
+     -
+
+The memories map as in the table above. The check's ``check_setup`` report of that run still listed
+``scan_in[20]`` and ``scan_in[21]`` without an input delay, because the sky130 constraints named 20 chains
+with chain 19 on clk_fab. They now name the design's 22, with chain 21 on clk_fab as in the IHP constraints.
+The check after that change (on 9cd8a21 with the constraint edit, 2 threads) gave the same lines, and its
+``check_setup`` report lists only ``rst_core_n``, which is bounded by its max delay.
