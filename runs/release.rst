@@ -113,6 +113,16 @@ After the release
 =================
 
 The bench's two fab_reset sweeps now hold rst_fab_n for the interface's three clk_fab cycles (``mutants.rst``,
-"Fab reset held for three cycles"). The change touches no RTL or flow file, so the release's databases and
-views stand. The bench and mutant runs after it were on the top alone, and the release's whole sign-off has not
-been repeated with it.
+"Fab reset held for three cycles"), and the sky130 constraints name all 22 scan chains
+(``sky130_reference.rst``). Neither change touches RTL or the IHP flow, so the release's databases and views
+stand. The whole sign-off of each level ran again on the release build with the bench and constraints of
+557c95a, each level on 4 threads side by side:
+
+::
+
+    SIGNOFF PASS cabac_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS margam_cabac: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PARTIAL margam_cabac_sky130 (not signed off): 5 passed; open: mutants
+
+Every recorded figure came out the same. The top's mutant draws stay at 86.7% and 90% with the same
+survivors, the sky130 draw at 83.3%, and the top's coverage at 99.6% of lines and 99.0% of branches.

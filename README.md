@@ -77,8 +77,8 @@ registers of a clock leaf spread over more than 400 um to its buffer, and keeps 
 corner (runs/top_detail_route.rst, runs 23 and 24).
 
 After the release the bench's fab_reset sweeps hold rst_fab_n for three clk_fab cycles, the interface's minimum,
-in place of two. The bench passes and the top's mutant draw is unchanged (runs/mutants.rst), but the release's
-whole sign-off has not been repeated on that bench.
+in place of two, and the sky130 constraints name all 22 scan chains. With both, at 557c95a, the whole sign-off
+of each level on the release build passes again with the same figures (runs/release.rst).
 
 Open, each with its figure in `signoff/pending`:
 
@@ -148,7 +148,7 @@ flow-top-route` (top to GDS and views), `make handoff` (the hand-off views of bo
 check-own-bad`. `make views` rebuilds both levels to GDS and writes the hand-off views, and `make signoff` runs
 the whole sign-off of every level and the project's own checks (`scripts/signoff_all.sh`, which ends with a list
 of every part and its result, and keeps each part's log in `build/signoff/all`); both take hours and run outside
-CI. Two
+CI (`make signoff` took 2 h 35 min on 15 cores for release 1.0). Two
 steps of the top's placement stay off by default: `TOP_WEST_DENSITY=0.65` (the west-end logic in a box at the
 west edge) and `TOP_CAPTURE_AT_PINS=1` (the SRAM capture registers at their pins); `runs/` says why.
 
