@@ -36,8 +36,10 @@ and skew 0.747 ns over 12,107 sinks, all 22 chains (12,584 flops) shift, both ki
 streams and cycles in all 12 runs, and the sky130 reference meets 85 MHz (+4.510 ns on clk_core, +2.446 ns on
 clk_fab).
 
-The run is a rebuild of engine route 7 and top run 24. The top's ECO printed the same lines, and the layout
-picture of the top came out byte for byte the same as ``images/top_run24.png``. The hand-off manifest names
+The run is a rebuild of engine route 7 and top run 24. The second ECO pass printed the lines that run 24's
+record quotes (2 setup endpoints below 0.3 ns, the delay cell on ``u_ctx_init/qp[5]``, 43 hold pins, 720 nets
+routed again), and the layout picture of the top came out byte for byte the same as ``images/top_run24.png``.
+Run 24's logs were not kept, so nothing beyond those lines and the sign-off figures was compared. The hand-off manifest names
 release 1.0 and 0a4fb21 with a clean tree.
 
 Two parts of the closing list are open, and both stand in ``signoff/pending``. The top's floorplan check fails

@@ -83,12 +83,11 @@ of each level on the release build passes again with the same figures (runs/rele
 Open, each with its figure in `signoff/pending`:
 
 - The top's AHB-Lite slave, register file and rate-control registers place in the spine, up to 2,072 um from
-  their west-edge pins (run 24), against the floorplan check's 900 um. Three attempts have missed: a placement
+  their west-edge pins (release 1.0, as in run 24), against the floorplan check's 900 um. Three attempts have missed: a placement
   fence (RSZ-2008), a move into the band above staging SRAM 0 (-1.9 ns in channel 0), and a box of its own at the
   west edge with the rest placed again around it, which meets the bound at 436 um but costs 31% of wire length and
-  takes the top to 52.38% utilization against 52% (runs/top_placement.rst). It stays pending (2,072 um in
-  release 1.0).
-- The sky130 reference level's own mutant draw catches 83.3% (25 of 30) against its 85% bar. Its survivors are the
+  takes the top to 52.38% utilization against 52% (runs/top_placement.rst). It stays pending.
+- The sky130 reference level's own mutant draw catches 83.3% (25 of 30, release 1.0) against its 85% bar. Its survivors are the
   top's survivors in other instances and one equivalent mutant of the context SRAM's sky130 wrapper, each with its
   reason in runs/mutants.rst. One of them (bit 22 of the size check's byte count) needs a 4 MB slice, which does
   not fit the bench's time budget.
@@ -117,11 +116,11 @@ committed.
 Known limitations of 1.0:
 
 - The block is not signed off, for the two pending items above.
-- No fill. The chip's fill must bring every layer to the kit's density.
+- No fill (see above).
 - The LEF abstracts carry no antenna figures, so the chip must place antenna diodes at the block's pins as
   the integration notes describe.
 - Hold at the engines' outputs reads 17 ps worse on average, and up to 61 ps worse, in flat timing than in the
-  top's timing on the engine's Liberty view. Flat timing still passes with +0.014 ns.
+  top's timing on the engine's Liberty view (release 1.0). Flat timing still passes with +0.014 ns.
 - The top's global routing runs on capacity adjustments that wrap on edges without capacity (see above).
 - Bench survivors of the mutant draws are listed with their reasons in runs/mutants.rst.
 
