@@ -29,7 +29,7 @@ Clocks, resets and test
    * - ``clk_core``
      - in
      - 1
-     - core clock
+     - core clock, 50 to 118 MHz
    * - ``rst_core_n``
      - in
      - 1

@@ -441,6 +441,11 @@ about 66 ns at our clocks. The receiver does not wait to see the request low ins
 already have raised a new, valid request, and that wait deadlocks. The window depends on the clock ratio, so a
 much slower clk_fab needs a larger ``SETTLE_CYCLES``.
 
+The other way round, clk_core can be lowered to 50 MHz, below clk_fab, for streams that need fewer bins a
+second. The record receiver's eight clk_fab cycles (107 ns) then still cover a request left over from before a
+fab reset, which lasts at most three clk_core and three clk_fab cycles (100 ns at 50 MHz). The four-phase
+handshake holds each acknowledge until the request falls, so a clk_core slower than clk_fab still sees it.
+
 Rate control
 ------------
 
@@ -488,7 +493,8 @@ Clocks and resets
      - AHB-Lite slave, registers, interrupt, fab half of each mailbox
 
 The clocks are asynchronous to each other, and the two domains meet only in the mailboxes, the status
-synchronizers and the reset capture. There are two modes. In ``func`` mode test_mode and scan_en are 0. In
+synchronizers and the reset capture. clk_core may run at any frequency from 50 MHz up to its functional one
+(see Registers and mailboxes). There are two modes. In ``func`` mode test_mode and scan_en are 0. In
 ``shift`` mode both are 1, the clock gates are forced open and the reset synchronizers are bypassed.
 
 rst_core_n is asserted asynchronously and its deassertion is synchronized inside by a reset synchronizer in
@@ -1052,7 +1058,8 @@ every run.
        contexts of one word
    * - ``pictures``
      - a 1080-line picture of 10 slices, the last two long, then a 4:2:2 picture with a new OUT_BASE whose
-       slice index restarts while older slices are open, checking grants, AxQOS and completion order
+       slice index restarts while older slices are open, checking grants, AxQOS and completion order. This
+       run lowers clk_core to 50 MHz, below clk_fab
    * - ``errors``
      - four aborted slices first, one on each engine (read errors on a later beat, the first beat, inside
        I_PCM samples and the last beat), a zero-length PUSH, streams cut inside a residual, inside I_PCM

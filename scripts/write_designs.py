@@ -14,7 +14,7 @@ BENCH_RUNS = [
     "+test=ipcm",
     "+test=padding",
     "+test=contexts",
-    "+test=pictures",
+    "+test=pictures +core_period_ns=20",
     "+test=errors",
     "+test=backpressure +case=ipcm +stall=30 +rgap=30 +rlat=20 +blat=40 +seed=7",
     "+test=core_reset +case=contexts",
