@@ -314,3 +314,64 @@ the other five survivors are equivalent or out of reach; the top's own draw is u
 
     sky130   fail all: 83.333 % (at least 85), 25 of 30 caught
     top      PASS  mutants      2 of 2 items passed (86.667 %, 90 %)
+
+A core clock below the fabric clock
+===================================
+
+Mutant 24 of the sky130 draw (26 of the top's) makes the record receiver's acknowledge a one-cycle clk_fab
+pulse. At our clocks the pulse always holds a clk_core edge, so only timing changed (see above). A chip that
+lowers clk_core below clk_fab, for streams that need fewer bins a second, is a case that users of the block
+can expect to work, and there the pulse can fall between two clk_core edges. The sender then never sees the
+acknowledge and waits for ever.
+
+The specification now allows clk_core from 50 MHz up to 118 MHz and gives the one window that a slower core
+narrows: after a fab reset, a request left over from before it can be seen by the record receiver for three
+clk_core and three clk_fab cycles, 100 ns at 50 MHz, against its eight clk_fab cycles (107 ns). The bench
+takes ``+core_period_ns``, read after the sign-off's ``+period_ns``, and the ``pictures`` run now uses 20 ns.
+Before the change we ran four runs at 17 and 20 ns on the RTL and on a copy with the pulse on ``u_record_rx``
+only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL, 17 ns
+     - RTL, 20 ns
+     - pulse, 17 ns
+     - pulse, 20 ns
+   * - ``pictures``
+     - pass
+     - pass
+     - watchdog
+     - too many slices
+   * - ``padding``
+     - pass
+     - pass
+     - watchdog
+     - watchdog
+   * - ``queue``
+     - pass
+     - pass
+     - too many slices
+     - too many slices
+   * - ``field``
+     - pass
+     - pass
+     - pass
+     - watchdog
+
+The reset sweeps still run at the functional clocks only, so the window above is derived and not simulated at
+50 MHz. Function checks on 9c2d80c (``signoff run ... --only lock,design,bench,coverage,mutants -j 4`` on each
+level, with ``size`` on the sky130 level):
+
+::
+
+    margam_cabac_sky130   all: 86.667 % (at least 85), 26 of 30 caught (4 others proved equivalent)
+                          24,all,caught,"test=pictures,core_period_ns=20", ... u_record_rx.ack
+    margam_cabac          all: 90 % (at least 85), 27 of 30 caught (4 others proved equivalent, 1 set aside)
+                          control: 90 % (at least 70), 18 of 20 caught
+    cabac_engine          all: 96.667 %, 29 of 30 caught; control: 90 %, 18 of 20 caught
+
+Coverage is unchanged (top 99.59% of lines and 98.97% of branches, engine 99.41% and 98.76%). The sky130
+level's pending row is gone. Its survivors are now 1, 6, 18 and 25 in the "all" draw, each with its reason
+above, and 100 and 106 in the control draw. The top's are 1, 7 and 20, and 100 and 106.
