@@ -360,8 +360,9 @@ only:
      - pass
      - watchdog
 
-The reset sweeps still run at the functional clocks only, so the window above is derived and not simulated at
-50 MHz. Function checks on 9c2d80c (``signoff run ... --only lock,design,bench,coverage,mutants -j 4`` on each
+The bench's reset sweeps run at the functional clocks. Run by hand on the RTL with clk_core at 17 and 20 ns,
+``core_reset`` and ``fab_reset`` (case ``contexts``) both pass, with the window above crossed at every offset
+of their sweeps. Function checks on 9c2d80c (``signoff run ... --only lock,design,bench,coverage,mutants -j 4`` on each
 level, with ``size`` on the sky130 level):
 
 ::
