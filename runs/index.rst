@@ -321,6 +321,16 @@ apply at that stage. Each run that decided something has a record of its own.
      - 0
      - 604,250 (cells)
      - `release`_
+   * - whole run on 9c2d80c
+     - 9c2d80c, engine rebuilt in the same run
+     - make signoff from an empty build, unbroken: SIGNOFF PASS at both levels, sky130 level with nothing open; own checks pass but the west-edge bound
+     - +0.297
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 604,250 (cells)
+     - `release`_
    * - flat timing and clock skew, top run 14
      - 0213ad5
      - routed top, both levels flat

@@ -128,3 +128,70 @@ stand. The whole sign-off of each level ran again on the release build with the 
 
 Every recorded figure came out the same. The top's mutant draws stay at 86.7% and 90% with the same
 survivors, the sky130 draw at 83.3%, and the top's coverage at 99.6% of lines and 99.0% of branches.
+
+Whole run on 9c2d80c
+====================
+
+After the ``pictures`` run moved to a 50 MHz core clock (``mutants.rst``, "A core clock below the fabric
+clock"), ``make signoff`` ran again on a clean clone of 9c2d80c with an empty build, with the same threads as
+the release. It ran unbroken from 22:29 to 01:09, 2 h 40 min::
+
+    PASS engine_flow           660 s
+    PASS sky130_synth          112 s
+    PASS xprop                   5 s
+    PASS compare_kits          754 s
+    PASS top_flow             5487 s
+    PASS signoff_engine        778 s
+    PASS engine_floorplan        2 s
+    PASS signoff_sky130        581 s
+    PASS sky130_check            5 s
+    PASS signoff_top          3344 s
+    FAIL top_floorplan           3 s (exit 2, build/signoff/all/top_floorplan.log)
+    PASS top_floorplan_bad       2 s
+    PASS flat_timing            51 s
+    PASS clock_skew             32 s
+    PASS scan_shift             88 s
+    PASS own_bad                76 s
+    15 of 16 parts passed
+
+::
+
+    SIGNOFF PASS cabac_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS margam_cabac: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PARTIAL margam_cabac_sky130 (not signed off): 6 passed; not run: gatesim, equiv, rtl, ...
+
+The sky130 level has no open item now, and the parts that its configuration leaves out are those of a
+reference synthesis (function and size only). The only failing part is the top's west-edge bound, as before::
+
+    FAIL west_registers: 92 ports, farthest register 2072 um from its pin (ahb_hwdata[14] to u_message_tx/hold\[14\]$_DFF_P_), at most 900
+
+The flow gave the release's databases again. The top's layout picture is byte for byte ``images/top_run24.png``,
+and every physical figure is the release's: engine setup +0.068 ns and hold +0.054 ns, top setup +0.297 ns and
+hold +0.060 ns, flat timing +0.195 ns (setup, slow) and +0.014 ns (hold, fast), insertion 4.299 ns and skew
+0.747 ns over 12,107 sinks, IR drop 0.151% VDD and 0.164% VSS in the top, clock slew 124.4 ps, 71.02 mW. Only
+the bench's figures moved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - 9c2d80c
+   * - top mutants, all and control
+     - 86.7%, 90%
+     - 90%, 90%
+   * - sky130 mutants, all and control
+     - 83.3% (pending), 90%
+     - 86.7%, 90%
+   * - engine mutants, all and control
+     - 96.7%, 90%
+     - 96.7%, 90%
+   * - top coverage, lines and branches
+     - 99.59%, 98.97%
+     - 99.59%, 98.97%
+   * - gate-level runs of the top
+     - 24 of 24
+     - 24 of 24, ``pictures`` at 50 MHz
+
+The hand-off manifest of this build still names its run "release 1.0", which is a fixed setting of the
+hand-off makefile, next to the commit 9c2d80c that it records.

@@ -10,55 +10,55 @@ SG13G2 at 118 MHz, as a hardened engine partition (`cabac_engine`) placed four t
 
 <img src="runs/images/top_run24.png" width="400" alt="margam_cabac, top run 24">
 
-The top of release 1.0 (TopMetal2 hidden), which is the same picture as top run 24's: the band with the four
+The top of release 1.0 and of the whole run on 9c2d80c (TopMetal2 hidden), the same picture as top run 24's: the band with the four
 AXI masters and the staging SRAMs along the north edge, the four engines 2x2, and the spine between them with
 the (m,n) table at mid-height.
 
-**Status: release 1.0, not signed off.** Release 1.0 is `make signoff` from an empty build on a clean clone of
-0a4fb21, which ran unbroken in 2 h 35 min. `signoff run` printed SIGNOFF PASS for `cabac_engine` (30 checks)
-and for `margam_cabac` (31 checks, DRC and LVS with no waiver), and again with `--release` on each level. The
-project's own checks pass except two pending items: the floorplan check's west-edge bound, which three attempts
-have missed, and the sky130 reference level's mutant bar, one mutant short, whose survivors are equivalent or out
-of the bench's reach. Until both pass the block is not signed off. Every
-figure below comes from release 1.0 (runs/release.rst), whose levels rebuilt engine route 7 and top run 24
-with the same figures.
+**Status: not signed off, one item open.** The last whole run is `make signoff` from an empty build on a clean
+clone of 9c2d80c (runs/release.rst, "Whole run on 9c2d80c"), which ran unbroken in 2 h 40 min. `signoff run`
+printed SIGNOFF PASS for `cabac_engine` (30 checks) and for `margam_cabac` (31 checks, DRC and LVS with no
+waiver), and the sky130 reference level passes its function and size checks. The project's own checks pass
+except the floorplan check's west-edge bound, which three attempts have missed and which stands in
+`signoff/pending`. Until it passes the block is not signed off. Every figure below comes from that run. It
+rebuilt both levels of release 1.0 with the same physical figures, and its bench has one run at a 50 MHz core
+clock, which raised the mutant draws.
 
 ## Targets and results
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| clk_core setup, engine, slow corner | 8.47 ns, slack >= 0 | +0.068 ns (sign-off) | release 1.0, 0a4fb21 |
-| hold, engine, fast corner | slack >= 0 | +0.054 ns (sign-off) | release 1.0, 0a4fb21 |
-| clk_core setup, top, slow corner | slack >= 0 | +0.297 ns (sign-off) | release 1.0, 0a4fb21 |
-| hold, top, fast corner | slack >= 0 | +0.060 ns (sign-off) | release 1.0, 0a4fb21 |
-| flat timing, both levels, every mode and corner | slack >= 0 | setup +0.195 ns (slow), hold +0.014 ns (fast) | release 1.0, 0a4fb21 |
-| clk_core insertion, through the hierarchy | 5.1 ns | 4.299 ns (flat check) | release 1.0, 0a4fb21 |
-| clk_core skew, all sinks of both levels | 0.8 ns | 0.747 ns (flat check, 12,107 registers and SRAM clock pins) | release 1.0, 0a4fb21 |
-| engine clock skew | within the 0.8 ns | 0.310 ns (sign-off) | release 1.0, 0a4fb21 |
-| clock slew, typical corner | 150 ps | engine 82.1 ps, top 124.4 ps (sign-off) | release 1.0, 0a4fb21 |
-| utilization, engine at freeze | 53% | 52.79% placed | release 1.0, 0a4fb21 |
-| utilization, top at freeze | 52% | 51.77% placed | release 1.0, 0a4fb21 |
-| die area goals | engine 1.025 mm2, top 6.22 mm2 | engine 1.020 mm2, top 6.192 mm2 (sign-off goals pass) | release 1.0, 0a4fb21 |
-| plain channels | 30 um | 29.82 um | release 1.0, 0a4fb21 |
-| static IR drop, engine share | 1.5% | 0.115% VDD, 0.068% VSS (sign-off) | release 1.0, 0a4fb21 |
-| static IR drop, top share | 1.5% | 0.151% VDD, 0.164% VSS (sign-off) | release 1.0, 0a4fb21 |
-| DRC and LVS, engine | clean | clean | release 1.0, 0a4fb21 |
-| DRC and LVS, top | clean | clean (density not checked by sign-off) | release 1.0, 0a4fb21 |
-| electrical limits, top | none over | none over at any corner (worst capacitance 53.7 fF against 64 at a staging SRAM output, worst slew 2.219 ns against 2.507) | release 1.0, 0a4fb21 |
-| power, engine, workload | | 12.18 mW | release 1.0, 0a4fb21 |
-| power, top, workload | | 71.02 mW (sign-off: 49.28 mW in the engines and SRAMs, 10.78 mW in the top's clock network, 0.009 mW leakage) | release 1.0, 0a4fb21 |
-| throughput, all four engines coding | 472 Mbin/s | 472.26 Mbin/s | bench in release 1.0's top sign-off, 0a4fb21 |
-| throughput, whole workload | 300 Mbin/s | 434.52 Mbin/s | bench in release 1.0's top sign-off, 0a4fb21 |
-| cells, engine (estimate 16,000) | at most 48,000 synthesized | 9,391 with FWD_DEPTH 16 | release 1.0, 0a4fb21 |
-| cells, top (estimate 12,000) | at most 36,000 synthesized | 18,917 | release 1.0, 0a4fb21 |
-| scan chains, top | about 1,000 flops | 921 to 924 flops (5 clk_core chains), 506 (clk_fab), shift simulation passes | release 1.0, 0a4fb21 |
-| bench on both kits' memory models | identical streams and cycles | identical, 12 runs | kit comparison in release 1.0, 0a4fb21 |
-| sky130 reference at 85 MHz, ss 1.60 V 100 C | slack >= 0, all mapped | +4.510 ns clk_core, +2.446 ns clk_fab, all mapped | sky130 reference in release 1.0, 0a4fb21 |
-| coverage, engine | 90% lines and branches | 99.4%, 98.8% | release 1.0, 0a4fb21 |
-| coverage, top | 90% lines and branches | 99.6%, 99.0% | release 1.0, 0a4fb21 |
-| mutants, engine | 85% of 30, 70% of 20 in control | 96.7%, 90% | release 1.0, 0a4fb21 |
-| mutants, top | 85% of 30, 70% of 20 in control | 86.7%, 90% | release 1.0, 0a4fb21 |
-| mutants, sky130 reference | 85% of 30, 70% of 20 in control | 83.3% (pending), 90% | sky130 reference in release 1.0, 0a4fb21 |
+| clk_core setup, engine, slow corner | 8.47 ns, slack >= 0 | +0.068 ns (sign-off) | whole run, 9c2d80c |
+| hold, engine, fast corner | slack >= 0 | +0.054 ns (sign-off) | whole run, 9c2d80c |
+| clk_core setup, top, slow corner | slack >= 0 | +0.297 ns (sign-off) | whole run, 9c2d80c |
+| hold, top, fast corner | slack >= 0 | +0.060 ns (sign-off) | whole run, 9c2d80c |
+| flat timing, both levels, every mode and corner | slack >= 0 | setup +0.195 ns (slow), hold +0.014 ns (fast) | whole run, 9c2d80c |
+| clk_core insertion, through the hierarchy | 5.1 ns | 4.299 ns (flat check) | whole run, 9c2d80c |
+| clk_core skew, all sinks of both levels | 0.8 ns | 0.747 ns (flat check, 12,107 registers and SRAM clock pins) | whole run, 9c2d80c |
+| engine clock skew | within the 0.8 ns | 0.310 ns (sign-off) | whole run, 9c2d80c |
+| clock slew, typical corner | 150 ps | engine 82.1 ps, top 124.4 ps (sign-off) | whole run, 9c2d80c |
+| utilization, engine at freeze | 53% | 52.79% placed | whole run, 9c2d80c |
+| utilization, top at freeze | 52% | 51.77% placed | whole run, 9c2d80c |
+| die area goals | engine 1.025 mm2, top 6.22 mm2 | engine 1.020 mm2, top 6.192 mm2 (sign-off goals pass) | whole run, 9c2d80c |
+| plain channels | 30 um | 29.82 um | whole run, 9c2d80c |
+| static IR drop, engine share | 1.5% | 0.115% VDD, 0.068% VSS (sign-off) | whole run, 9c2d80c |
+| static IR drop, top share | 1.5% | 0.151% VDD, 0.164% VSS (sign-off) | whole run, 9c2d80c |
+| DRC and LVS, engine | clean | clean | whole run, 9c2d80c |
+| DRC and LVS, top | clean | clean (density not checked by sign-off) | whole run, 9c2d80c |
+| electrical limits, top | none over | none over at any corner (worst capacitance 53.7 fF against 64 at a staging SRAM output, worst slew 2.219 ns against 2.507) | whole run, 9c2d80c |
+| power, engine, workload | | 12.18 mW | whole run, 9c2d80c |
+| power, top, workload | | 71.02 mW (sign-off: 49.28 mW in the engines and SRAMs, 10.78 mW in the top's clock network, 0.009 mW leakage) | whole run, 9c2d80c |
+| throughput, all four engines coding | 472 Mbin/s | 472.26 Mbin/s | bench in the whole run's top sign-off, 9c2d80c |
+| throughput, whole workload | 300 Mbin/s | 434.52 Mbin/s | bench in the whole run's top sign-off, 9c2d80c |
+| cells, engine (estimate 16,000) | at most 48,000 synthesized | 9,391 with FWD_DEPTH 16 | whole run, 9c2d80c |
+| cells, top (estimate 12,000) | at most 36,000 synthesized | 18,917 | whole run, 9c2d80c |
+| scan chains, top | about 1,000 flops | 921 to 924 flops (5 clk_core chains), 506 (clk_fab), shift simulation passes | whole run, 9c2d80c |
+| bench on both kits' memory models | identical streams and cycles | identical, 12 runs | kit comparison in the whole run, 9c2d80c |
+| sky130 reference at 85 MHz, ss 1.60 V 100 C | slack >= 0, all mapped | +4.510 ns clk_core, +2.446 ns clk_fab, all mapped | sky130 reference in the whole run, 9c2d80c |
+| coverage, engine | 90% lines and branches | 99.4%, 98.8% | whole run, 9c2d80c |
+| coverage, top | 90% lines and branches | 99.6%, 99.0% | whole run, 9c2d80c |
+| mutants, engine | 85% of 30, 70% of 20 in control | 96.7%, 90% | whole run, 9c2d80c |
+| mutants, top | 85% of 30, 70% of 20 in control | 90%, 90% | whole run, 9c2d80c |
+| mutants, sky130 reference | 85% of 30, 70% of 20 in control | 86.7%, 90% | sky130 reference in the whole run, 9c2d80c |
 
 ## What is closed and what is open
 
@@ -77,20 +77,18 @@ registers of a clock leaf spread over more than 400 um to its buffer, and keeps 
 corner (runs/top_detail_route.rst, runs 23 and 24).
 
 After the release the bench's fab_reset sweeps hold rst_fab_n for three clk_fab cycles, the interface's minimum,
-in place of two, and the sky130 constraints name all 22 scan chains. With both, at 557c95a, the whole sign-off
-of each level on the release build passes again with the same figures (runs/release.rst).
+in place of two, and the sky130 constraints name all 22 scan chains. The specification now allows clk_core from
+50 MHz, below clk_fab, and the `pictures` run uses 50 MHz. There a record receiver whose acknowledge is a
+one-cycle pulse hangs the run, so the sky130 reference's mutant draw reaches 86.7% against its 85% bar and the
+top's reaches 90% (runs/mutants.rst, A core clock below the fabric clock).
 
-Open, each with its figure in `signoff/pending`:
+Open, with its figure in `signoff/pending`:
 
 - The top's AHB-Lite slave, register file and rate-control registers place in the spine, up to 2,072 um from
-  their west-edge pins (release 1.0, as in run 24), against the floorplan check's 900 um. Three attempts have missed: a placement
+  their west-edge pins (the whole run on 9c2d80c, as in release 1.0 and run 24), against the floorplan check's 900 um. Three attempts have missed: a placement
   fence (RSZ-2008), a move into the band above staging SRAM 0 (-1.9 ns in channel 0), and a box of its own at the
   west edge with the rest placed again around it, which meets the bound at 436 um but costs 31% of wire length and
   takes the top to 52.38% utilization against 52% (runs/top_placement.rst). It stays pending.
-- The sky130 reference level's own mutant draw catches 83.3% (25 of 30, release 1.0) against its 85% bar. Its survivors are the
-  top's survivors in other instances and one equivalent mutant of the context SRAM's sky130 wrapper, each with its
-  reason in runs/mutants.rst. One of them (bit 22 of the size check's byte count) needs a 4 MB slice, which does
-  not fit the bench's time budget.
 
 Not closed and not pending:
 
@@ -115,7 +113,8 @@ committed.
 
 Known limitations of 1.0:
 
-- The block is not signed off, for the two pending items above.
+- The block is not signed off. At 1.0 two items were pending: the west-edge bound, which stays open, and the
+  sky130 reference's mutant bar, which the bench passes since 9c2d80c.
 - No fill (see above).
 - The LEF abstracts carry no antenna figures, so the chip must place antenna diodes at the block's pins as
   the integration notes describe.
