@@ -45,7 +45,9 @@ clk_core must come from the chip's clock pad beside the southwest corner. It ent
 edge, 20.1 um from the west corner, and runs as a trunk along the south channel and up the spine to the
 tree's root. clk_fab enters at the west edge. It is the AHB fabric clock and is asynchronous to clk_core, so
 no phase relation between them is assumed or needed. No clock port is divided or generated inside the
-block.
+block. clk_core is signed off at 118 MHz and clk_fab at 75 MHz. The chip may run clk_core slower, down to
+50 MHz, below clk_fab, and the block then codes proportionally fewer bins a second. A clk_fab below 75 MHz
+needs a larger settle window in the mailboxes (the specification, Registers and mailboxes).
 
 The port budgets count from the mean clock arrival at the block's port registers, so the chip's clock tree
 must deliver clk_core to the NoC port, and clk_fab to the AHB fabric, with about that latency, or the chip
