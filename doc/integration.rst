@@ -46,8 +46,9 @@ edge, 20.1 um from the west corner, and runs as a trunk along the south channel 
 tree's root. clk_fab enters at the west edge. It is the AHB fabric clock and is asynchronous to clk_core, so
 no phase relation between them is assumed or needed. No clock port is divided or generated inside the
 block. clk_core is signed off at 118 MHz and clk_fab at 75 MHz. The chip may run clk_core slower, down to
-50 MHz, below clk_fab, and the block then codes proportionally fewer bins a second. A clk_fab below 75 MHz
-needs a larger settle window in the mailboxes (the specification, Registers and mailboxes).
+50 MHz, below clk_fab, and the block then codes proportionally fewer bins a second. A clk_fab below 75 MHz is not
+covered, because the mailboxes' settle window after a core reset shrinks as clk_fab slows (the specification,
+Registers and mailboxes).
 
 The port budgets count from the mean clock arrival at the block's port registers, so the chip's clock tree
 must deliver clk_core to the NoC port, and clk_fab to the AHB fabric, with about that latency, or the chip
