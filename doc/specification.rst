@@ -442,9 +442,10 @@ already have raised a new, valid request, and that wait deadlocks. The window de
 much slower clk_fab needs a larger ``SETTLE_CYCLES``.
 
 The other way round, clk_core can be lowered to 50 MHz, below clk_fab, for streams that need fewer bins a
-second. The record receiver's eight clk_fab cycles (107 ns) then still cover a request left over from before a
-fab reset, which lasts at most three clk_core and three clk_fab cycles (100 ns at 50 MHz). The four-phase
-handshake holds each acknowledge until the request falls, so a clk_core slower than clk_fab still sees it.
+second. After a short fab reset the core side can still show a request from before it for up to three clk_core
+cycles, and the fab synchronizer adds about three clk_fab cycles, about 100 ns at 50 MHz, which the record
+receiver's eight clk_fab cycles (107 ns) still cover. The four-phase handshake holds each acknowledge until the
+request falls, so a clk_core slower than clk_fab still sees it.
 
 Rate control
 ------------

@@ -325,8 +325,9 @@ can expect to work, and there the pulse can fall between two clk_core edges. The
 acknowledge and waits for ever.
 
 The specification now allows clk_core from 50 MHz up to 118 MHz and gives the one window that a slower core
-narrows: after a fab reset, a request left over from before it can be seen by the record receiver for three
-clk_core and three clk_fab cycles, 100 ns at 50 MHz, against its eight clk_fab cycles (107 ns). The bench
+narrows: after a fab reset, a request left over from before it can be seen by the record receiver for up to
+three clk_core cycles and about three clk_fab cycles, about 100 ns at 50 MHz, against its eight clk_fab cycles
+(107 ns). The bench
 takes ``+core_period_ns``, read after the sign-off's ``+period_ns``, and the ``pictures`` run now uses 20 ns.
 Before the change we ran four runs at 17 and 20 ns on the RTL and on a copy with the pulse on ``u_record_rx``
 only:

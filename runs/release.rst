@@ -193,5 +193,8 @@ the bench's figures moved:
      - 24 of 24
      - 24 of 24, ``pictures`` at 50 MHz
 
+Not run on this build: ``signoff run --release``, the kit's strict antenna and density decks (probed on release
+1.0's streams only, above) and the flow's own ``make lvs``.
+
 The hand-off manifest of this build still names its run "release 1.0", which is a fixed setting of the
 hand-off makefile, next to the commit 9c2d80c that it records.

@@ -361,6 +361,7 @@ module margam_cabac_tb;
   // clocks at an odd phase to each other
   initial begin
     void'($value$plusargs("period_ns=%f", core_period_ns));
+    // The sign-off appends +period_ns to every run, so a run at another core clock names it separately.
     void'($value$plusargs("core_period_ns=%f", core_period_ns));
     void'($value$plusargs("test=%s", test_name));
     if (!$value$plusargs("case=%s", case_name)) begin
