@@ -141,6 +141,14 @@ set_max_delay -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks c
 # The clocks are asynchronous, so no hold relation exists between them.
 set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]
 
+# The flow times the free scan_en from clk_core, so its paths to the clk_fab registers fall
+# under the one-period bound above. Both sign-off modes hold scan_en constant, and in shift
+# mode both clocks run at 40 ns, so that bound has no meaning for it. The flow leaves those
+# paths out rather than build a fast scan-enable tree across the band.
+if {$mode eq "flow"} {
+  set_false_path -setup -from [get_ports scan_en] -to [get_clocks clk_fab]
+}
+
 # rst_fab_n reaches clk_core only through the two-flop copy u_fab_reset_copy. Its AHB input delay
 # already spends most of a clk_fab period, so the port gets a bound of its own, one clk_fab period.
 set_max_delay -ignore_clock_latency -from [get_ports rst_fab_n] -to [get_clocks clk_core] $fab_period
