@@ -83,21 +83,26 @@ flow-top-pdn:
 # The SRAM capture registers go to their pins (flow/margam_cabac/capture_registers.tcl)
 # unless TOP_CAPTURE_AT_PINS is empty. Their global route passes on the exact
 # capacity since top run 27. The west-end step (flow/margam_cabac/west_edge.tcl)
-# holds the cells of the instances named here in a box at the band's west end,
-# at TOP_WEST_DENSITY, and is skipped when that is empty. Since the placement
-# converges, the west end's AHB-Lite slave and mailboxes stay in the band's west
-# strip by themselves, so only the register file, whose completion FIFO drives
-# the read data, and the rate-control status, which reads the four channels, are
-# named. Held at 0.70 they meet the west-edge bound at detailed placement, but
-# the strip is then too full for the clock tree's legalization (DPL-0036, top
-# run 35), as it was with the whole west end held (top runs 28 and 29), so the
-# step is off.
-TOP_WEST_DENSITY ?=
+# holds the cells named here in a box near the band's west end, at
+# TOP_WEST_DENSITY, TOP_WEST_OFFSET um in from the core's edge and in the upper
+# TOP_WEST_HEIGHT share of the strip above staging SRAM 0. It is skipped when
+# the density is empty. Since the placement converges, the west end's AHB-Lite
+# slave and mailboxes stay in the band's west strip by themselves. Two groups
+# of registers behind west-edge ports leave it (top run 34): the rate-control
+# outputs, whose status reads the four channels, and the register file's
+# completion FIFO, which drives the read data and follows the record path
+# east. Only those registers are held. The whole register file held at 0.70
+# filled the strip, so the clock tree could not legalize there (top run 35),
+# and a box across the whole strip at the west edge overflowed the global
+# route (top runs 39 to 42, runs/top_placement.rst).
+TOP_WEST_DENSITY ?= 0.60
+TOP_WEST_OFFSET ?= 150
+TOP_WEST_HEIGHT ?= 0.5
 TOP_CAPTURE_AT_PINS ?= 1
-TOP_WEST_MODULES := u_west_end/u_rc_status u_west_end/u_reg_file
+TOP_WEST_MODULES := u_west_end/u_rc_status/rc_* u_west_end/u_reg_file/fifo_entry*
 flow-top-global-place:
 	$(call STAGE_RUN,3_1_place,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV) \
-	  $(if $(TOP_WEST_DENSITY),WEST_DENSITY=$(TOP_WEST_DENSITY) WEST_MODULES="$(TOP_WEST_MODULES)") \
+	  $(if $(TOP_WEST_DENSITY),WEST_DENSITY=$(TOP_WEST_DENSITY) WEST_MODULES="$(TOP_WEST_MODULES)" WEST_OFFSET=$(TOP_WEST_OFFSET) WEST_HEIGHT=$(TOP_WEST_HEIGHT)) \
 	  $(if $(TOP_CAPTURE_AT_PINS),CAPTURE_AT_PINS=1),flow/margam_cabac/global_place.tcl,\
 	  $(TOP_FLOW_DIR)/2_3_pdn.odb $(TOP_ENGINE_LIBS))
 

@@ -6,9 +6,14 @@
 # cells are moved to the band's west end after global placement instead,
 # keeping their arrangement. Moved into all of the band above staging SRAM 0
 # and legalized there, they displaced channel 0's logic, which cost 1.9 ns.
-# So they take a box of their own at the west edge, sized to their area at
+# So they take a box of their own near the west edge, sized to their area at
 # WEST_DENSITY, and the caller holds them there while global placement places
 # the rest again around them. The moved cells are left in ::west_moved.
+# A box that filled the strip above staging SRAM 0 at the west edge stood in
+# the way of every west-end wire and of the pins' escape, and the global route
+# overflowed across it (top runs 39 to 42). So the box can start WEST_OFFSET
+# microns in from the core's edge and take only the upper WEST_HEIGHT share of
+# the strip, which leaves the lower part to the wires that pass.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set stage_box [[find_macro *u_channel0*u_stage_ram*] getBBox]
@@ -17,10 +22,14 @@ if {[$stage_box yMin] < [$engine_box yMax]} {
   error "staging SRAM 0 is not in the band above u_engine0"
 }
 
-# Target box: from the first row over staging SRAM 0 to the core's top, and
-# from the core's west edge as far east as the cells' area at WEST_DENSITY
-# needs (computed below, once the cells are known).
+# Target box: from the first row over staging SRAM 0 (or the share of the
+# strip's rows below the core's top) to the core's top, and from the core's
+# west edge (or WEST_OFFSET east of it) as far east as the cells' area at
+# WEST_DENSITY needs (computed below, once the cells are known).
 set west_x1 [$core xMin]
+if {[info exists ::env(WEST_OFFSET)] && $::env(WEST_OFFSET) ne ""} {
+  set west_x1 [expr {$west_x1 + round($::env(WEST_OFFSET) / 0.48) * 480}]
+}
 set west_y1 [$core yMax]
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -29,9 +38,14 @@ foreach row [$block getRows] {
   }
 }
 set west_y2 [$core yMax]
+if {[info exists ::env(WEST_HEIGHT)] && $::env(WEST_HEIGHT) ne ""} {
+  set strip_rows [expr {($west_y2 - $west_y1) / 3780}]
+  set west_y1 [expr {$west_y1 + int($strip_rows * (1.0 - $::env(WEST_HEIGHT))) * 3780}]
+}
 
 # Cells to move
-# Every cell of the instances named in WEST_MODULES (flow/top.mk).
+# Every cell of the instances named in WEST_MODULES (flow/top.mk), or every
+# cell whose name matches one of them as a pattern.
 set west_modules $::env(WEST_MODULES)
 set west_cells {}
 set west_area 0.0
@@ -39,7 +53,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set member 0
   foreach module $west_modules {
-    if {[string match "$module/*" $name]} {
+    if {[string match "$module/*" $name] || [string match $module $name]} {
       set member 1
       break
     }
@@ -121,6 +135,9 @@ foreach start [dict keys $repeaters] {
 # WEST_DENSITY. So they keep their arrangement and never overlap. Mapped
 # straight into the box, clamped cells piled up at its edges, and the second
 # pass could never empty those bins: it blew apart at an overflow of 0.30.
+# A row ends where the running width passes its share of the total, so no
+# row's shortfall piles up in the last one, and the widest row sets the
+# spacing, so that no row runs past the box.
 set site 480
 set row_height 3780
 set row_count [expr {($west_y2 - $west_y1) / $row_height}]
@@ -133,18 +150,23 @@ set items [lsort -integer -index 2 [lmap inst $west_cells {list $inst {*}[$inst 
 set rows {}
 set current {}
 set used 0
+set placed 0
+set widest 0
 foreach item $items {
   set width [[[lindex $item 0] getMaster] getWidth]
-  if {$used + $width > $row_capacity && [llength $current] && [llength $rows] < $row_count - 1} {
+  if {$placed + $width > ([llength $rows] + 1) * $row_capacity && [llength $current] && [llength $rows] < $row_count - 1} {
     lappend rows $current
+    set widest [expr {max($widest, $used)}]
     set current {}
     set used 0
   }
   lappend current $item
   incr used $width
+  incr placed $width
 }
 lappend rows $current
-set spread [expr {double($west_x2 - $west_x1) / $row_capacity}]
+set widest [expr {max($widest, $used)}]
+set spread [expr {double($west_x2 - $west_x1 - $site) / $widest}]
 set row 0
 foreach cells $rows {
   set y [expr {$west_y1 + $row * $row_height}]
