@@ -22,7 +22,13 @@ attempt), in which the mailboxes' some 300 wires tied the west end to the spine:
   selects the message words from a plain copy of the hold register, since the four-state run's simulator
   misread the packed struct.
 
-The RTL is frozen again at bb3e971, with the bench at b3f8430. The west end's unit did not by itself bring its
+- 230252c: the west end copies the four channels' slice indexes every cycle, and the rate-control status reads
+  the copy. Top run 37 held the rate-control status at the west edge, and the channels' slice index registers,
+  which it read straight across, were placed beside it, so their gated slice clocks spanned the band (1.6 ns of
+  skew between scan neighbours, 2,598 hold buffers, and clock repair stopped in legalization, ``DPL-0036``). The
+  indexes change only at dispatch, so the ``rc_`` outputs are unchanged cycle for cycle.
+
+The RTL is frozen again at 230252c, with the bench at b3f8430. The west end's unit did not by itself bring its
 registers to the west edge (top runs 28 to 30, runs/top_placement.rst). The tables below give the figures of
 the freeze at 7802fa8, and the top's figures on bb3e971 follow them.
 

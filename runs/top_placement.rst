@@ -562,3 +562,139 @@ stays off, and top run 36 (f7f3a2d) is run 34's flow again on the commit with th
 Top runs 34 (upper) and 35 (lower) after detailed placement, as placement density maps (macros read as full).
 The band is filled from end to end in both. In run 35 the held box at the band's west end reads solid. The
 spine's northern half is as full as the band, and its southern half below the (m,n) table is nearly empty.
+
+The west end held in a box again (top runs 37 to 48)
+----------------------------------------------------
+
+Run 34 left 13 west-edge ports beyond the bound, and the registers behind them form two small groups: the
+rate-control status (11 ``rc_`` outputs) and the register file's completion FIFO (two ``ahb_hrdata`` bits,
+939 um at run 36's detailed placement). Top run 37 (8 threads) held only those two groups, 487 cells and
+13,824 um2, in a box at 0.70 at the west edge. Every floorplan item passed, but clock repair stopped in
+legalization (``DPL-0036``, 18 cells of the box and its clock buffers) after inserting 2,598 hold buffers.
+Its hold misses were on scan paths, and the worst shows the cause::
+
+    Startpoint: u_channel0/slice_index[0]$_DFF_PN0_
+    Endpoint: u_channel3/slice_index[6]$_DFF_PN0_
+       4.968 ^ u_channel0/slice_index[0]$_DFF_PN0_/CLK
+       6.573 ^ u_channel3/slice_index[6]$_DFF_PN0_/CLK
+      -0.919   slack (VIOLATED)
+
+The four channels' slice index registers, read straight across by the rate-control status, had followed it
+to the west edge (x = 160 um, against 1,380 um in run 36), so each channel's gated slice clock reached from
+its channel to the west end, 1.6 ns apart between scan neighbours. Run 35 had the same fault. The RTL now
+copies the slice indexes into the west end every cycle (230252c, runs/rtl_freeze.rst), and the channels'
+registers stay in the spine's north end. The same placement run again on that RTL (top run 39) needed 1,125
+hold buffers and passed the clock stages.
+
+Clock repair in run 37 also resized 308 cells for the free ``scan_en``, whose paths to the clk_fab registers
+fell under the crossing's one-period bound (-5.22 ns at ``u_reg_file/fifo_entry[55]`` SCE). The flow's SDC
+now leaves those setup paths out (244b7e7); sign-off holds ``scan_en`` constant in both modes.
+
+Run 39 then overflowed its global route by 141, 130 of it in the band's west end, on horizontal edges across
+the box. The box filled the strip above staging SRAM 0 from its bottom to the core's top, at the west edge
+where the 106 west pins enter, so every west-end wire running east or west had to cross it. Runs 40 to 48
+moved the box out of that path. Each stage up to the global route was run, on 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Box (density, x from the core's edge, height)
+     - Held cells
+     - Hold buffers at clock repair
+     - Global route overflow (west end)
+   * - 39
+     - 0.70, 0 um, whole strip (119 um wide)
+     - 488
+     - 1,125
+     - 141 (130)
+   * - 40
+     - 0.55, 0 um, whole strip, rows filled to their share
+     - 488
+     - 1,233
+     - 918 (878)
+   * - 41
+     - 0.70, 0 um, whole strip, rows filled to their share
+     - 488
+     - 1,424
+     - 748 (733)
+   * - 42
+     - 0.70, 150 um, whole strip
+     - 488
+     - 1,190
+     - 117 (110)
+   * - 43
+     - 0.70, 150 um, upper half (238 um wide)
+     - 488
+     - 1,129
+     - 26 (10)
+   * - 44
+     - 0.50, 150 um, whole strip
+     - 488
+     - 1,048
+     - 30 (18)
+   * - 45
+     - 0.50, 150 um, upper half
+     - 488
+     - 1,229
+     - 8 (0)
+   * - 46
+     - 0.60, 150 um, upper half
+     - 488
+     - 1,530
+     - 11 (0)
+   * - 47
+     - 0.50, 150 um, upper half, only the ``rc_`` output registers and the FIFO
+     - 347
+     - 1,300
+     - 7 (0)
+   * - 48
+     - 0.60, 150 um, upper half, only the ``rc_`` output registers and the FIFO
+     - 347
+     - 1,103
+     - 1 (0)
+   * - 49
+     - as 48, with soft blockages of 40 um at the spine's top corners
+     - 347
+     - 1,156
+     - 5 (0)
+
+Run 38 (0.50 at the west edge, on 6 threads) failed the west-edge bound at 1,057 um although every FIFO
+register was held: the row fill closed each row just short of its share, the shortfall piled up in the last
+row, and 37 cells of it ran past the box to x = 900 um. Each row now ends where the running width passes its
+share, and the widest row sets the spacing (runs 40 and later). With the box at the west edge that fill made
+the global route worse (runs 40 and 41 against 39), since the arrangement inside a held box is only what the
+fill gives it. Moved 150 um in from the core's edge, clear of the west pins' escape, the box cost much less
+(run 42), and in the upper half of the strip, which leaves the lower half to the wires that pass, the west end
+routed with no overflow (runs 45 to 48). Holding only the ``rc_`` output registers rather than the whole
+rate-control status leaves its selection beside the slice-index copies, so 11 wires, not 36, cross the band
+to the box (runs 47 and 48).
+
+Run 48 passes every floorplan item after detailed placement::
+
+    PASS utilization: 51.72% of 1913578 um2 (cells 524868, SRAMs 464786), target 52.0% to half a point under it
+    PASS west_registers: 92 ports, farthest register 608 um from its pin (ahb_hrdata[0] to u_west_end/u_core_reset_flag/stage2$_DFF_PN0_), at most 900, 0 ports beyond
+    check_floorplan margam_cabac: 37 passed, 0 failed
+
+Its global route leaves one edge over capacity, at the corner where engine 1's spine-facing edge meets the
+staging SRAM row::
+
+    violation type: Horizontal congestion
+    	srcs: net:back_data\[19\] net:out_data\[37\] net:out_data\[39\] net:out_data\[43\] ...
+    	comment: capacity:6 usage:7 overflow:1
+    	bbox = (1800.0000, 1713.6000) - (1807.2000, 1720.8000) on Layer -
+
+Every run from 39 on also has overflowed edges at the engines' inner top corners (x = 1,800 to 1,814 um at
+engine 1, 1,224 to 1,238 um at engine 0), and from run 45 on nothing else is over. They carry engine 1's
+bit-buffer drain (``out_data``) and its syntax-element links (``se_data``, from channel 1's registers at the
+band's east end), which climb over the staging SRAMs at that corner or turn along the SRAM row. Runs 34 and
+36, on the RTL before 230252c and with no box, routed there with no overflow. Soft blockages over the
+corners, to keep cells off those tracks, did not help (run 49). This remains open: the top of this RTL has
+not been routed in detail.
+
+.. image:: images/top_run48_place.png
+   :width: 600
+   :alt: placement density of top run 48 after detailed placement
+
+Top run 48 after detailed placement, as a placement density map (macros read as full). The band and the
+spine's northern half read full, and the spine below the (m,n) table is nearly empty, as in runs 34 and 35.

@@ -379,3 +379,8 @@ WNS -0.09 ns and hold +0.05 ns after its repairs). Its first detailed route ends
 53 diodes, and its reroute went from 2,011 violations down to 1 over some 40 iterations, where it stood when
 the run was stopped. As in top run 33, the rounds after the first, the repairs, the ECO stage, the final
 database and every sign-off of the west-end RTL are not run.
+
+The short that neither run settled is between two rate-control outputs, ``net20976`` and ``net20985``. Each
+runs from a repeater at the spine's north end (x = 1,335 and 1,411 um), where the rate-control registers sat,
+to its output buffer at the west edge, 1.3 mm across the band over staging SRAM 2. Holding those registers at
+the west end (runs/top_placement.rst, top runs 37 to 48) takes both nets off that path.
