@@ -2,7 +2,7 @@
 Runs
 ====
 
-Every run below was made on 4 threads, except the top's runs 13 to 30, which used 8. Timing is at the slow corner (1.08 V, 125 C) for setup and at the fast
+Every run below was made on 4 threads, except the top's runs 13 to 30 and 34 to 50, which used 8 (run 38: 6). Timing is at the slow corner (1.08 V, 125 C) for setup and at the fast
 corner for hold, from the sign-off tool where the stage column says so and from our own flow sessions otherwise.
 Figures before detailed routing rest on estimated wires and are estimates. A dash means the figure does not
 apply at that stage. Each run that decided something has a record of its own.
@@ -451,6 +451,106 @@ apply at that stage. Each run that decided something has a record of its own.
      - 1
      - 523,532 cells placed (51.75%)
      - `top_route`_
+   * - top run 37 (rate-control status and completion FIFO held at 0.70, at the west edge)
+     - 070a679 and the box step's pattern match
+     - clock repair, stopped in legalization (DPL-0036)
+     - +0.111 (placement)
+     - \-
+     - -0.658 (ideal clock)
+     - \-
+     - \-
+     - 522,839 cells placed (51.7%)
+     - `top_placement`_
+   * - top run 38 (as 37 at 0.50, 6 threads)
+     - as run 37
+     - clock repair, stopped in legalization (DPL-0036); west-edge bound fails (1,057 um)
+     - +0.083 (placement)
+     - \-
+     - -0.643 (ideal clock)
+     - \-
+     - \-
+     - 523,358 cells placed (51.7%)
+     - `top_placement`_
+   * - top run 39 (slice-index copy, scan_en exception, box as 37)
+     - 230252c, 244b7e7
+     - global route, 141 overflow
+     - +0.212 (placement)
+     - \-
+     - -0.633 (ideal clock)
+     - 141
+     - \-
+     - 525,985 cells placed (51.8%)
+     - `top_placement`_
+   * - top runs 40 to 44 (box density, position and height, runs/top_placement.rst)
+     - 244b7e7 and the box step of 683793f
+     - global route, 26 to 918 overflow
+     - +0.055 to +0.259 (placement)
+     - \-
+     - \-
+     - 26 to 918
+     - \-
+     - 525,379 to 526,007 cells placed
+     - `top_placement`_
+   * - top run 45 (0.50, 150 um in, upper half)
+     - as runs 40 to 44
+     - global route, 8 overflow (none at the west end)
+     - +0.170 (placement)
+     - \-
+     - -0.639 (ideal clock)
+     - 8
+     - \-
+     - 524,643 cells placed (51.7%)
+     - `top_placement`_
+   * - top run 46 (0.60, 150 um in, upper half)
+     - as runs 40 to 44
+     - global route, 11 overflow (none at the west end)
+     - +0.433 (placement)
+     - \-
+     - -0.637 (ideal clock)
+     - 11
+     - \-
+     - 524,677 cells placed (51.7%)
+     - `top_placement`_
+   * - top run 47 (rc_ output registers and FIFO only, 0.50)
+     - as runs 40 to 44
+     - global route, 7 overflow (none at the west end)
+     - +0.374 (placement)
+     - \-
+     - -0.624 (ideal clock)
+     - 7
+     - \-
+     - 524,416 cells placed (51.7%)
+     - `top_placement`_
+   * - top run 48 (rc_ output registers and FIFO only, 0.60: the flow of 683793f)
+     - 683793f settings on 244b7e7
+     - global route, 1 overflow at engine 1's inner top corner; all 37 floorplan items pass
+     - +0.321 (placement)
+     - \-
+     - -0.639 (ideal clock)
+     - 1
+     - \-
+     - 524,868 cells placed (51.72%)
+     - `top_placement`_
+   * - top run 49 (as 48, soft blockages at the spine's top corners)
+     - as run 48
+     - global route, 5 overflow
+     - +0.156 (placement)
+     - \-
+     - -0.640 (ideal clock)
+     - 5
+     - \-
+     - 524,516 cells placed (51.7%)
+     - `top_placement`_
+   * - top run 50 (slice-index copy, box step off)
+     - 683793f with the step off
+     - global route, 2 overflow; west-edge bound fails (1,695 um)
+     - +0.271 (placement)
+     - \-
+     - -0.641 (ideal clock)
+     - 2
+     - \-
+     - 524,656 cells placed
+     - `top_placement`_
    * - flat timing and clock skew, top run 14
      - 0213ad5
      - routed top, both levels flat

@@ -563,7 +563,7 @@ Top runs 34 (upper) and 35 (lower) after detailed placement, as placement densit
 The band is filled from end to end in both. In run 35 the held box at the band's west end reads solid. The
 spine's northern half is as full as the band, and its southern half below the (m,n) table is nearly empty.
 
-The west end held in a box again (top runs 37 to 48)
+The west end held in a box again (top runs 37 to 50)
 ----------------------------------------------------
 
 Run 34 left 13 west-edge ports beyond the bound, and the registers behind them form two small groups: the
@@ -689,8 +689,11 @@ engine 1, 1,224 to 1,238 um at engine 0), and from run 45 on nothing else is ove
 bit-buffer drain (``out_data``) and its syntax-element links (``se_data``, from channel 1's registers at the
 band's east end), which climb over the staging SRAMs at that corner or turn along the SRAM row. Runs 34 and
 36, on the RTL before 230252c and with no box, routed there with no overflow. Soft blockages over the
-corners, to keep cells off those tracks, did not help (run 49). This remains open: the top of this RTL has
-not been routed in detail.
+corners, to keep cells off those tracks, did not help (run 49). Top run 50, the RTL of 230252c with the box
+step off, leaves 2 edges over, one of them at the same corner (``out_data[62]`` and ``se_abort[1]``, capacity
+1, usage 2), and fails the west-edge bound at 1,695 um (the 11 rate-control outputs, whose status went back to
+the spine's north end). So the corner's shortfall comes with the RTL of 230252c or the flow constraint of
+244b7e7, not with the box. This remains open: the top of this RTL has not been routed in detail.
 
 .. image:: images/top_run48_place.png
    :width: 600

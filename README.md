@@ -22,14 +22,16 @@ west-edge bound. The physical figures below come from that run.
 
 Since then the west end has become one unit that holds all of clk_fab and both halves of each mailbox, joined
 to the spine by two clk_core word links (doc/specification.rst, West end, reviewed in doc/design_review.rst).
-Its RTL (bb3e971) and bench (b3f8430) pass all twelve bench runs, and the function rows below marked bb3e971
-come from it. On the west-end RTL the top's global placement converges again (the density penalty grows more
-slowly, top run 32), and with staging SRAM 0 at the west edge its global route on the exact capacity ends with
-no overflow (top runs 33 and 34). No top of the west-end RTL has been routed in detail and signed off yet: a
-detailed route of run 33 stopped in its first antenna round on one short, and top run 36, the flow of the
-landed commit, was stopped in its first antenna round at 1 violation. `make signoff` has not been run on this
-commit. The west-edge registers lie up to 1,725 um from their pins (bound 900, top run 34). Release 1.0 stays
-the signed-off state of the block, apart from the west-edge bound.
+Its RTL (bb3e971, and 230252c, which copies the channels' slice indexes into the west end every cycle) and
+bench (b3f8430) pass all twelve bench runs. The function rows below name the RTL that they come from; the kit
+comparison, the sky130 reference's draws and its timing were not run again on 230252c. On the
+west-end RTL the top's global placement converges again (top run 32), and the global route runs on the exact
+capacity. The flow of 683793f holds the rate-control output registers and the completion FIFO in a box 150 um
+in from the west edge, and top run 48 on it passes every floorplan item at detailed placement, the west-edge
+bound included (608 um against 900). Its global route still leaves one edge over capacity by one track, at
+engine 1's inner top corner, so the global-route stage stops and no top of the west-end RTL has been routed in
+detail or signed off (runs/top_placement.rst, top runs 37 to 50). `make signoff` has not been run on this
+commit. Release 1.0 stays the signed-off state of the block, apart from the west-edge bound.
 
 ## Targets and results
 
@@ -55,17 +57,17 @@ the signed-off state of the block, apart from the west-edge bound.
 | electrical limits, top | none over | none over at any corner (worst capacitance 53.7 fF against 64 at a staging SRAM output, worst slew 2.219 ns against 2.507) | whole run, 9c2d80c |
 | power, engine, workload | | 12.18 mW | whole run, 9c2d80c |
 | power, top, workload | | 71.02 mW (sign-off: 49.28 mW in the engines and SRAMs, 10.78 mW in the top's clock network, 0.009 mW leakage) | whole run, 9c2d80c |
-| throughput, all four engines coding | 472 Mbin/s | 472.26 Mbin/s | bench on the west-end RTL, bb3e971 (9c2d80c: the same) |
-| throughput, whole workload | 300 Mbin/s | 434.52 Mbin/s | bench on the west-end RTL, bb3e971 (9c2d80c: the same) |
+| throughput, all four engines coding | 472 Mbin/s | 472.26 Mbin/s | CI function check on 230252c's RTL at f628217 (bb3e971 and 9c2d80c: the same) |
+| throughput, whole workload | 300 Mbin/s | 434.52 Mbin/s | CI function check on 230252c's RTL at f628217 (bb3e971 and 9c2d80c: the same) |
 | cells, engine (estimate 16,000) | at most 48,000 synthesized | 9,391 with FWD_DEPTH 16 | whole run, 9c2d80c |
 | cells, top (estimate 12,000) | at most 36,000 synthesized | 18,917 | whole run, 9c2d80c |
 | scan chains, top | about 1,000 flops | 921 to 924 flops (5 clk_core chains), 506 (clk_fab), shift simulation passes | whole run, 9c2d80c |
 | bench on both kits' memory models | identical streams and cycles | identical, 12 runs | kit comparison on bb3e971 (9c2d80c: the same) |
 | sky130 reference at 85 MHz, ss 1.60 V 100 C | slack >= 0, all mapped | +4.475 ns clk_core, +2.040 ns clk_fab, all mapped | sky130 check on bb3e971 (9c2d80c: +4.510, +2.446) |
 | coverage, engine | 90% lines and branches | 99.4%, 98.8% | whole run, 9c2d80c |
-| coverage, top | 90% lines and branches | 99.6%, 99.0% | function checks on bb3e971 (9c2d80c: the same) |
+| coverage, top | 90% lines and branches | 99.6%, 99.0% | CI function check on 230252c's RTL at f628217 (bb3e971 and 9c2d80c: the same) |
 | mutants, engine | 85% of 30, 70% of 20 in control | 96.7%, 90% | whole run, 9c2d80c |
-| mutants, top | 85% of 30, 70% of 20 in control | 93.3%, 90% | function checks on bb3e971 (9c2d80c: 90%, 90%) |
+| mutants, top | 85% of 30, 70% of 20 in control | 93.3%, 90% | CI function check on 230252c's RTL at f628217 (bb3e971: the same; 9c2d80c: 90%, 90%) |
 | mutants, sky130 reference | 85% of 30, 70% of 20 in control | 90%, 90% | function checks on bb3e971 (9c2d80c: 86.7%, 90%) |
 
 ## What is closed and what is open
@@ -92,18 +94,17 @@ top's reaches 90% (runs/mutants.rst, A core clock below the fabric clock).
 
 Open, with its figure in `signoff/pending`:
 
-- The registers behind the 92 AHB-Lite, interrupt and rate-control ports lie up to 1,725 um from their
-  west-edge pins on the west-end RTL (top run 34 at detailed placement, 13 ports beyond, mostly rate-control
-  outputs whose registers read the four channels from the spine's north end), against the floorplan check's
-  900 um. Six attempts have missed. The last held the register file and the rate-control status in a box at the
-  band's west end and met the bound at 779 um with every floorplan item passing, but the strip above staging
-  SRAM 0, which the west end shares with channel 0, was then too full for the clock tree's buffers (DPL-0036,
-  top run 35; runs/top_placement.rst). The box step is off by default.
+- The west-edge bound (900 um) failed in the last whole run (2,072 um, release 1.0's RTL) and at 1,725 um on
+  the west-end RTL with no box (top run 34). With the box of 683793f it passes at detailed placement (608 um,
+  top run 48), but that top has not been routed (see below), so no whole run has shown it met.
 
 Not closed and not pending:
 
-- The west-end RTL has not been routed in detail and signed off (see the status above), so the ECO stage's
-  share of closure on the new flow and release 1.1 are not made.
+- The west-end RTL has not been routed in detail and signed off. Every top run since 230252c leaves one to
+  five edges over capacity at the engines' inner top corners, where engine 1's bit-buffer drain and
+  syntax-element links climb over the staging SRAM row (top runs 39 to 50, with and without the box), and the
+  global-route stage stops on any overflow. So the ECO stage's share of closure on the new flow and release 1.1
+  are not made.
 - Top runs 25 to 34 (runs/top_placement.rst, runs/top_route.rst) closed two faults that every top run up to
   release 1.0 had: global placement diverged and fell back to a snapshot, and the global route ran on region
   adjustments that wrapped to 65,534 tracks over the engines and SRAMs. Detailed placement still moves a few
@@ -160,10 +161,11 @@ flow-top-route` (top to GDS and views), `make handoff` (the hand-off views of bo
 check-own-bad`. `make views` rebuilds both levels to GDS and writes the hand-off views, and `make signoff` runs
 the whole sign-off of every level and the project's own checks (`scripts/signoff_all.sh`, which ends with a list
 of every part and its result, and keeps each part's log in `build/signoff/all`); both take hours and run outside
-CI (`make signoff` took 2 h 35 min on 15 cores for release 1.0). One
-step of the top's placement stays off by default, `TOP_WEST_DENSITY=0.70` (the west end's register file and
-rate-control status in a box at the band's west end). The SRAM capture registers go to their pins unless `TOP_CAPTURE_AT_PINS` is set empty, since top
-run 27; `runs/` says why.
+CI (`make signoff` took 2 h 35 min on 15 cores for release 1.0). The
+west-end step of the top's placement holds the rate-control output registers and the completion FIFO in a box
+near the west edge (`TOP_WEST_DENSITY=0.60`, `TOP_WEST_OFFSET=150`, `TOP_WEST_HEIGHT=0.5`; an empty density
+turns it off), and the SRAM capture registers go to their pins unless `TOP_CAPTURE_AT_PINS` is set empty;
+`runs/` says why.
 
 A flow step (ORFS synthesis, each of our stages, GDS, views and reports) runs only when its stamp in the level's
 `logs/` folder no longer matches. The stamp holds the sha256 of the step's settings and thread count, its script
