@@ -2,7 +2,7 @@
 Runs
 ====
 
-Every run below was made on 4 threads, except the top's runs 13 to 30 and 34 to 50, which used 8 (run 38: 6). Timing is at the slow corner (1.08 V, 125 C) for setup and at the fast
+Every run below was made on 4 threads, except the top's runs 13 to 30 and 34 to 52, which used 8 (run 38: 6). Timing is at the slow corner (1.08 V, 125 C) for setup and at the fast
 corner for hold, from the sign-off tool where the stage column says so and from our own flow sessions otherwise.
 Figures before detailed routing rest on estimated wires and are estimates. A dash means the figure does not
 apply at that stage. Each run that decided something has a record of its own.
@@ -550,6 +550,26 @@ apply at that stage. Each run that decided something has a record of its own.
      - 2
      - \-
      - 524,656 cells placed
+     - `top_placement`_
+   * - top run 51 (as 48, without the scan_en exception)
+     - 683793f settings on 230252c
+     - global route, 5 overflow (one net at engine 1's corner)
+     - +0.516 (placement)
+     - \-
+     - -0.641 (ideal clock)
+     - 5
+     - \-
+     - 523,953 cells placed (51.7%)
+     - `top_placement`_
+   * - top run 52 (as 48, on bb3e971's west end)
+     - 683793f settings with bb3e971's west end
+     - global route: no overflow; stopped in its repair (DPL-0036 on one buffer); all 37 floorplan items pass
+     - +0.381 (placement)
+     - \-
+     - -0.648 (ideal clock)
+     - 0
+     - \-
+     - 521,992 cells placed (51.67%)
      - `top_placement`_
    * - flat timing and clock skew, top run 14
      - 0213ad5

@@ -563,7 +563,7 @@ Top runs 34 (upper) and 35 (lower) after detailed placement, as placement densit
 The band is filled from end to end in both. In run 35 the held box at the band's west end reads solid. The
 spine's northern half is as full as the band, and its southern half below the (m,n) table is nearly empty.
 
-The west end held in a box again (top runs 37 to 50)
+The west end held in a box again (top runs 37 to 52)
 ----------------------------------------------------
 
 Run 34 left 13 west-edge ports beyond the bound, and the registers behind them form two small groups: the
@@ -693,7 +693,20 @@ corners, to keep cells off those tracks, did not help (run 49). Top run 50, the 
 step off, leaves 2 edges over, one of them at the same corner (``out_data[62]`` and ``se_abort[1]``, capacity
 1, usage 2), and fails the west-edge bound at 1,695 um (the 11 rate-control outputs, whose status went back to
 the spine's north end). So the corner's shortfall comes with the RTL of 230252c or the flow constraint of
-244b7e7, not with the box. This remains open: the top of this RTL has not been routed in detail.
+244b7e7, not with the box.
+
+Two runs with run 48's settings then took one of the two back. Top run 51, without the ``scan_en`` exception
+of 244b7e7, leaves 5 edges over, all on one net at engine 1's corner. Top run 52, on the RTL before the
+slice-index copy (bb3e971's west end), passes every floorplan item at detailed placement (548 um), needs 1,002 hold
+buffers at clock repair, and its global route ends with no overflow. Holding only the ``rc_`` output
+registers leaves the rate-control selection beside the channels' slice index registers, so those stay in the
+spine's north end without the copy, which run 37's fault needed only while the whole rate-control status was
+held. Run 52 then stopped in the global-route stage's repair, where detailed placement could not legalize one
+buffer of ``repair_design`` (``wire22904``, ``DPL-0036``), not traced. One run of each does not prove the
+cause, since a global route at this margin moves with any change of placement, but it points to the copy's 32
+wires between the spine's north end and the band.
+
+This remains open: no top of the west-end RTL has been routed in detail.
 
 .. image:: images/top_run48_place.png
    :width: 600

@@ -30,7 +30,7 @@ capacity. The flow of 683793f holds the rate-control output registers and the co
 in from the west edge, and top run 48 on it passes every floorplan item at detailed placement, the west-edge
 bound included (608 um against 900). Its global route still leaves one edge over capacity by one track, at
 engine 1's inner top corner, so the global-route stage stops and no top of the west-end RTL has been routed in
-detail or signed off (runs/top_placement.rst, top runs 37 to 50). `make signoff` has not been run on this
+detail or signed off (runs/top_placement.rst, top runs 37 to 52). `make signoff` has not been run on this
 commit. Release 1.0 stays the signed-off state of the block, apart from the west-edge bound.
 
 ## Targets and results
@@ -102,9 +102,11 @@ Not closed and not pending:
 
 - The west-end RTL has not been routed in detail and signed off. Every top run since 230252c leaves one to
   five edges over capacity at the engines' inner top corners, where engine 1's bit-buffer drain and
-  syntax-element links climb over the staging SRAM row (top runs 39 to 50, with and without the box), and the
-  global-route stage stops on any overflow. So the ECO stage's share of closure on the new flow and release 1.1
-  are not made.
+  syntax-element links climb over the staging SRAM row (top runs 39 to 51, with and without the box), and the
+  global-route stage stops on any overflow. The same box on the RTL before 230252c routed globally with no
+  overflow (top run 52), which points to the slice-index copy's wires, and then stopped in the stage's repair
+  on one buffer that detailed placement could not legalize. So the ECO stage's share of closure on the new
+  flow and release 1.1 are not made.
 - Top runs 25 to 34 (runs/top_placement.rst, runs/top_route.rst) closed two faults that every top run up to
   release 1.0 had: global placement diverged and fell back to a snapshot, and the global route ran on region
   adjustments that wrapped to 65,534 tracks over the engines and SRAMs. Detailed placement still moves a few
