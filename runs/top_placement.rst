@@ -702,7 +702,10 @@ buffers at clock repair, and its global route ends with no overflow. Holding onl
 registers leaves the rate-control selection beside the channels' slice index registers, so those stay in the
 spine's north end without the copy, which run 37's fault needed only while the whole rate-control status was
 held. Run 52 then stopped in the global-route stage's repair, where detailed placement could not legalize one
-buffer of ``repair_design`` (``wire22904``, ``DPL-0036``), not traced. One run of each does not prove the
+buffer of ``repair_design`` (``wire22904``, ``DPL-0036``). A copy of the stage that reports the cell before it
+stops shows it at (815, 26) um, in the south channel, which has no rows, on the ``rst_core_n`` branch from the
+input buffer in the southwest pocket to the west end's core-in-reset flag (about 1.9 mm) and the spine. That
+is the net whose buffer detailed placement moved 851 um in top run 32. One run of each does not prove the
 cause, since a global route at this margin moves with any change of placement, but it points to the copy's 32
 wires between the spine's north end and the band.
 

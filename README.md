@@ -105,7 +105,7 @@ Not closed and not pending:
   syntax-element links climb over the staging SRAM row (top runs 39 to 51, with and without the box), and the
   global-route stage stops on any overflow. The same box on the RTL before 230252c routed globally with no
   overflow (top run 52), which points to the slice-index copy's wires, and then stopped in the stage's repair
-  on one buffer that detailed placement could not legalize. So the ECO stage's share of closure on the new
+  on one buffer that `repair_design` put on `rst_core_n` in the south channel, which has no rows. So the ECO stage's share of closure on the new
   flow and release 1.1 are not made.
 - Top runs 25 to 34 (runs/top_placement.rst, runs/top_route.rst) closed two faults that every top run up to
   release 1.0 had: global placement diverged and fell back to a snapshot, and the global route ran on region
