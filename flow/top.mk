@@ -91,10 +91,11 @@ flow-top-pdn:
 # of registers behind west-edge ports leave it (top run 34): the rate-control
 # outputs, whose status reads the four channels, and the register file's
 # completion FIFO, which drives the read data and follows the record path
-# east. Only those registers are held. The whole register file held at 0.70
-# filled the strip, so the clock tree could not legalize there (top run 35),
-# and a box across the whole strip at the west edge overflowed the global
-# route (top runs 39 to 42, runs/top_placement.rst).
+# east. Only those registers are held, with the tie cells on the FIFO's reset
+# pins. The whole register file held at 0.70 filled the strip, so the clock
+# tree could not legalize there (top run 35), and a box across the whole strip
+# at the west edge overflowed the global route (top runs 39 to 42,
+# runs/top_placement.rst).
 TOP_WEST_DENSITY ?= 0.60
 TOP_WEST_OFFSET ?= 150
 TOP_WEST_HEIGHT ?= 0.5

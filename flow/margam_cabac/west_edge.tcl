@@ -26,9 +26,11 @@ if {[$stage_box yMin] < [$engine_box yMax]} {
 # strip's rows below the core's top) to the core's top, and from the core's
 # west edge (or WEST_OFFSET east of it) as far east as the cells' area at
 # WEST_DENSITY needs (computed below, once the cells are known).
+set site 480
+set row_height 3780
 set west_x1 [$core xMin]
 if {[info exists ::env(WEST_OFFSET)] && $::env(WEST_OFFSET) ne ""} {
-  set west_x1 [expr {$west_x1 + round($::env(WEST_OFFSET) / 0.48) * 480}]
+  set west_x1 [expr {$west_x1 + round($::env(WEST_OFFSET) * 1000.0 / $site) * $site}]
 }
 set west_y1 [$core yMax]
 foreach row [$block getRows] {
@@ -39,8 +41,8 @@ foreach row [$block getRows] {
 }
 set west_y2 [$core yMax]
 if {[info exists ::env(WEST_HEIGHT)] && $::env(WEST_HEIGHT) ne ""} {
-  set strip_rows [expr {($west_y2 - $west_y1) / 3780}]
-  set west_y1 [expr {$west_y1 + int($strip_rows * (1.0 - $::env(WEST_HEIGHT))) * 3780}]
+  set strip_rows [expr {($west_y2 - $west_y1) / $row_height}]
+  set west_y1 [expr {$west_y1 + int($strip_rows * (1.0 - $::env(WEST_HEIGHT))) * $row_height}]
 }
 
 # Cells to move
@@ -138,8 +140,6 @@ foreach start [dict keys $repeaters] {
 # A row ends where the running width passes its share of the total, so no
 # row's shortfall piles up in the last one, and the widest row sets the
 # spacing, so that no row runs past the box.
-set site 480
-set row_height 3780
 set row_count [expr {($west_y2 - $west_y1) / $row_height}]
 set total_width 0
 foreach inst $west_cells {
