@@ -94,19 +94,20 @@ top's reaches 90% (runs/mutants.rst, A core clock below the fabric clock).
 
 Open, with its figure in `signoff/pending`:
 
+- The top's flow stops at its global-route stage on this commit: one edge at engine 1's inner top corner is
+  over capacity by one track (top run 48), so the top of the west-end RTL is not routed and signed off, and the
+  ECO stage's share of closure on the new flow and release 1.1 are not made. Every top run since 230252c
+  leaves one to five edges over at the engines' inner top corners, where engine 1's bit-buffer drain and
+  syntax-element links climb over the staging SRAM row (top runs 39 to 51, with and without the box). The
+  same box on the RTL before 230252c routed globally with no overflow (top run 52), which points to the
+  slice-index copy's wires, and then stopped in the stage's repair on one buffer that `repair_design` put on
+  `rst_core_n` in the south channel, which has no rows.
 - The west-edge bound (900 um) failed in the last whole run (2,072 um, release 1.0's RTL) and at 1,725 um on
   the west-end RTL with no box (top run 34). With the box of 683793f it passes at detailed placement (608 um,
-  top run 48), but that top has not been routed (see below), so no whole run has shown it met.
+  top run 48), but that top has not been routed, so no whole run has shown it met.
 
 Not closed and not pending:
 
-- The west-end RTL has not been routed in detail and signed off. Every top run since 230252c leaves one to
-  five edges over capacity at the engines' inner top corners, where engine 1's bit-buffer drain and
-  syntax-element links climb over the staging SRAM row (top runs 39 to 51, with and without the box), and the
-  global-route stage stops on any overflow. The same box on the RTL before 230252c routed globally with no
-  overflow (top run 52), which points to the slice-index copy's wires, and then stopped in the stage's repair
-  on one buffer that `repair_design` put on `rst_core_n` in the south channel, which has no rows. So the ECO stage's share of closure on the new
-  flow and release 1.1 are not made.
 - Top runs 25 to 34 (runs/top_placement.rst, runs/top_route.rst) closed two faults that every top run up to
   release 1.0 had: global placement diverged and fell back to a snapshot, and the global route ran on region
   adjustments that wrapped to 65,534 tracks over the engines and SRAMs. Detailed placement still moves a few
