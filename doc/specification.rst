@@ -989,7 +989,7 @@ four share, and the west end's links, which are single.
    * - ``slice_index``
      - 8
      - channel, ``slice_index``, loaded at dispatch
-     - west end, ``slice_index_q``, copied every cycle, then ``rc_slice_index`` through the engine select
+     - west end, ``rc_slice_index``, through the engine select when the event is sent
 
 With these registers start_valid follows the dispatch decision by three cycles and a record follows its
 slice's completion by three cycles (see Scheduler and completion). Both are small against a slice of

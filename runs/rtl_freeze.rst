@@ -28,7 +28,15 @@ attempt), in which the mailboxes' some 300 wires tied the west end to the spine:
   skew between scan neighbours, 2,598 hold buffers, and clock repair stopped in legalization, ``DPL-0036``). The
   indexes change only at dispatch, so the ``rc_`` outputs are unchanged cycle for cycle.
 
-The RTL is frozen again at 230252c, with the bench at b3f8430. The west end's unit did not by itself bring its
+- The revert of 230252c takes the copy out again. Only the rate-control status's output registers are held at
+  the west edge since top run 47, and its selection, which reads the slice indexes, stays beside the channels'
+  registers in the spine's north end, so the copy no longer keeps anything from the west edge. Its 32 wires ran
+  from the spine's north end to the band, and with them every top run left global-route overflow at engine 1's
+  inner top corner (runs 39 to 51; run 48, 1 edge). Top run 52, the same settings on the RTL without the copy,
+  placed the channels' slice registers in the spine's north end and routed globally with no overflow
+  (runs/top_placement.rst, The west end held in a box again).
+
+The RTL is frozen again at the revert of 230252c, with the bench at b3f8430. The west end's unit did not by itself bring its
 registers to the west edge (top runs 28 to 30, runs/top_placement.rst). The tables below give the figures of
 the freeze at 7802fa8, and the top's figures on bb3e971 follow them.
 

@@ -374,22 +374,16 @@ module cabac_west_end
     .ack_response (record_ack_response)
   );
 
-  // rate control, events and slice indexes captured on arrival
-  // The channels' slice indexes change only at dispatch, long before a slice can overflow and
-  // long after its event has been sent, so a copy taken every cycle gives the same rc_ outputs.
-  // The copy keeps the channels' own registers, which are on their gated slice clocks, beside
-  // the rest of their channel. Read straight across, they were placed beside the rate-control
-  // status, and their clock branches spanned the band.
-  logic [ENGINES-1:0]      overflow_q;
-  logic [ENGINES-1:0][7:0] slice_index_q;
+  // rate control, events captured on arrival
+  // The slice indexes are read straight from the channels' registers, which change only at
+  // dispatch, long before a slice can overflow and long after its event has been sent.
+  logic [ENGINES-1:0] overflow_q;
 
   always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
     if (!rst_core_sync_n) begin
       overflow_q <= '0;
-      slice_index_q <= '0;
     end else begin
       overflow_q <= overflow_event;
-      slice_index_q <= slice_index;
     end
   end
 
@@ -397,7 +391,7 @@ module cabac_west_end
     .clk           (clk_core),
     .rst_n         (rst_core_sync_n),
     .overflow_event(overflow_q),
-    .slice_index   (slice_index_q),
+    .slice_index   (slice_index),
     .rc_valid      (rc_valid),
     .rc_engine     (rc_engine),
     .rc_slice_index(rc_slice_index)
