@@ -1,5 +1,6 @@
 # margam_cabac clock trees
 source flow/scripts/stage.tcl
+source flow/margam_cabac/rows.tcl
 open_stage $stage_dir/3_4_detail.odb
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -481,6 +482,7 @@ set_case_analysis 0 [get_ports test_mode]
 
 global_connect
 move_off_blocks
+move_onto_rows
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -3,6 +3,7 @@
 set ::clock_tree_built 1
 source flow/scripts/stage.tcl
 source flow/scripts/antenna.tcl
+source flow/margam_cabac/rows.tcl
 open_stage $stage_dir/4_3_cts_hold.odb
 set block [ord::get_db_block]
 set reports $stage_dir/reports
@@ -210,6 +211,8 @@ set_dont_use [get_lib_cells {*/sg13g2_dlygate4sd1_1 */sg13g2_dlygate4sd2_1 */sg1
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 global_connect
+move_off_blocks
+move_onto_rows
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 

@@ -20,6 +20,7 @@ set ::clock_tree_built 1
 source flow/scripts/stage.tcl
 source flow/scripts/antenna.tcl
 source flow/scripts/wire_type.tcl
+source flow/margam_cabac/rows.tcl
 set eco_from $::env(ECO_FROM)
 set eco_to $::env(ECO_TO)
 open_stage $stage_dir/$eco_from.odb
@@ -514,6 +515,7 @@ puts "route eco: $held_count pins below their hold margin at the fast corner"
 
 global_connect
 move_off_blocks
+move_onto_rows
 detailed_placement
 check_placement -verbose
 

@@ -4,6 +4,7 @@
 set ::clock_tree_built 1
 source flow/scripts/stage.tcl
 source flow/margam_cabac/clock_balance.tcl
+source flow/margam_cabac/rows.tcl
 open_stage $stage_dir/5_1_grt.odb
 source flow/margam_cabac/route_layers.tcl
 estimate_wires global_routing
@@ -39,6 +40,8 @@ hold_input_nets 1
 repair_timing -hold -hold_margin 0.05 -verbose
 hold_input_nets 0
 global_connect
+move_off_blocks
+move_onto_rows
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $stage_dir/reports/congestion_hold.rpt
