@@ -116,7 +116,7 @@ flow-top-repair:
 	  $(TOP_FLOW_DIR)/3_2_scan_chains.odb $(TOP_ENGINE_LIBS))
 
 flow-top-detail-place:
-	$(call STAGE_RUN,3_4_detail,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV),flow/scripts/detail_place.tcl,\
+	$(call STAGE_RUN,3_4_detail,$(TOP_FLOW_DIR),$(TOP_FLOW_ENV),flow/margam_cabac/detail_place.tcl,\
 	  $(TOP_FLOW_DIR)/3_3_repair.odb $(TOP_ENGINE_LIBS))
 
 # Utilization of the band and the spine, and timing, at global placement or
