@@ -5,9 +5,11 @@
 HANDOFF_DIR := build/handoff
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-# Runs that made the final databases, as the table of runs names them
-HANDOFF_ENGINE_RUN ?= release 1.0
-HANDOFF_TOP_RUN ?= release 1.0
+# Runs that made the final databases, as the table of runs names them. Left
+# at -, the manifest names the build itself by its commit, since a build's row
+# in the table of runs is written after it.
+HANDOFF_ENGINE_RUN ?= -
+HANDOFF_TOP_RUN ?= -
 
 # The final stage writes each corner's SPEF at sign-off's capacitance scale.
 HANDOFF_ENGINE_SOURCES := $(addprefix $(ENGINE_DIR)/6_final.,odb gds v) $(call SPEF_FILES,$(ENGINE_DIR)/6_final) \
@@ -70,6 +72,8 @@ handoff: handoff-engine handoff-top
 
 # Pin map of both levels in the integration notes
 handoff-pin-map:
+	@if [ "$(HANDOFF_ENGINE_RUN)" = - ] || [ "$(HANDOFF_TOP_RUN)" = - ]; then \
+	  echo "handoff-pin-map: name the runs (HANDOFF_ENGINE_RUN, HANDOFF_TOP_RUN) as the table of runs does"; exit 1; fi
 	$(PYTHON) scripts/pin_map.py --def $(ENGINE_DIR)/6_final.def --run "$(HANDOFF_ENGINE_RUN)" \
 	  --def $(TOP_FLOW_DIR)/6_final.def --run "$(HANDOFF_TOP_RUN)" --update doc/integration.rst
 

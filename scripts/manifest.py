@@ -56,7 +56,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", help="hand-off folder, one subfolder a level")
     parser.add_argument("--level", nargs=3, action="append", required=True, metavar=("NAME", "RUN", "DATABASE"),
-                        help="level, the run in the table of runs that made it, and its final database")
+                        help="level, the run in the table of runs that made it (- for this build, before it has a row), "
+                             "and its final database")
     parser.add_argument("--block-views", help="engine views that the top was built on")
     args = parser.parse_args()
 
@@ -70,7 +71,11 @@ def main():
                                      else ", clean tree"),
                  ""]
         for level, run, database in args.level:
-            if run not in runs:
+            # "-" is the build that is being handed off, before the table of runs has a row for it
+            if run == "-":
+                run = (f"the build of commit {head[:7]} that wrote these views"
+                       + (" (uncommitted changes)" if changed else "") + "; no row in the table of runs names it")
+            elif run not in runs:
                 raise ManifestError(f"run '{run}' has no row in the table of runs")
             lines += level_lines(args.folder, level, run, database) + [""]
 
