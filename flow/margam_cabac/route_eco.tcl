@@ -271,7 +271,11 @@ proc size_for_setup {margin hold_floor rounds} {
     set round_kept 0
     foreach end $ends {
       lassign $end end_name stages
-      set end_pin [get_pins $end_name]
+      # An output port ends its path as a port, not a pin (the AHB read data from the west end's FIFO)
+      set end_pin [get_pins -quiet $end_name]
+      if {![llength $end_pin]} {
+        set end_pin [get_ports $end_name]
+      }
       set start_slack [endpoint_slack $end_pin]
       foreach stage $stages {
         lassign $stage cell_name delay
