@@ -1,5 +1,5 @@
 name,figure,value
-cabac_engine,bench_cycles,48354
+cabac_engine,bench_cycles,49840
 cabac_engine,bench_mbin_per_s,472.26
 cabac_engine,bench_workload_mbin_per_s,434.52
 cabac_engine,cell_area_um2,232499
