@@ -520,7 +520,27 @@ puts "route eco: $held_count pins below their hold margin at the fast corner"
 global_connect
 move_off_blocks
 move_onto_rows
+# Only the stage's own cells move in legalization: every cell that it left as
+# it was is held for the legalizer, so that its routed nets stay as they are.
+# With every cell free, the legalizer shifted neighbours of the new hold
+# buffers, 2,442 nets were routed again, and two of them, moved beside the
+# west end, could no longer reach the band from over staging SRAM 0 without
+# shorting its Metal5 supply (top run 53: GRT-0232 in the incremental global
+# route, and two Metal5 shorts left after the detailed route).
+set held_for_legalizer {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name] &&
+      [dict get $placed $name] eq [cell_state $inst]} {
+    $inst setPlacementStatus FIRM
+    lappend held_for_legalizer $inst
+  }
+}
+puts "route eco: [llength $held_for_legalizer] unchanged cells held while the stage's cells are legalized"
 detailed_placement
+foreach inst $held_for_legalizer {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Route again
