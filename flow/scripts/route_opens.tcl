@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 source flow/scripts/stage.tcl
 source flow/scripts/antenna.tcl
 source flow/scripts/annotation.tcl
+source flow/scripts/wire_type.tcl
 open_stage $stage_dir/5_4_repair.odb
 set reports $stage_dir/reports
 file mkdir $reports
@@ -26,9 +27,37 @@ if {[llength $open]} {
     }
     odb::dbWire_destroy [$net getWire]
   }
+  # The other nets with a non-default rule (the clock trunk) are held FIXED
+  # through each detailed route, as in the route ECO: rerouting three open
+  # trunk nets with the rest free left a fourth, clk_core_up_net, open (top
+  # run 53, found only by the final stage's extraction). The antenna repair
+  # cannot read a FIXED wire (ANT-0016), so they are ROUTED for it.
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL" && [$net getName] ni $open} {
+      lappend held $net
+    }
+  }
+  puts "trunk nets held while the open nets are routed: [llength $held]"
+  proc held_wires {nets type} {
+    foreach net $nets {
+      set_wire_type $net $type
+    }
+  }
   set route_args [list -output_drc $reports/route_opens_drc.rpt -output_maze $reports/route_opens_maze.log -verbose 1]
+  held_wires $held FIXED
   detailed_route {*}$route_args
-  antenna_rounds 3 $route_args $reports/antennas_route_opens
+  held_wires $held ROUTED
+  for {set round 1} {$round <= 3 && [check_antennas -report_file $reports/antennas_route_opens_$round.log]} {incr round} {
+    remove_fillers
+    repair_antennas_freed sg13g2_antennanp -iterations 1 -ratio_margin 10
+    global_connect
+    filler_placement [fill_cells]
+    check_placement -verbose
+    held_wires $held FIXED
+    detailed_route {*}$route_args
+    held_wires $held ROUTED
+  }
   check_antennas -report_file $reports/antennas_route_opens.log
   if {![design_is_routed]} {
     error "nets are left unrouted"
