@@ -164,10 +164,14 @@ reason = "four-phase handshake of the two mailboxes, each request and acknowledg
 # The hold registers are loaded one cycle before the request rises and do not
 # change until the acknowledge is seen, so the far side takes them on its
 # synchronized request. The receiver's response bit is set with its
-# acknowledge and read by the sender on its synchronized acknowledge.
+# acknowledge and read by the sender on its synchronized acknowledge. The
+# message hold register's body is read through a plain copy, body, whose name
+# its flops take in the netlist; the west end's clk_core link sender loads its
+# words from it only while the synchronized request holds (message_valid).
 [[crossing]]
 scheme = "qualified"
-from = ["u_west_end.message_hold", "u_west_end.g_record_half*.half", "u_west_end.u_message_rx.ack_response"]
+from = ["u_west_end.message_hold", "u_west_end.body", "u_west_end.g_record_half*.half",
+  "u_west_end.u_message_rx.ack_response"]
 reason = "held stable across the handshake and taken only on the synchronized request or acknowledge"
 
 # Constant outputs and unread inputs
