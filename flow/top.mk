@@ -206,8 +206,9 @@ flow-top-final:
 # GDS
 # The engines' GDS comes from the top's own copy of the engine views, beside
 # the kit's cells and the top's two SRAMs.
-# The floorplan's placement blockages have no layer, so the stream's warning
-# about them is expected.
+# The floorplan's placement blockages have no layer, and the routing
+# obstructions of the global route's capacity (flow/margam_cabac/route_layers.tcl)
+# are the router's only, so the stream's warnings about both are expected.
 TOP_SRAM_NAMES := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
 .PHONY: flow-top-gds-stream
 flow-top-gds:
@@ -228,7 +229,8 @@ flow-top-gds-stream:
 	  $(TOP_FLOW_VIEWS)/cabac_engine.gds" \
 	  -rd out_file=$(TOP_FLOW_DIR)/6_final.gds -rm $(FLOW_HOME)/util/def2stream.py > $(TOP_FLOW_DIR)/logs/6_gds.log 2>&1 \
 	  || (tail -20 $(TOP_FLOW_DIR)/logs/6_gds.log; false)
-	! grep -i "warning" $(TOP_FLOW_DIR)/logs/6_gds.log | grep -v GDS_ALLOW_EMPTY | grep -v "No mapping for purpose 'BLOCKAGE'"
+	! grep -i "warning" $(TOP_FLOW_DIR)/logs/6_gds.log | grep -v GDS_ALLOW_EMPTY | grep -v "No mapping for purpose 'BLOCKAGE'" \
+	  | grep -v "No mapping for layer '[A-Za-z0-9]*', purpose 'BLK' - layer is ignored"
 
 # Timing of a stage at each corner, a session each (TOP_TIMING_STAGE, and SPEF
 # for the final database)
