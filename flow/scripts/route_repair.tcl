@@ -104,10 +104,26 @@ remove_fillers
 if {[file exists flow/$level/route_layers.tcl]} {
   source flow/$level/route_layers.tcl
 }
-global_route -start_incremental
+# Hold buffers go before the router's incremental pass. Taken out inside it,
+# the router merges the routes of each buffer's two nets, and on the whole
+# run's database of 9d769c3 it failed to for 18 of 36 buffers (GRT-0703, "No
+# segment was found in the routing that connects to the pin position"). So
+# the global route is made again after they go, and the merged nets, whose
+# old wires end where the buffers were, are routed again below.
+set merged_nets {}
 if {[llength $removals] > 0} {
+  foreach name $removals {
+    foreach pin [get_pins -of_objects [get_cells $name]] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net]} {
+        lappend merged_nets [get_full_name $net]
+      }
+    }
+  }
   remove_buffers {*}$removals
+  global_route -congestion_report_file $reports/congestion_route_repair_removals.rpt
 }
+global_route -start_incremental
 repair_design -verbose
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose
 set_dont_use [get_lib_cells {*/sg13g2_dlygate4sd1_1 */sg13g2_dlygate4sd2_1 */sg13g2_dlygate4sd3_1}]
@@ -132,6 +148,12 @@ foreach inst [$block getInsts] {
         dict set touched [$net getName] $net
       }
     }
+  }
+}
+foreach name $merged_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
   }
 }
 dict for {name net} $touched {
