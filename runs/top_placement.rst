@@ -717,3 +717,28 @@ This remains open: no top of the west-end RTL has been routed in detail.
 
 Top run 48 after detailed placement, as a placement density map (macros read as full). The band and the
 spine's northern half read full, and the spine below the (m,n) table is nearly empty, as in runs 34 and 35.
+
+Detailed placement's largest move
+---------------------------------
+
+Top run 52's detailed placement moved one cell 999.2 um (mean 4.7 um). Before legalization 2,008 cells stood
+where no row is: tie cells that global placement leaves at the SRAMs' and engines' edges, in the gaps between
+the spine's rows and the engines, and one cell in the rowless south channel, which the legalizer, searching
+500 sites by 100 rows around a cell, could place only far away. The top's detailed placement now moves each
+such cell to the nearest point of a row at least 100 um wide first (0ff08ce, flow/margam_cabac/rows.tcl). On
+run 52's repaired placement the largest move fell to 66.1 um and the mean to 3.7 um, with the same slack
+(+0.38 ns), and the whole run on 9d769c3 placed the same way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Detailed placement
+     - cdc5287
+     - Top run 27
+     - Top run 52
+     - Whole run on 9d769c3
+   * - mean move, largest move
+     - 5.6 um, 149.7 um
+     - 4.3 um, 106.0 um
+     - 4.7 um, 999.2 um
+     - 3.7 um, 66.1 um
