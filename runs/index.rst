@@ -2,7 +2,7 @@
 Runs
 ====
 
-Every run below was made on 4 threads, except the top's runs 13 to 30 and 34 to 52, which used 8 (run 38: 6). Timing is at the slow corner (1.08 V, 125 C) for setup and at the fast
+Every run below was made on 4 threads, except the top's runs 13 to 30 and 34 to 53 and the whole runs' tops, which used 8 (run 38: 6). Timing is at the slow corner (1.08 V, 125 C) for setup and at the fast
 corner for hold, from the sign-off tool where the stage column says so and from our own flow sessions otherwise.
 Figures before detailed routing rest on estimated wires and are estimates. A dash means the figure does not
 apply at that stage. Each run that decided something has a record of its own.
@@ -571,6 +571,26 @@ apply at that stage. Each run that decided something has a record of its own.
      - \-
      - 521,992 cells placed (51.67%)
      - `top_placement`_
+   * - whole run on 9d769c3 (moved to 8a62dc9 before its top's ECO)
+     - 9d769c3, 8a62dc9
+     - top: route repair stopped (GRT-0703 on taking out 36 hold buffers); engine sign-off failed only on its record
+     - +0.13 (top, global route)
+     - \-
+     - +0.05 (top, global route)
+     - 0
+     - \-
+     - \-
+     - `top_detail_route`_
+   * - top run 53 (run 52's clock tree, routed)
+     - 683793f settings with bb3e971's west end, then 78482be to b6b03ff
+     - sign-off: record fails, drc and levels not finished, the rest pass; flat hold -0.010 ns
+     - +0.350 (sign-off)
+     - \-
+     - +0.060 (sign-off)
+     - 0
+     - LVS clean, DRC not finished
+     - \-
+     - `top_detail_route`_
    * - flat timing and clock skew, top run 14
      - 0213ad5
      - routed top, both levels flat

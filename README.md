@@ -22,16 +22,20 @@ west-edge bound. The physical figures below come from that run.
 
 Since then the west end has become one unit that holds all of clk_fab and both halves of each mailbox, joined
 to the spine by two clk_core word links (doc/specification.rst, West end, reviewed in doc/design_review.rst).
-Its RTL (bb3e971, and 230252c, which copies the channels' slice indexes into the west end every cycle) and
-bench (b3f8430) pass all twelve bench runs. The function rows below name the RTL that they come from; the kit
-comparison, the sky130 reference's draws and its timing were not run again on 230252c. On the
-west-end RTL the top's global placement converges again (top run 32), and the global route runs on the exact
-capacity. The flow of 683793f holds the rate-control output registers and the completion FIFO in a box 150 um
-in from the west edge, and top run 48 on it passes every floorplan item at detailed placement, the west-edge
-bound included (608 um against 900). Its global route still leaves one edge over capacity by one track, at
-engine 1's inner top corner, so the global-route stage stops and no top of the west-end RTL has been routed in
-detail or signed off (runs/top_placement.rst, top runs 37 to 52). `make signoff` has not been run on this
-commit. Release 1.0 stays the signed-off state of the block, apart from the west-edge bound.
+Its RTL is bb3e971's again at d12162f, which reverts the slice-index copy of 230252c (runs/rtl_freeze.rst), and
+its bench (b3f8430) passes all twelve bench runs. The top's global placement converges, the global route runs
+on the exact capacity, and the flow holds the rate-control output registers and the completion FIFO in a box
+150 um in from the west edge. Top run 53 (runs/top_detail_route.rst) is the first top of the west-end RTL
+routed to GDS: no global-route overflow, every floorplan item passed (west-edge bound 548 um against 900),
+and its sign-off passes every check but `record` that has ended (setup +0.350 ns, hold +0.060 ns, LVS clean;
+run in two parts on the same layout, runs/top_detail_route.rst); its DRC and `levels` had not ended when this
+was written. The project's flat timing misses hold
+by 10 ps at two engine inputs; clock skew (0.754 ns) and scan shift pass. It was built by running the flow's
+stages on a copy of top run 52's clock-tree database while its fixes were made, not by `make signoff` from an
+empty build, and its figures are not in the table below. The whole run on 9d769c3 (moved to
+8a62dc9 before its top's ECO) stopped in the top's route repair (`GRT-0703` on taking out hold buffers), so
+no whole run of the west-end RTL exists and release 1.1 is not made. Release 1.0 stays the signed-off state
+of the block, apart from the west-edge bound.
 
 ## Targets and results
 
@@ -57,18 +61,18 @@ commit. Release 1.0 stays the signed-off state of the block, apart from the west
 | electrical limits, top | none over | none over at any corner (worst capacitance 53.7 fF against 64 at a staging SRAM output, worst slew 2.219 ns against 2.507) | whole run, 9c2d80c |
 | power, engine, workload | | 12.18 mW | whole run, 9c2d80c |
 | power, top, workload | | 71.02 mW (sign-off: 49.28 mW in the engines and SRAMs, 10.78 mW in the top's clock network, 0.009 mW leakage) | whole run, 9c2d80c |
-| throughput, all four engines coding | 472 Mbin/s | 472.26 Mbin/s | CI function check on 230252c's RTL at f628217 (bb3e971 and 9c2d80c: the same) |
-| throughput, whole workload | 300 Mbin/s | 434.52 Mbin/s | CI function check on 230252c's RTL at f628217 (bb3e971 and 9c2d80c: the same) |
+| throughput, all four engines coding | 472 Mbin/s | 472.26 Mbin/s | CI function check on d12162f's RTL at 0ff08ce (230252c, bb3e971 and 9c2d80c: the same) |
+| throughput, whole workload | 300 Mbin/s | 434.52 Mbin/s | CI function check on d12162f's RTL at 0ff08ce (230252c, bb3e971 and 9c2d80c: the same) |
 | cells, engine (estimate 16,000) | at most 48,000 synthesized | 9,391 with FWD_DEPTH 16 | whole run, 9c2d80c |
 | cells, top (estimate 12,000) | at most 36,000 synthesized | 18,917 | whole run, 9c2d80c |
 | scan chains, top | about 1,000 flops | 921 to 924 flops (5 clk_core chains), 506 (clk_fab), shift simulation passes | whole run, 9c2d80c |
-| bench on both kits' memory models | identical streams and cycles | identical, 12 runs | kit comparison on bb3e971 (9c2d80c: the same) |
-| sky130 reference at 85 MHz, ss 1.60 V 100 C | slack >= 0, all mapped | +4.475 ns clk_core, +2.040 ns clk_fab, all mapped | sky130 check on bb3e971 (9c2d80c: +4.510, +2.446) |
+| bench on both kits' memory models | identical streams and cycles | identical, 12 runs | whole run on 9d769c3, d12162f's RTL (9c2d80c: the same) |
+| sky130 reference at 85 MHz, ss 1.60 V 100 C | slack >= 0, all mapped | +4.475 ns clk_core, +2.040 ns clk_fab, all mapped | whole run on 9d769c3, d12162f's RTL (9c2d80c: +4.510, +2.446) |
 | coverage, engine | 90% lines and branches | 99.4%, 98.8% | whole run, 9c2d80c |
-| coverage, top | 90% lines and branches | 99.6%, 99.0% | CI function check on 230252c's RTL at f628217 (bb3e971 and 9c2d80c: the same) |
+| coverage, top | 90% lines and branches | 99.6%, 99.0% | CI function check on d12162f's RTL at 0ff08ce (230252c, bb3e971 and 9c2d80c: the same) |
 | mutants, engine | 85% of 30, 70% of 20 in control | 96.7%, 90% | whole run, 9c2d80c |
-| mutants, top | 85% of 30, 70% of 20 in control | 93.3%, 90% | CI function check on 230252c's RTL at f628217 (bb3e971: the same; 9c2d80c: 90%, 90%) |
-| mutants, sky130 reference | 85% of 30, 70% of 20 in control | 90%, 90% | function checks on bb3e971 (9c2d80c: 86.7%, 90%) |
+| mutants, top | 85% of 30, 70% of 20 in control | 93.3%, 90% | CI function check on d12162f's RTL at 0ff08ce (230252c and bb3e971: the same; 9c2d80c: 90%, 90%) |
+| mutants, sky130 reference | 85% of 30, 70% of 20 in control | 90%, 90% | whole run on 9d769c3, d12162f's RTL (9c2d80c: 86.7%, 90%) |
 
 ## What is closed and what is open
 
@@ -94,25 +98,34 @@ top's reaches 90% (runs/mutants.rst, A core clock below the fabric clock).
 
 Open, with its figure in `signoff/pending`:
 
-- The top's flow stops at its global-route stage on this commit: one edge at engine 1's inner top corner is
-  over capacity by one track (top run 48), so the top of the west-end RTL is not routed and signed off, and the
-  ECO stage's share of closure on the new flow and release 1.1 are not made. Every top run since 230252c
-  leaves one to five edges over at the engines' inner top corners, where engine 1's bit-buffer drain and
-  syntax-element links climb over the staging SRAM row (top runs 39 to 51, with and without the box). The
-  same box on the RTL before 230252c routed globally with no overflow (top run 52), which points to the
-  slice-index copy's wires, and then stopped in the stage's repair on one buffer that `repair_design` put on
-  `rst_core_n` in the south channel, which has no rows.
-- The west-edge bound (900 um) failed in the last whole run (2,072 um, release 1.0's RTL) and at 1,725 um on
-  the west-end RTL with no box (top run 34). With the box of 683793f it passes at detailed placement (608 um,
-  top run 48), but that top has not been routed, so no whole run has shown it met.
+- `make signoff`'s top flow stops in route repair on this commit's flow: the stage takes out hold buffers that
+  cost setup on paths from input ports inside the global router's incremental pass, and on the whole run's
+  database (9d769c3, 36 such buffers on `axi0_rvalid` and `axi2_rvalid` paths) the router failed to merge the
+  routes of a removed buffer's two nets (`GRT-0703`, "No segment was found in the routing that connects to the
+  pin position"). Taken out one at a time, the fourth and 17 more of the 36 failed alike; top run 53 took out 3
+  and passed. The stage now takes them out before the pass, routes globally again and routes the merged nets
+  again (b10f235), which passed route repair on a copy of that run's database, but no whole run has used it.
+  So no whole run of the west-end RTL exists, its top's sign-off, flat timing, clock skew, scan shift and
+  hand-off views are not made by `make signoff`, and release 1.1 is not made.
+- Flat timing on top run 53 misses hold at the fast corner by 10 ps at `u_engine3/start_first_mb[0]` (and 0.4 ps
+  at `[2]`), from channel 3's start registers on its gated slice clock. The top's own view of the engine reads
+  +0.037 ns there, under the route ECO's 65 ps margin at engine inputs, but the ECO did not list the pin; its
+  session loads both corners, and why it read the pin above the margin was not traced.
+- The top's `record` figures in `runs/signoff.csv` are still release 1.0's; top run 53 moves six of them
+  (synthesized cells, endpoints, exceptions, wire length, bench cycles), and they are renewed only from a
+  whole run.
+- The west-edge bound (900 um) failed in the last whole run (2,072 um, release 1.0's RTL). On the west-end RTL
+  with the box it passes on top run 53 (548 um) and on the whole run on 9d769c3 at detailed placement, but no
+  whole run has reached the end with it.
 
 Not closed and not pending:
 
 - Top runs 25 to 34 (runs/top_placement.rst, runs/top_route.rst) closed two faults that every top run up to
   release 1.0 had: global placement diverged and fell back to a snapshot, and the global route ran on region
-  adjustments that wrapped to 65,534 tracks over the engines and SRAMs. Detailed placement still moves a few
-  repair buffers far: 851 um in top run 32, a buffer on `rst_core_n` left in the rowless channel between
-  engines 0 and 2, and 978 um in top run 34, not traced.
+  adjustments that wrapped to 65,534 tracks over the engines and SRAMs. Cells that a repair leaves where no row
+  is now move to the nearest wide row before each legalization of the top's stages (78482be, 0ff08ce), which
+  took detailed placement's largest move from 999 um to 66 um (mean 3.7 um) on top run 52's database. The
+  shared repair stages (after the clock tree, hold and route repair) do not run that step.
 - The block has no fill, and no layer but GatPoly and TopMetal2 reaches the kit's minimum density (Metal2 at
   15.8% against 35% in the top's stream of release 1.0). Sign-off does not check density. The chip's fill must
   cover the block (doc/integration.rst, Fill).
