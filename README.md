@@ -104,7 +104,8 @@ Open, with its figure in `signoff/pending`:
   routes of a removed buffer's two nets (`GRT-0703`, "No segment was found in the routing that connects to the
   pin position"). Taken out one at a time, the fourth and 17 more of the 36 failed alike; top run 53 took out 3
   and passed. The stage now takes them out before the pass, routes globally again and routes the merged nets
-  again (b10f235), which passed route repair on a copy of that run's database, but no whole run has used it.
+  again (b10f235), which passed route repair on a copy of that run's database; that run's own build then went on to GDS and
+  hand-off views by `make flow-top-route`, outside `make signoff` and without sign-off, but no whole run has used it.
   So no whole run of the west-end RTL exists, its top's sign-off, flat timing, clock skew, scan shift and
   hand-off views are not made by `make signoff`, and release 1.1 is not made.
 - Flat timing on top run 53 misses hold at the fast corner by 10 ps at `u_engine3/start_first_mb[0]` (and 0.4 ps
