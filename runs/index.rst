@@ -583,12 +583,12 @@ apply at that stage. Each run that decided something has a record of its own.
      - `top_detail_route`_
    * - top run 53 (run 52's clock tree, routed)
      - 683793f settings with bb3e971's west end, then 78482be to b6b03ff
-     - sign-off: record fails, drc and levels not finished, the rest pass; flat hold -0.010 ns
+     - sign-off: every check but record passes (two runs); flat hold -0.010 ns
      - +0.350 (sign-off)
      - \-
      - +0.060 (sign-off)
      - 0
-     - LVS clean, DRC not finished
+     - 0 (sign-off, with LVS)
      - \-
      - `top_detail_route`_
    * - flat timing and clock skew, top run 14

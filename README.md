@@ -27,9 +27,8 @@ its bench (b3f8430) passes all twelve bench runs. The top's global placement con
 on the exact capacity, and the flow holds the rate-control output registers and the completion FIFO in a box
 150 um in from the west edge. Top run 53 (runs/top_detail_route.rst) is the first top of the west-end RTL
 routed to GDS: no global-route overflow, every floorplan item passed (west-edge bound 548 um against 900),
-and its sign-off passes every check but `record` that has ended (setup +0.350 ns, hold +0.060 ns, LVS clean;
-run in two parts on the same layout, runs/top_detail_route.rst); its DRC and `levels` had not ended when this
-was written. The project's flat timing misses hold
+and its sign-off passes every check but `record` (setup +0.350 ns, hold +0.060 ns, DRC and LVS clean; run in
+two parts on the same layout, runs/top_detail_route.rst). The project's flat timing misses hold
 by 10 ps at two engine inputs; clock skew (0.754 ns) and scan shift pass. It was built by running the flow's
 stages on a copy of top run 52's clock-tree database while its fixes were made, not by `make signoff` from an
 empty build, and its figures are not in the table below. The whole run on 9d769c3 (moved to
