@@ -26,16 +26,30 @@ proc repair_antennas_freed {args} {
   }
 }
 
+# A detailed route with the wires of the HELD nets FIXED, so that the router
+# keeps them, and ROUTED again after it, since the antenna repair cannot read a
+# FIXED wire (ANT-0016). A caller that holds nets sources
+# flow/scripts/wire_type.tcl.
+proc route_holding {route_args {held {}}} {
+  foreach net $held {
+    set_wire_type $net FIXED
+  }
+  detailed_route {*}$route_args
+  foreach net $held {
+    set_wire_type $net ROUTED
+  }
+}
+
 # Rounds of antenna repair on a routed design, each reported to LOG_round.log.
 # Diodes need room, so the fill makes way for them and comes back before the
-# router runs again.
-proc antenna_rounds {rounds route_args log} {
+# router runs again, with the HELD nets kept.
+proc antenna_rounds {rounds route_args log {held {}}} {
   for {set round 1} {$round <= $rounds && [check_antennas -report_file ${log}_$round.log]} {incr round} {
     remove_fillers
     repair_antennas_freed sg13g2_antennanp -iterations 1 -ratio_margin 10
     global_connect
     filler_placement [fill_cells]
     check_placement -verbose
-    detailed_route {*}$route_args
+    route_holding $route_args $held
   }
 }

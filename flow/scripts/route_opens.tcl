@@ -30,8 +30,7 @@ if {[llength $open]} {
   # The other nets with a non-default rule (the clock trunk) are held FIXED
   # through each detailed route, as in the route ECO: rerouting three open
   # trunk nets with the rest free left a fourth, clk_core_up_net, open (top
-  # run 53, found only by the final stage's extraction). The antenna repair
-  # cannot read a FIXED wire (ANT-0016), so they are ROUTED for it.
+  # run 53, found only by the final stage's extraction).
   set held {}
   foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL" && [$net getName] ni $open} {
@@ -39,25 +38,9 @@ if {[llength $open]} {
     }
   }
   puts "trunk nets held while the open nets are routed: [llength $held]"
-  proc held_wires {nets type} {
-    foreach net $nets {
-      set_wire_type $net $type
-    }
-  }
   set route_args [list -output_drc $reports/route_opens_drc.rpt -output_maze $reports/route_opens_maze.log -verbose 1]
-  held_wires $held FIXED
-  detailed_route {*}$route_args
-  held_wires $held ROUTED
-  for {set round 1} {$round <= 3 && [check_antennas -report_file $reports/antennas_route_opens_$round.log]} {incr round} {
-    remove_fillers
-    repair_antennas_freed sg13g2_antennanp -iterations 1 -ratio_margin 10
-    global_connect
-    filler_placement [fill_cells]
-    check_placement -verbose
-    held_wires $held FIXED
-    detailed_route {*}$route_args
-    held_wires $held ROUTED
-  }
+  route_holding $route_args $held
+  antenna_rounds 3 $route_args $reports/antennas_route_opens $held
   check_antennas -report_file $reports/antennas_route_opens.log
   if {![design_is_routed]} {
     error "nets are left unrouted"
