@@ -170,7 +170,8 @@ findings follow the first's.
      - No band stage, no assembly registers (words go straight into the queue entries and the record hold
        register, and the output address takes its operands from the words as they pass), and the links'
        flops counted in the outline.
-     - top floorplan and placed utilization against 52% and the die goal (runs/top_placement.rst)
+     - top floorplan and placed utilization against 52% and the die goal (runs/top_placement.rst); the whole
+       run of release 1.1, 51.67% placed and a 6.218 mm2 die (runs/release.rst)
    * - A registered ready lost records. The west end's receiver dropped ready, the spine saw it two or three
        cycles late and had already sent the next record's words.
      - serious

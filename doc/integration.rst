@@ -2,16 +2,18 @@
 Integration notes
 =================
 
-margam_cabac is delivered as a hard block for IHP SG13G2. It is a 3:2 rectangle of 3,050.40 x 2,029.86 um
-(release 1.0) with its AXI4 masters on the north edge, its AHB-Lite slave and status pins on the west edge, and
+margam_cabac is delivered as a hard block for IHP SG13G2. It is a 3:2 rectangle of 3,051.84 x 2,037.42 um
+(release 1.1) with its AXI4 masters on the north edge, its AHB-Lite slave and status pins on the west edge, and
 clk_core entering at the southwest corner. It contains four placements of the hardened ``cabac_engine``
-partition (1,237.44 x 824.04 um each, release 1.0) and 17 SRAM macros. Ports, registers and the outcome of
+partition (1,237.44 x 824.04 um each, release 1.1) and 17 SRAM macros. Ports, registers and the outcome of
 each reset are given in the interface document, and the budgets and the floorplan are derived in the
 specification. This page gives what the chip must provide and how the hand-off views are used.
 
-The figures on this page come from the runs named beside them. The views are those of release 1.0, made by
-``make signoff`` from an empty build at 0a4fb21. That run rebuilt engine route 7 and top run 24 with the same
-sign-off figures and the same layout picture, so figures of those runs also hold for the release.
+The figures on this page come from the runs named beside them. The views are those of release 1.1, made by
+``make signoff`` from an empty build on a clean clone of 13527a1 (the whole run on 13527a1). The engine's
+sign-off gave SIGNOFF PASS. The top's passed every check but ``record``, which compares the run's figures with
+the recorded ones, and those were still release 1.0's. Once they were recorded from that build, the release
+bars gave SIGNOFF PASS at both levels on the same build (release 1.1, commit 0daaf29).
 
 Outline and pins
 ================
@@ -36,19 +38,19 @@ Outline and pins
      - none
 
 The chip's NoC port should sit directly north of the block, because the AXI budget assumes it is adjacent.
-The pin map by edge of release 1.0, with the span of every port, is at the end of this page.
+The pin map by edge of release 1.1, with the span of every port, is at the end of this page.
 
 Clocks
 ======
 
 clk_core must come from the chip's clock pad beside the southwest corner. It enters on Metal2 at the south
 edge, 20.1 um from the west corner, and runs as a trunk along the south channel and up the spine to the
-tree's root. clk_fab enters at the west edge. It is the AHB fabric clock and is asynchronous to clk_core, so
-no phase relation between them is assumed or needed. No clock port is divided or generated inside the
-block. clk_core is signed off at 118 MHz and clk_fab at 75 MHz. The chip may run clk_core slower, down to
-50 MHz, below clk_fab, and the block then codes proportionally fewer bins a second. A clk_fab below 75 MHz is not
-covered, because the mailboxes' settle window after a core reset shrinks as clk_fab slows (the specification,
-West end, Mailboxes).
+tree's root. clk_fab enters at the west edge and clocks only the west-end unit (``u_west_end``) beside its
+pins. It is the AHB fabric clock and is asynchronous to clk_core, so no phase relation between them is
+assumed or needed. No clock port is divided or generated inside the block. clk_core is signed off at 118 MHz
+and clk_fab at 75 MHz. The chip may run clk_core slower, down to 50 MHz, below clk_fab, and the block then
+codes proportionally fewer bins a second. A clk_fab below 75 MHz is not covered, because the mailboxes'
+settle window after a core reset shrinks as clk_fab slows (the specification, West end, Mailboxes).
 
 The port budgets count from the mean clock arrival at the block's port registers, so the chip's clock tree
 must deliver clk_core to the NoC port, and clk_fab to the AHB fabric, with about that latency, or the chip
@@ -59,37 +61,37 @@ must budget the difference in its own port timing. The Liberty views carry the b
    :widths: 16 28 28 28
 
    * - Corner
-     - Mean arrival at port registers, clk_core / clk_fab (release 1.0 sign-off)
-     - Clock tree path in the Liberty view, clk_core, rising (release 1.0)
-     - Clock tree path in the Liberty view, clk_fab, rising (release 1.0)
+     - Mean arrival at port registers, clk_core / clk_fab (release 1.1 sign-off)
+     - Clock tree path in the Liberty view, clk_core, rising (release 1.1)
+     - Clock tree path in the Liberty view, clk_fab, rising (release 1.1)
    * - slow
-     - 3.749 / 1.958 ns
-     - 1.76 to 4.01 ns
-     - 1.82 to 2.04 ns
+     - 3.876 / 1.760 ns
+     - 3.50 to 4.14 ns
+     - 1.54 to 1.86 ns
    * - typical
-     - 2.405 / 1.296 ns
-     - 1.13 to 2.59 ns
-     - 1.21 to 1.36 ns
+     - 2.477 / 1.110 ns
+     - 2.24 to 2.63 ns
+     - 0.98 to 1.16 ns
    * - fast
-     - 1.651 / 0.911 ns
-     - 0.78 to 1.80 ns
-     - 0.85 to 0.97 ns
+     - 1.703 / 0.745 ns
+     - 1.52 to 1.83 ns
+     - 0.67 to 0.75 ns
 
-The mean arrivals are those that sign-off reports over the port registers (1,520 on clk_core, 392 on clk_fab)
-in its port-skew check; the port registers lie within 0.290 ns (clk_core) and 0.137 ns (clk_fab) of them at the slow corner. The mean
-arrivals come from the sign-off's own timing, not from the views.
+The mean arrivals are those that sign-off reports over the port registers (1,522 on clk_core, 394 on clk_fab,
+in func mode) in its port-skew check. At the slow corner the port registers lie within 0.317 ns (clk_core) and
+0.168 ns (clk_fab) of them. The mean arrivals come from the sign-off's own timing, not from the views.
 
-Over both levels, from the block's clk_core pin to every register and SRAM clock pin (12,107 sinks), the
-insertion at the slow corner is at most 4.299 ns against the specification's 5.1 ns, and the skew is
-0.747 ns against its 0.8 ns (flat clock check on release 1.0). The top's tree reaches the clock pins of
-``u_engine0`` and ``u_engine1`` at 1.921 ns and those of ``u_engine2`` and ``u_engine3`` at 1.908 ns, and
-the tree inside an engine adds 1.644 to 1.973 ns.
+Over both levels, from the block's clk_core pin to every register and SRAM clock pin (12,247 sinks), the
+insertion at the slow corner is at most 4.445 ns against the specification's 5.1 ns, and the skew is
+0.685 ns against its 0.8 ns (flat clock check on release 1.1). The top's tree reaches the clock pins of
+``u_engine0`` and ``u_engine1`` at 2.238 and 2.237 ns and those of ``u_engine2`` and ``u_engine3`` at
+2.222 ns, and the tree inside an engine adds 1.644 to 1.973 ns.
 
 Power
 =====
 
-The block's supply pins are horizontal TopMetal2 straps across its full width, from x = 10.08 to 3,040.32 um
-(top runs 19 to 24). VDD has 50 straps and VSS 51, all 5 um wide at a 40 um pitch, and each VDD strap lies 10 um
+The block's supply pins are horizontal TopMetal2 straps across its full width, from x = 10.08 to 3,041.76 um
+(release 1.1). VDD has 50 straps and VSS 51, all 5 um wide at a 40 um pitch, and each VDD strap lies 10 um
 above a VSS strap. TopMetal2 is the kit's top metal, so the chip joins the straps on TopMetal2 at the block's
 west and east edges, for example from a ring around the block. Inside, TopMetal2 joins each engine's TopMetal1
 straps, and the SRAMs' Metal4 supply pins (VDD!, VDDARRAY! and VSS!) are reached through Metal5 macro grids,
@@ -104,17 +106,17 @@ level.
    :widths: 16 28 28 28
 
    * - Rail
-     - Engine (release 1.0, sign-off)
-     - Top (release 1.0, sign-off)
+     - Engine (release 1.1, sign-off)
+     - Top (release 1.1, sign-off)
      - Left to the chip
    * - VDD
-     - 0.115% (1.38 mV)
-     - 0.151% (1.81 mV)
-     - 2.73%
+     - 0.114% (1.37 mV)
+     - 0.232% (2.78 mV)
+     - 2.65%
    * - VSS
      - 0.068% (0.82 mV)
-     - 0.164% (1.97 mV)
-     - 2.77%
+     - 0.187% (2.24 mV)
+     - 2.74%
 
 Resets
 ======
@@ -215,18 +217,18 @@ placed design, so their lengths come from the runs named.
    * - 0 to 15
      - clk_core
      - chain 4k + i through ``u_engine``\ k, its ``scan_in[i]`` and ``scan_out[i]`` (k and i 0 to 3)
-     - 467, 467, 466, 467 in each engine (release 1.0)
+     - 467, 467, 466, 467 in each engine (release 1.1)
    * - 16 to 20
      - clk_core
      - the top's core registers
-     - 922, 924, 921, 921, 922 (release 1.0)
+     - 950, 949, 949, 952, 950 (release 1.1)
    * - 21
      - clk_fab
-     - the top's fab registers
-     - 506 (release 1.0)
+     - the top's fab registers, all in ``u_west_end``
+     - 509 (release 1.1)
 
-There are 22 chains and 12,584 flops in all (release 1.0). The longest chain, 924 flops,
-shifts in 37.0 us at 25 MHz.
+There are 22 chains and 12,727 flops in all (release 1.1). The longest chain, 952 flops,
+shifts in 38.1 us at 25 MHz.
 
 Routing over the block
 ======================
@@ -245,8 +247,9 @@ Fill
 ====
 
 The block carries no metal or active fill, and the sign-off DRC does not check density. The chip's fill must
-cover the block. We ran the kit's density deck once on the top's stream of release 1.0, engines and SRAMs
-included, and every layer but GatPoly and TopMetal2 lies well under its minimum before fill.
+cover the block. The kit's density deck was run once, on the top's stream of release 1.0 with its engines and
+SRAMs, and not on release 1.1, so the figures below are release 1.0's. Every layer but GatPoly and TopMetal2
+lies well under its minimum before fill.
 
 .. list-table::
    :header-rows: 1
@@ -422,9 +425,9 @@ The design writes whole bytes only (the context memory uses the masks 0x00FF and
 remap is exact.
 
 The IHP hold repair puts a delay cell directly in front of an SRAM input where the input needs it. In
-release 1.0, 137 SRAM inputs of an engine are driven by one (54 on the context state memory, 54 on the
-bit buffer, 29 on the neighbor line), among 480 delay cells in the engine. In release 1.0 the four staging
-memories have 52 each and the (m,n) table 44, among 930 delay cells in the top.
+release 1.1, 137 SRAM inputs of an engine are driven by one (54 on the context state memory, 54 on the
+bit buffer, 29 on the neighbor line), among 480 delay cells in the engine. In release 1.1 the four staging
+memories have 52 each and the (m,n) table 44, among 912 delay cells in the top.
 
 Pin map
 =======
@@ -437,7 +440,7 @@ same heights.
 
 .. pin map: written by scripts/pin_map.py, do not edit
 
-``cabac_engine``, 1237.44 x 824.04 um, 193 signal pins (release 1.0).
+``cabac_engine``, 1237.44 x 824.04 um, 193 signal pins (whole run on 13527a1).
 
 .. csv-table::
    :header: "Edge", "Port", "Bits", "Layer", "From (um)", "To (um)"
@@ -481,184 +484,184 @@ same heights.
 
 Supply pins: VDD on TopMetal1 (16 vertical straps, 2.2 um wide), VSS on TopMetal1 (16 vertical straps, 2.2 um wide).
 
-``margam_cabac``, 3050.40 x 2029.86 um, 1303 signal pins (release 1.0).
+``margam_cabac``, 3051.84 x 2037.42 um, 1303 signal pins (whole run on 13527a1).
 
 .. csv-table::
    :header: "Edge", "Port", "Bits", "Layer", "From (um)", "To (um)"
    :widths: 10 42 8 12 14 14
 
-   "north", "``axi0_arid[3:0]`` (output)", 4, "Metal2", 50.30, 57.70
-   "north", "``axi0_araddr[31:0]`` (output)", 32, "Metal2", 59.90, 134.50
-   "north", "``axi0_arlen[7:0]`` (output)", 8, "Metal2", 136.70, 153.70
-   "north", "``axi0_arsize[2:0]`` (output)", 3, "Metal2", 155.90, 160.90
-   "north", "``axi0_arburst[1:0]`` (output)", 2, "Metal2", 163.10, 165.70
-   "north", "``axi0_arlock`` (output)", 1, "Metal2", 167.90, 168.10
-   "north", "``axi0_arcache[3:0]`` (output)", 4, "Metal2", 170.30, 177.70
-   "north", "``axi0_arprot[2:0]`` (output)", 3, "Metal2", 179.90, 184.90
-   "north", "``axi0_arqos[3:0]`` (output)", 4, "Metal2", 187.10, 194.50
-   "north", "``axi0_arvalid`` (output)", 1, "Metal2", 196.70, 196.90
-   "north", "``axi0_arready`` (input)", 1, "Metal2", 199.10, 199.30
-   "north", "``axi0_rid[3:0]`` (input)", 4, "Metal2", 201.50, 208.90
-   "north", "``axi0_rdata[63:0]`` (input)", 64, "Metal2", 211.10, 362.50
-   "north", "``axi0_rresp[1:0]`` (input)", 2, "Metal2", 364.70, 367.30
-   "north", "``axi0_rlast`` (input)", 1, "Metal2", 369.50, 369.70
-   "north", "``axi0_rvalid`` (input)", 1, "Metal2", 371.90, 372.10
-   "north", "``axi0_rready`` (output)", 1, "Metal2", 374.30, 374.50
-   "north", "``axi0_awid[3:0]`` (output)", 4, "Metal2", 376.70, 384.10
-   "north", "``axi0_awaddr[31:0]`` (output)", 32, "Metal2", 386.30, 460.90
-   "north", "``axi0_awlen[7:0]`` (output)", 8, "Metal2", 463.10, 480.10
-   "north", "``axi0_awsize[2:0]`` (output)", 3, "Metal2", 482.30, 487.30
-   "north", "``axi0_awburst[1:0]`` (output)", 2, "Metal2", 489.50, 492.10
-   "north", "``axi0_awlock`` (output)", 1, "Metal2", 494.30, 494.50
-   "north", "``axi0_awcache[3:0]`` (output)", 4, "Metal2", 496.70, 504.10
-   "north", "``axi0_awprot[2:0]`` (output)", 3, "Metal2", 506.30, 511.30
-   "north", "``axi0_awqos[3:0]`` (output)", 4, "Metal2", 513.50, 520.90
-   "north", "``axi0_awvalid`` (output)", 1, "Metal2", 523.10, 523.30
-   "north", "``axi0_awready`` (input)", 1, "Metal2", 525.50, 525.70
-   "north", "``axi0_wdata[63:0]`` (output)", 64, "Metal2", 527.90, 679.30
-   "north", "``axi0_wstrb[7:0]`` (output)", 8, "Metal2", 681.50, 698.50
-   "north", "``axi0_wlast`` (output)", 1, "Metal2", 700.70, 700.90
-   "north", "``axi0_wvalid`` (output)", 1, "Metal2", 703.10, 703.30
-   "north", "``axi0_wready`` (input)", 1, "Metal2", 705.50, 705.70
-   "north", "``axi0_bid[3:0]`` (input)", 4, "Metal2", 707.90, 715.30
-   "north", "``axi0_bresp[1:0]`` (input)", 2, "Metal2", 717.50, 720.10
-   "north", "``axi0_bvalid`` (input)", 1, "Metal2", 722.30, 722.50
-   "north", "``axi0_bready`` (output)", 1, "Metal2", 724.70, 724.90
-   "north", "``axi2_arid[3:0]`` (output)", 4, "Metal2", 765.50, 772.90
-   "north", "``axi2_araddr[31:0]`` (output)", 32, "Metal2", 775.10, 849.70
-   "north", "``axi2_arlen[7:0]`` (output)", 8, "Metal2", 851.90, 868.90
-   "north", "``axi2_arsize[2:0]`` (output)", 3, "Metal2", 871.10, 876.10
-   "north", "``axi2_arburst[1:0]`` (output)", 2, "Metal2", 878.30, 880.90
-   "north", "``axi2_arlock`` (output)", 1, "Metal2", 883.10, 883.30
-   "north", "``axi2_arcache[3:0]`` (output)", 4, "Metal2", 885.50, 892.90
-   "north", "``axi2_arprot[2:0]`` (output)", 3, "Metal2", 895.10, 900.10
-   "north", "``axi2_arqos[3:0]`` (output)", 4, "Metal2", 902.30, 909.70
-   "north", "``axi2_arvalid`` (output)", 1, "Metal2", 911.90, 912.10
-   "north", "``axi2_arready`` (input)", 1, "Metal2", 914.30, 914.50
-   "north", "``axi2_rid[3:0]`` (input)", 4, "Metal2", 916.70, 924.10
-   "north", "``axi2_rdata[63:0]`` (input)", 64, "Metal2", 926.30, 1077.70
-   "north", "``axi2_rresp[1:0]`` (input)", 2, "Metal2", 1079.90, 1082.50
-   "north", "``axi2_rlast`` (input)", 1, "Metal2", 1084.70, 1084.90
-   "north", "``axi2_rvalid`` (input)", 1, "Metal2", 1087.10, 1087.30
-   "north", "``axi2_rready`` (output)", 1, "Metal2", 1089.50, 1089.70
-   "north", "``axi2_awid[3:0]`` (output)", 4, "Metal2", 1091.90, 1099.30
-   "north", "``axi2_awaddr[31:0]`` (output)", 32, "Metal2", 1101.50, 1176.10
-   "north", "``axi2_awlen[7:0]`` (output)", 8, "Metal2", 1178.30, 1195.30
-   "north", "``axi2_awsize[2:0]`` (output)", 3, "Metal2", 1197.50, 1202.50
-   "north", "``axi2_awburst[1:0]`` (output)", 2, "Metal2", 1204.70, 1207.30
-   "north", "``axi2_awlock`` (output)", 1, "Metal2", 1209.50, 1209.70
-   "north", "``axi2_awcache[3:0]`` (output)", 4, "Metal2", 1211.90, 1219.30
-   "north", "``axi2_awprot[2:0]`` (output)", 3, "Metal2", 1221.50, 1226.50
-   "north", "``axi2_awqos[3:0]`` (output)", 4, "Metal2", 1228.70, 1236.10
-   "north", "``axi2_awvalid`` (output)", 1, "Metal2", 1238.30, 1238.50
-   "north", "``axi2_awready`` (input)", 1, "Metal2", 1240.70, 1240.90
-   "north", "``axi2_wdata[63:0]`` (output)", 64, "Metal2", 1243.10, 1394.50
-   "north", "``axi2_wstrb[7:0]`` (output)", 8, "Metal2", 1396.70, 1413.70
-   "north", "``axi2_wlast`` (output)", 1, "Metal2", 1415.90, 1416.10
-   "north", "``axi2_wvalid`` (output)", 1, "Metal2", 1418.30, 1418.50
-   "north", "``axi2_wready`` (input)", 1, "Metal2", 1420.70, 1420.90
-   "north", "``axi2_bid[3:0]`` (input)", 4, "Metal2", 1423.10, 1430.50
-   "north", "``axi2_bresp[1:0]`` (input)", 2, "Metal2", 1432.70, 1435.30
-   "north", "``axi2_bvalid`` (input)", 1, "Metal2", 1437.50, 1437.70
-   "north", "``axi2_bready`` (output)", 1, "Metal2", 1439.90, 1440.10
-   "north", "``axi3_arid[3:0]`` (output)", 4, "Metal2", 1632.38, 1639.78
-   "north", "``axi3_araddr[31:0]`` (output)", 32, "Metal2", 1641.98, 1716.58
-   "north", "``axi3_arlen[7:0]`` (output)", 8, "Metal2", 1718.78, 1735.78
-   "north", "``axi3_arsize[2:0]`` (output)", 3, "Metal2", 1737.98, 1742.98
-   "north", "``axi3_arburst[1:0]`` (output)", 2, "Metal2", 1745.18, 1747.78
-   "north", "``axi3_arlock`` (output)", 1, "Metal2", 1749.98, 1750.18
-   "north", "``axi3_arcache[3:0]`` (output)", 4, "Metal2", 1752.38, 1759.78
-   "north", "``axi3_arprot[2:0]`` (output)", 3, "Metal2", 1761.98, 1766.98
-   "north", "``axi3_arqos[3:0]`` (output)", 4, "Metal2", 1769.18, 1776.58
-   "north", "``axi3_arvalid`` (output)", 1, "Metal2", 1778.78, 1778.98
-   "north", "``axi3_arready`` (input)", 1, "Metal2", 1781.18, 1781.38
-   "north", "``axi3_rid[3:0]`` (input)", 4, "Metal2", 1783.58, 1790.98
-   "north", "``axi3_rdata[63:0]`` (input)", 64, "Metal2", 1793.18, 1944.58
-   "north", "``axi3_rresp[1:0]`` (input)", 2, "Metal2", 1946.78, 1949.38
-   "north", "``axi3_rlast`` (input)", 1, "Metal2", 1951.58, 1951.78
-   "north", "``axi3_rvalid`` (input)", 1, "Metal2", 1953.98, 1954.18
-   "north", "``axi3_rready`` (output)", 1, "Metal2", 1956.38, 1956.58
-   "north", "``axi3_awid[3:0]`` (output)", 4, "Metal2", 1958.78, 1966.18
-   "north", "``axi3_awaddr[31:0]`` (output)", 32, "Metal2", 1968.38, 2042.98
-   "north", "``axi3_awlen[7:0]`` (output)", 8, "Metal2", 2045.18, 2062.18
-   "north", "``axi3_awsize[2:0]`` (output)", 3, "Metal2", 2064.38, 2069.38
-   "north", "``axi3_awburst[1:0]`` (output)", 2, "Metal2", 2071.58, 2074.18
-   "north", "``axi3_awlock`` (output)", 1, "Metal2", 2076.38, 2076.58
-   "north", "``axi3_awcache[3:0]`` (output)", 4, "Metal2", 2078.78, 2086.18
-   "north", "``axi3_awprot[2:0]`` (output)", 3, "Metal2", 2088.38, 2093.38
-   "north", "``axi3_awqos[3:0]`` (output)", 4, "Metal2", 2095.58, 2102.98
-   "north", "``axi3_awvalid`` (output)", 1, "Metal2", 2105.18, 2105.38
-   "north", "``axi3_awready`` (input)", 1, "Metal2", 2107.58, 2107.78
-   "north", "``axi3_wdata[63:0]`` (output)", 64, "Metal2", 2109.98, 2261.38
-   "north", "``axi3_wstrb[7:0]`` (output)", 8, "Metal2", 2263.58, 2280.58
-   "north", "``axi3_wlast`` (output)", 1, "Metal2", 2282.78, 2282.98
-   "north", "``axi3_wvalid`` (output)", 1, "Metal2", 2285.18, 2285.38
-   "north", "``axi3_wready`` (input)", 1, "Metal2", 2287.58, 2287.78
-   "north", "``axi3_bid[3:0]`` (input)", 4, "Metal2", 2289.98, 2297.38
-   "north", "``axi3_bresp[1:0]`` (input)", 2, "Metal2", 2299.58, 2302.18
-   "north", "``axi3_bvalid`` (input)", 1, "Metal2", 2304.38, 2304.58
-   "north", "``axi3_bready`` (output)", 1, "Metal2", 2306.78, 2306.98
-   "north", "``axi1_arid[3:0]`` (output)", 4, "Metal2", 2347.10, 2354.50
-   "north", "``axi1_araddr[31:0]`` (output)", 32, "Metal2", 2356.70, 2431.30
-   "north", "``axi1_arlen[7:0]`` (output)", 8, "Metal2", 2433.50, 2450.50
-   "north", "``axi1_arsize[2:0]`` (output)", 3, "Metal2", 2452.70, 2457.70
-   "north", "``axi1_arburst[1:0]`` (output)", 2, "Metal2", 2459.90, 2462.50
-   "north", "``axi1_arlock`` (output)", 1, "Metal2", 2464.70, 2464.90
-   "north", "``axi1_arcache[3:0]`` (output)", 4, "Metal2", 2467.10, 2474.50
-   "north", "``axi1_arprot[2:0]`` (output)", 3, "Metal2", 2476.70, 2481.70
-   "north", "``axi1_arqos[3:0]`` (output)", 4, "Metal2", 2483.90, 2491.30
-   "north", "``axi1_arvalid`` (output)", 1, "Metal2", 2493.50, 2493.70
-   "north", "``axi1_arready`` (input)", 1, "Metal2", 2495.90, 2496.10
-   "north", "``axi1_rid[3:0]`` (input)", 4, "Metal2", 2498.30, 2505.70
-   "north", "``axi1_rdata[63:0]`` (input)", 64, "Metal2", 2507.90, 2659.30
-   "north", "``axi1_rresp[1:0]`` (input)", 2, "Metal2", 2661.50, 2664.10
-   "north", "``axi1_rlast`` (input)", 1, "Metal2", 2666.30, 2666.50
-   "north", "``axi1_rvalid`` (input)", 1, "Metal2", 2668.70, 2668.90
-   "north", "``axi1_rready`` (output)", 1, "Metal2", 2671.10, 2671.30
-   "north", "``axi1_awid[3:0]`` (output)", 4, "Metal2", 2673.50, 2680.90
-   "north", "``axi1_awaddr[31:0]`` (output)", 32, "Metal2", 2683.10, 2757.70
-   "north", "``axi1_awlen[7:0]`` (output)", 8, "Metal2", 2759.90, 2776.90
-   "north", "``axi1_awsize[2:0]`` (output)", 3, "Metal2", 2779.10, 2784.10
-   "north", "``axi1_awburst[1:0]`` (output)", 2, "Metal2", 2786.30, 2788.90
-   "north", "``axi1_awlock`` (output)", 1, "Metal2", 2791.10, 2791.30
-   "north", "``axi1_awcache[3:0]`` (output)", 4, "Metal2", 2793.50, 2800.90
-   "north", "``axi1_awprot[2:0]`` (output)", 3, "Metal2", 2803.10, 2808.10
-   "north", "``axi1_awqos[3:0]`` (output)", 4, "Metal2", 2810.30, 2817.70
-   "north", "``axi1_awvalid`` (output)", 1, "Metal2", 2819.90, 2820.10
-   "north", "``axi1_awready`` (input)", 1, "Metal2", 2822.30, 2822.50
-   "north", "``axi1_wdata[63:0]`` (output)", 64, "Metal2", 2824.70, 2976.10
-   "north", "``axi1_wstrb[7:0]`` (output)", 8, "Metal2", 2978.30, 2995.30
-   "north", "``axi1_wlast`` (output)", 1, "Metal2", 2997.50, 2997.70
-   "north", "``axi1_wvalid`` (output)", 1, "Metal2", 2999.90, 3000.10
-   "north", "``axi1_wready`` (input)", 1, "Metal2", 3002.30, 3002.50
-   "north", "``axi1_bid[3:0]`` (input)", 4, "Metal2", 3004.70, 3012.10
-   "north", "``axi1_bresp[1:0]`` (input)", 2, "Metal2", 3014.30, 3016.90
-   "north", "``axi1_bvalid`` (input)", 1, "Metal2", 3019.10, 3019.30
-   "north", "``axi1_bready`` (output)", 1, "Metal2", 3021.50, 3021.70
+   "north", "``axi0_arid[3:0]`` (output)", 4, "Metal2", 20.06, 27.46
+   "north", "``axi0_araddr[31:0]`` (output)", 32, "Metal2", 29.66, 104.26
+   "north", "``axi0_arlen[7:0]`` (output)", 8, "Metal2", 106.46, 123.46
+   "north", "``axi0_arsize[2:0]`` (output)", 3, "Metal2", 125.66, 130.66
+   "north", "``axi0_arburst[1:0]`` (output)", 2, "Metal2", 132.86, 135.46
+   "north", "``axi0_arlock`` (output)", 1, "Metal2", 137.66, 137.86
+   "north", "``axi0_arcache[3:0]`` (output)", 4, "Metal2", 140.06, 147.46
+   "north", "``axi0_arprot[2:0]`` (output)", 3, "Metal2", 149.66, 154.66
+   "north", "``axi0_arqos[3:0]`` (output)", 4, "Metal2", 156.86, 164.26
+   "north", "``axi0_arvalid`` (output)", 1, "Metal2", 166.46, 166.66
+   "north", "``axi0_arready`` (input)", 1, "Metal2", 168.86, 169.06
+   "north", "``axi0_rid[3:0]`` (input)", 4, "Metal2", 171.26, 178.66
+   "north", "``axi0_rdata[63:0]`` (input)", 64, "Metal2", 180.86, 332.26
+   "north", "``axi0_rresp[1:0]`` (input)", 2, "Metal2", 334.46, 337.06
+   "north", "``axi0_rlast`` (input)", 1, "Metal2", 339.26, 339.46
+   "north", "``axi0_rvalid`` (input)", 1, "Metal2", 341.66, 341.86
+   "north", "``axi0_rready`` (output)", 1, "Metal2", 344.06, 344.26
+   "north", "``axi0_awid[3:0]`` (output)", 4, "Metal2", 346.46, 353.86
+   "north", "``axi0_awaddr[31:0]`` (output)", 32, "Metal2", 356.06, 430.66
+   "north", "``axi0_awlen[7:0]`` (output)", 8, "Metal2", 432.86, 449.86
+   "north", "``axi0_awsize[2:0]`` (output)", 3, "Metal2", 452.06, 457.06
+   "north", "``axi0_awburst[1:0]`` (output)", 2, "Metal2", 459.26, 461.86
+   "north", "``axi0_awlock`` (output)", 1, "Metal2", 464.06, 464.26
+   "north", "``axi0_awcache[3:0]`` (output)", 4, "Metal2", 466.46, 473.86
+   "north", "``axi0_awprot[2:0]`` (output)", 3, "Metal2", 476.06, 481.06
+   "north", "``axi0_awqos[3:0]`` (output)", 4, "Metal2", 483.26, 490.66
+   "north", "``axi0_awvalid`` (output)", 1, "Metal2", 492.86, 493.06
+   "north", "``axi0_awready`` (input)", 1, "Metal2", 495.26, 495.46
+   "north", "``axi0_wdata[63:0]`` (output)", 64, "Metal2", 497.66, 649.06
+   "north", "``axi0_wstrb[7:0]`` (output)", 8, "Metal2", 651.26, 668.26
+   "north", "``axi0_wlast`` (output)", 1, "Metal2", 670.46, 670.66
+   "north", "``axi0_wvalid`` (output)", 1, "Metal2", 672.86, 673.06
+   "north", "``axi0_wready`` (input)", 1, "Metal2", 675.26, 675.46
+   "north", "``axi0_bid[3:0]`` (input)", 4, "Metal2", 677.66, 685.06
+   "north", "``axi0_bresp[1:0]`` (input)", 2, "Metal2", 687.26, 689.86
+   "north", "``axi0_bvalid`` (input)", 1, "Metal2", 692.06, 692.26
+   "north", "``axi0_bready`` (output)", 1, "Metal2", 694.46, 694.66
+   "north", "``axi2_arid[3:0]`` (output)", 4, "Metal2", 735.26, 742.66
+   "north", "``axi2_araddr[31:0]`` (output)", 32, "Metal2", 744.86, 819.46
+   "north", "``axi2_arlen[7:0]`` (output)", 8, "Metal2", 821.66, 838.66
+   "north", "``axi2_arsize[2:0]`` (output)", 3, "Metal2", 840.86, 845.86
+   "north", "``axi2_arburst[1:0]`` (output)", 2, "Metal2", 848.06, 850.66
+   "north", "``axi2_arlock`` (output)", 1, "Metal2", 852.86, 853.06
+   "north", "``axi2_arcache[3:0]`` (output)", 4, "Metal2", 855.26, 862.66
+   "north", "``axi2_arprot[2:0]`` (output)", 3, "Metal2", 864.86, 869.86
+   "north", "``axi2_arqos[3:0]`` (output)", 4, "Metal2", 872.06, 879.46
+   "north", "``axi2_arvalid`` (output)", 1, "Metal2", 881.66, 881.86
+   "north", "``axi2_arready`` (input)", 1, "Metal2", 884.06, 884.26
+   "north", "``axi2_rid[3:0]`` (input)", 4, "Metal2", 886.46, 893.86
+   "north", "``axi2_rdata[63:0]`` (input)", 64, "Metal2", 896.06, 1047.46
+   "north", "``axi2_rresp[1:0]`` (input)", 2, "Metal2", 1049.66, 1052.26
+   "north", "``axi2_rlast`` (input)", 1, "Metal2", 1054.46, 1054.66
+   "north", "``axi2_rvalid`` (input)", 1, "Metal2", 1056.86, 1057.06
+   "north", "``axi2_rready`` (output)", 1, "Metal2", 1059.26, 1059.46
+   "north", "``axi2_awid[3:0]`` (output)", 4, "Metal2", 1061.66, 1069.06
+   "north", "``axi2_awaddr[31:0]`` (output)", 32, "Metal2", 1071.26, 1145.86
+   "north", "``axi2_awlen[7:0]`` (output)", 8, "Metal2", 1148.06, 1165.06
+   "north", "``axi2_awsize[2:0]`` (output)", 3, "Metal2", 1167.26, 1172.26
+   "north", "``axi2_awburst[1:0]`` (output)", 2, "Metal2", 1174.46, 1177.06
+   "north", "``axi2_awlock`` (output)", 1, "Metal2", 1179.26, 1179.46
+   "north", "``axi2_awcache[3:0]`` (output)", 4, "Metal2", 1181.66, 1189.06
+   "north", "``axi2_awprot[2:0]`` (output)", 3, "Metal2", 1191.26, 1196.26
+   "north", "``axi2_awqos[3:0]`` (output)", 4, "Metal2", 1198.46, 1205.86
+   "north", "``axi2_awvalid`` (output)", 1, "Metal2", 1208.06, 1208.26
+   "north", "``axi2_awready`` (input)", 1, "Metal2", 1210.46, 1210.66
+   "north", "``axi2_wdata[63:0]`` (output)", 64, "Metal2", 1212.86, 1364.26
+   "north", "``axi2_wstrb[7:0]`` (output)", 8, "Metal2", 1366.46, 1383.46
+   "north", "``axi2_wlast`` (output)", 1, "Metal2", 1385.66, 1385.86
+   "north", "``axi2_wvalid`` (output)", 1, "Metal2", 1388.06, 1388.26
+   "north", "``axi2_wready`` (input)", 1, "Metal2", 1390.46, 1390.66
+   "north", "``axi2_bid[3:0]`` (input)", 4, "Metal2", 1392.86, 1400.26
+   "north", "``axi2_bresp[1:0]`` (input)", 2, "Metal2", 1402.46, 1405.06
+   "north", "``axi2_bvalid`` (input)", 1, "Metal2", 1407.26, 1407.46
+   "north", "``axi2_bready`` (output)", 1, "Metal2", 1409.66, 1409.86
+   "north", "``axi3_arid[3:0]`` (output)", 4, "Metal2", 1633.82, 1641.22
+   "north", "``axi3_araddr[31:0]`` (output)", 32, "Metal2", 1643.42, 1718.02
+   "north", "``axi3_arlen[7:0]`` (output)", 8, "Metal2", 1720.22, 1737.22
+   "north", "``axi3_arsize[2:0]`` (output)", 3, "Metal2", 1739.42, 1744.42
+   "north", "``axi3_arburst[1:0]`` (output)", 2, "Metal2", 1746.62, 1749.22
+   "north", "``axi3_arlock`` (output)", 1, "Metal2", 1751.42, 1751.62
+   "north", "``axi3_arcache[3:0]`` (output)", 4, "Metal2", 1753.82, 1761.22
+   "north", "``axi3_arprot[2:0]`` (output)", 3, "Metal2", 1763.42, 1768.42
+   "north", "``axi3_arqos[3:0]`` (output)", 4, "Metal2", 1770.62, 1778.02
+   "north", "``axi3_arvalid`` (output)", 1, "Metal2", 1780.22, 1780.42
+   "north", "``axi3_arready`` (input)", 1, "Metal2", 1782.62, 1782.82
+   "north", "``axi3_rid[3:0]`` (input)", 4, "Metal2", 1785.02, 1792.42
+   "north", "``axi3_rdata[63:0]`` (input)", 64, "Metal2", 1794.62, 1946.02
+   "north", "``axi3_rresp[1:0]`` (input)", 2, "Metal2", 1948.22, 1950.82
+   "north", "``axi3_rlast`` (input)", 1, "Metal2", 1953.02, 1953.22
+   "north", "``axi3_rvalid`` (input)", 1, "Metal2", 1955.42, 1955.62
+   "north", "``axi3_rready`` (output)", 1, "Metal2", 1957.82, 1958.02
+   "north", "``axi3_awid[3:0]`` (output)", 4, "Metal2", 1960.22, 1967.62
+   "north", "``axi3_awaddr[31:0]`` (output)", 32, "Metal2", 1969.82, 2044.42
+   "north", "``axi3_awlen[7:0]`` (output)", 8, "Metal2", 2046.62, 2063.62
+   "north", "``axi3_awsize[2:0]`` (output)", 3, "Metal2", 2065.82, 2070.82
+   "north", "``axi3_awburst[1:0]`` (output)", 2, "Metal2", 2073.02, 2075.62
+   "north", "``axi3_awlock`` (output)", 1, "Metal2", 2077.82, 2078.02
+   "north", "``axi3_awcache[3:0]`` (output)", 4, "Metal2", 2080.22, 2087.62
+   "north", "``axi3_awprot[2:0]`` (output)", 3, "Metal2", 2089.82, 2094.82
+   "north", "``axi3_awqos[3:0]`` (output)", 4, "Metal2", 2097.02, 2104.42
+   "north", "``axi3_awvalid`` (output)", 1, "Metal2", 2106.62, 2106.82
+   "north", "``axi3_awready`` (input)", 1, "Metal2", 2109.02, 2109.22
+   "north", "``axi3_wdata[63:0]`` (output)", 64, "Metal2", 2111.42, 2262.82
+   "north", "``axi3_wstrb[7:0]`` (output)", 8, "Metal2", 2265.02, 2282.02
+   "north", "``axi3_wlast`` (output)", 1, "Metal2", 2284.22, 2284.42
+   "north", "``axi3_wvalid`` (output)", 1, "Metal2", 2286.62, 2286.82
+   "north", "``axi3_wready`` (input)", 1, "Metal2", 2289.02, 2289.22
+   "north", "``axi3_bid[3:0]`` (input)", 4, "Metal2", 2291.42, 2298.82
+   "north", "``axi3_bresp[1:0]`` (input)", 2, "Metal2", 2301.02, 2303.62
+   "north", "``axi3_bvalid`` (input)", 1, "Metal2", 2305.82, 2306.02
+   "north", "``axi3_bready`` (output)", 1, "Metal2", 2308.22, 2308.42
+   "north", "``axi1_arid[3:0]`` (output)", 4, "Metal2", 2348.54, 2355.94
+   "north", "``axi1_araddr[31:0]`` (output)", 32, "Metal2", 2358.14, 2432.74
+   "north", "``axi1_arlen[7:0]`` (output)", 8, "Metal2", 2434.94, 2451.94
+   "north", "``axi1_arsize[2:0]`` (output)", 3, "Metal2", 2454.14, 2459.14
+   "north", "``axi1_arburst[1:0]`` (output)", 2, "Metal2", 2461.34, 2463.94
+   "north", "``axi1_arlock`` (output)", 1, "Metal2", 2466.14, 2466.34
+   "north", "``axi1_arcache[3:0]`` (output)", 4, "Metal2", 2468.54, 2475.94
+   "north", "``axi1_arprot[2:0]`` (output)", 3, "Metal2", 2478.14, 2483.14
+   "north", "``axi1_arqos[3:0]`` (output)", 4, "Metal2", 2485.34, 2492.74
+   "north", "``axi1_arvalid`` (output)", 1, "Metal2", 2494.94, 2495.14
+   "north", "``axi1_arready`` (input)", 1, "Metal2", 2497.34, 2497.54
+   "north", "``axi1_rid[3:0]`` (input)", 4, "Metal2", 2499.74, 2507.14
+   "north", "``axi1_rdata[63:0]`` (input)", 64, "Metal2", 2509.34, 2660.74
+   "north", "``axi1_rresp[1:0]`` (input)", 2, "Metal2", 2662.94, 2665.54
+   "north", "``axi1_rlast`` (input)", 1, "Metal2", 2667.74, 2667.94
+   "north", "``axi1_rvalid`` (input)", 1, "Metal2", 2670.14, 2670.34
+   "north", "``axi1_rready`` (output)", 1, "Metal2", 2672.54, 2672.74
+   "north", "``axi1_awid[3:0]`` (output)", 4, "Metal2", 2674.94, 2682.34
+   "north", "``axi1_awaddr[31:0]`` (output)", 32, "Metal2", 2684.54, 2759.14
+   "north", "``axi1_awlen[7:0]`` (output)", 8, "Metal2", 2761.34, 2778.34
+   "north", "``axi1_awsize[2:0]`` (output)", 3, "Metal2", 2780.54, 2785.54
+   "north", "``axi1_awburst[1:0]`` (output)", 2, "Metal2", 2787.74, 2790.34
+   "north", "``axi1_awlock`` (output)", 1, "Metal2", 2792.54, 2792.74
+   "north", "``axi1_awcache[3:0]`` (output)", 4, "Metal2", 2794.94, 2802.34
+   "north", "``axi1_awprot[2:0]`` (output)", 3, "Metal2", 2804.54, 2809.54
+   "north", "``axi1_awqos[3:0]`` (output)", 4, "Metal2", 2811.74, 2819.14
+   "north", "``axi1_awvalid`` (output)", 1, "Metal2", 2821.34, 2821.54
+   "north", "``axi1_awready`` (input)", 1, "Metal2", 2823.74, 2823.94
+   "north", "``axi1_wdata[63:0]`` (output)", 64, "Metal2", 2826.14, 2977.54
+   "north", "``axi1_wstrb[7:0]`` (output)", 8, "Metal2", 2979.74, 2996.74
+   "north", "``axi1_wlast`` (output)", 1, "Metal2", 2998.94, 2999.14
+   "north", "``axi1_wvalid`` (output)", 1, "Metal2", 3001.34, 3001.54
+   "north", "``axi1_wready`` (input)", 1, "Metal2", 3003.74, 3003.94
+   "north", "``axi1_bid[3:0]`` (input)", 4, "Metal2", 3006.14, 3013.54
+   "north", "``axi1_bresp[1:0]`` (input)", 2, "Metal2", 3015.74, 3018.34
+   "north", "``axi1_bvalid`` (input)", 1, "Metal2", 3020.54, 3020.74
+   "north", "``axi1_bready`` (output)", 1, "Metal2", 3022.94, 3023.14
    "south", "``clk_core`` (input)", 1, "Metal2", 20.06, 20.26
    "south", "``rst_core_n`` (input)", 1, "Metal2", 30.14, 30.34
-   "south", "``scan_en`` (input)", 1, "Metal2", 1469.66, 1469.86
-   "south", "``test_mode`` (input)", 1, "Metal2", 1472.06, 1472.26
-   "south", "``scan_in[21:0]`` (input)", 22, "Metal2", 1474.46, 1525.06
-   "south", "``scan_out[21:0]`` (output)", 22, "Metal2", 1527.26, 1577.86
-   "west", "``rc_slice_index[7:0]`` (output)", 8, "Metal3", 1796.66, 1808.62
-   "west", "``rc_engine[1:0]`` (output)", 2, "Metal3", 1810.10, 1811.98
-   "west", "``rc_valid`` (output)", 1, "Metal3", 1813.46, 1813.66
-   "west", "``rst_fab_n`` (input)", 1, "Metal3", 1815.14, 1815.34
-   "west", "``clk_fab`` (input)", 1, "Metal3", 1816.82, 1817.02
-   "west", "``irq`` (output)", 1, "Metal3", 1818.50, 1818.70
-   "west", "``ahb_hresp`` (output)", 1, "Metal3", 1820.18, 1820.38
-   "west", "``ahb_hreadyout`` (output)", 1, "Metal3", 1821.86, 1822.06
-   "west", "``ahb_hrdata[31:0]`` (output)", 32, "Metal3", 1823.54, 1875.82
-   "west", "``ahb_hready`` (input)", 1, "Metal3", 1877.30, 1877.50
-   "west", "``ahb_hwdata[31:0]`` (input)", 32, "Metal3", 1878.98, 1931.26
-   "west", "``ahb_haddr[31:0]`` (input)", 32, "Metal3", 1932.74, 1985.02
-   "west", "``ahb_hprot[3:0]`` (input)", 4, "Metal3", 1986.50, 1991.74
-   "west", "``ahb_hburst[2:0]`` (input)", 3, "Metal3", 1993.22, 1996.78
-   "west", "``ahb_hsize[2:0]`` (input)", 3, "Metal3", 1998.26, 2001.82
-   "west", "``ahb_hwrite`` (input)", 1, "Metal3", 2003.30, 2003.50
-   "west", "``ahb_htrans[1:0]`` (input)", 2, "Metal3", 2004.98, 2006.86
-   "west", "``ahb_hsel`` (input)", 1, "Metal3", 2008.34, 2008.54
+   "south", "``scan_en`` (input)", 1, "Metal2", 1470.62, 1470.82
+   "south", "``test_mode`` (input)", 1, "Metal2", 1473.02, 1473.22
+   "south", "``scan_in[21:0]`` (input)", 22, "Metal2", 1475.42, 1526.02
+   "south", "``scan_out[21:0]`` (output)", 22, "Metal2", 1528.22, 1578.82
+   "west", "``rc_slice_index[7:0]`` (output)", 8, "Metal3", 1804.22, 1816.18
+   "west", "``rc_engine[1:0]`` (output)", 2, "Metal3", 1817.66, 1819.54
+   "west", "``rc_valid`` (output)", 1, "Metal3", 1821.02, 1821.22
+   "west", "``rst_fab_n`` (input)", 1, "Metal3", 1822.70, 1822.90
+   "west", "``clk_fab`` (input)", 1, "Metal3", 1824.38, 1824.58
+   "west", "``irq`` (output)", 1, "Metal3", 1826.06, 1826.26
+   "west", "``ahb_hresp`` (output)", 1, "Metal3", 1827.74, 1827.94
+   "west", "``ahb_hreadyout`` (output)", 1, "Metal3", 1829.42, 1829.62
+   "west", "``ahb_hrdata[31:0]`` (output)", 32, "Metal3", 1831.10, 1883.38
+   "west", "``ahb_hready`` (input)", 1, "Metal3", 1884.86, 1885.06
+   "west", "``ahb_hwdata[31:0]`` (input)", 32, "Metal3", 1886.54, 1938.82
+   "west", "``ahb_haddr[31:0]`` (input)", 32, "Metal3", 1940.30, 1992.58
+   "west", "``ahb_hprot[3:0]`` (input)", 4, "Metal3", 1994.06, 1999.30
+   "west", "``ahb_hburst[2:0]`` (input)", 3, "Metal3", 2000.78, 2004.34
+   "west", "``ahb_hsize[2:0]`` (input)", 3, "Metal3", 2005.82, 2009.38
+   "west", "``ahb_hwrite`` (input)", 1, "Metal3", 2010.86, 2011.06
+   "west", "``ahb_htrans[1:0]`` (input)", 2, "Metal3", 2012.54, 2014.42
+   "west", "``ahb_hsel`` (input)", 1, "Metal3", 2015.90, 2016.10
 
 Supply pins: VDD on TopMetal2 (50 horizontal straps, 5 um wide), VSS on TopMetal2 (51 horizontal straps, 5 um wide).
 

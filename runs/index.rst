@@ -591,6 +591,16 @@ apply at that stage. Each run that decided something has a record of its own.
      - 0 (sign-off, with LVS)
      - \-
      - `top_detail_route`_
+   * - whole run on 13527a1 (release 1.1)
+     - 13527a1, engine rebuilt in the same run; record and pending at 0daaf29
+     - make signoff from an empty build, unbroken: engine SIGNOFF PASS, top every check but record; own checks all pass. Release bars on that build at 0daaf29: SIGNOFF PASS at both levels
+     - +0.307
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 606,639 (cells)
+     - `release`_
    * - flat timing and clock skew, top run 14
      - 0213ad5
      - routed top, both levels flat

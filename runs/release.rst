@@ -1,6 +1,6 @@
-===========
-Release 1.0
-===========
+========
+Releases
+========
 
 Release 1.0 is ``make signoff`` on a clean clone of 0a4fb21 with an empty build, on this machine's 15 cores (4
 threads for the engine, 8 for the top). It ran unbroken from 17:35 to 20:10, 2 h 35 min, and its closing list
@@ -198,3 +198,146 @@ Not run on this build: ``signoff run --release``, the kit's strict antenna and d
 
 The hand-off manifest of this build still names its run "release 1.0", which is a fixed setting of the
 hand-off makefile, next to the commit 9c2d80c that it records.
+
+Release 1.1
+===========
+
+Release 1.1 carries the west-end RTL (bb3e971's, again at d12162f) and the top's flow with its converging
+global placement, the global route on exact capacity, and the route repair and ECO fixes of 78482be to
+13527a1. ``make signoff`` ran on a clean clone of 13527a1 with an empty build on a new machine (nothing in
+``/var/cache`` from earlier builds), 4 threads for the engine and 8 for the top. It ran unbroken from 01:45 to
+04:07, 2 h 22 min::
+
+    PASS engine_flow           585 s
+    PASS sky130_synth           84 s
+    PASS xprop                   5 s
+    PASS compare_kits         1053 s
+    PASS top_flow             4207 s
+    PASS signoff_engine        851 s
+    PASS engine_floorplan        2 s
+    PASS signoff_sky130        563 s
+    PASS sky130_check            4 s
+    FAIL signoff_top          3282 s (exit 1, build/signoff/all/signoff_top.log)
+    PASS top_floorplan           2 s
+    PASS top_floorplan_bad       1 s
+    PASS flat_timing            44 s
+    PASS clock_skew             28 s
+    PASS scan_shift             90 s
+    PASS own_bad                77 s
+    15 of 16 parts passed
+
+::
+
+    SIGNOFF PASS cabac_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL margam_cabac (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
+
+The top's only failing check was ``record``, whose figures were still release 1.0's. The west-end RTL moves
+five of them by more than 2%, as top run 53 had shown::
+
+    fail bench_cycles: 49840, recorded as 48354 (within 967)
+    fail excepted_endpoints: 4352, recorded as 6376 (within 0.02)
+    fail synth_cells: 19664, recorded as 18917 (within 378)
+    fail timed_endpoints: 27814, recorded as 27005 (within 540)
+    fail wire_length_um: 2.6353e+06, recorded as 2.7841e+06 (within 5.57e+04)
+
+Those five checks ran again on the same build with ``--only bench,size,routing,constrained,exceptions
+--record`` (all passed, 9 figures written), and the renewed ``runs/signoff.csv`` was committed (0daaf29)
+together with the emptied pending list (8789bc5). Neither commit touches the RTL, the flow or the
+configuration, so the build is that of the release commit. The release bars then ran on that build at 0daaf29,
+each level with its own ``--out``:
+
+::
+
+    SIGNOFF PASS cabac_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS margam_cabac: 31 passed; not applicable: frozen, rebuilt, faults
+
+Every figure equals the whole run's, and ``record`` passed 18 of 18 items at both levels. At the release bars
+the DRC of each level left out the kit's extra rules, as the tool does for a release of over 10,000 cells
+(``note: the kit's extra rules were not run``), so the top's DRC took 959 s against 3,278 s in the whole run,
+where the full deck passed. Release 1.1 is 0daaf29.
+
+Every own check passed in the whole run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result (whole run on 13527a1)
+   * - floorplan
+     - 37 of 37 items: utilization 51.67%, farthest west-edge register 548 um from its pin (bound 900),
+       channels 29.82 um
+   * - flat timing, both levels
+     - setup +0.169 ns (func, slow), hold +0.019 ns (func, fast), every mode and corner passes
+   * - clk_core insertion and skew
+     - 4.445 ns and 0.685 ns over 12,247 registers and SRAM clock pins
+   * - scan shift
+     - all 22 chains, 12,727 flops (longest 952)
+   * - kit comparison
+     - 12 runs, identical streams and per-slice cycles
+   * - four-state run
+     - passes
+   * - sky130 reference at 85 MHz
+     - +4.475 ns clk_core, +2.040 ns clk_fab, all mapped
+   * - each own check on its bad input
+     - fails as it must
+
+The top's flow, stage by stage, against what the earlier tops did:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Before (release 1.0, or the clean build of cdc5287)
+     - Whole run on 13527a1
+   * - global placement
+     - diverged (``GPL-0324``, HPWL up 30.7%) and fell back to a snapshot at overflow 0.14 to 0.18
+     - reaches the 0.10 target at iteration 655 (overflow 0.0999, HPWL 1.794e6 um), no snapshot
+   * - detailed placement, largest and mean move
+     - 149.7 um and 5.6 um
+     - 66.1 um and 3.7 um
+   * - global route
+     - zero overflow on wrapped capacity (65,534 tracks over the macros)
+     - zero overflow on the exact capacity, in every region of the congestion report
+   * - route ECO, first pass
+     - run 24: 29 drivers sized, 6 macro outputs and 5 drivers buffered, 19 of 20 setup sizes kept, 4
+       registers moved, 188 hold pins
+     - 38 drivers sized, 11 drivers buffered, 9 of 11 setup sizes kept (13 endpoints below 0.3 ns), no
+       register moved, 145 hold pins, 428 nets routed again
+   * - route ECO, second pass
+     - run 24: 3 of 3 setup sizes kept, 43 hold pins, 720 nets routed again
+     - 2 drivers sized, 1 buffered, no setup endpoint below 0.3 ns, 4 hold pins, 18 nets routed again
+   * - final session
+     - run 24: setup +0.30 ns, hold +0.06 ns
+     - setup +0.31 ns, hold +0.06 ns
+
+The ECO figures are those of the rebuild of the whole run on 9d769c3 at b10f235 (runs/top_detail_route.rst),
+so the flow gives the same database on another machine at the same thread count. The global route's 844
+``GRT-0114`` warnings are the Metal2 and Metal4 adjustments outside the macros, which leave no gcell wrapped
+(runs/top_route.rst); the engine's global route prints none.
+
+.. image:: images/top_release11.png
+   :width: 600
+   :alt: margam_cabac, release 1.1
+
+The top of release 1.1 after the final stage (TopMetal2 hidden): the band along the north edge over the staging
+SRAMs, the four engines 2x2 and the spine between them.
+
+.. image:: images/top_release11_place.png
+   :width: 600
+   :alt: placement density of release 1.1's top after detailed placement
+
+Placement density after detailed placement (macros read as full). The west end is the dense strip at the band's
+west end, beside its pins, and the spine's southern half is nearly empty.
+
+.. image:: images/top_release11_grt.png
+   :width: 600
+   :alt: routing congestion map of release 1.1's top after global routing
+
+The router's congestion map of the global-route stage's database, routed globally again with the flow's layer
+settings in a session of its own, without the stage's timing weights (blockages count as usage, so the macros
+read as full). The band carries the most, next to the AXI pins, and the staging gap and the (m,n) table's side
+channels pass the links down the spine.
+
+Not run on this build: the kit's strict antenna and density decks (probed on release 1.0's streams only) and
+the flow's own ``make lvs``. The top's clock slew at the typical corner is 149.05 ps against 150 ps
+(``u_channel2/slice_index[5]``), so it passes with under 1 ps in hand.

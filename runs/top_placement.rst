@@ -742,3 +742,7 @@ run 52's repaired placement the largest move fell to 66.1 um and the mean to 3.7
      - 4.3 um, 106.0 um
      - 4.7 um, 999.2 um
      - 3.7 um, 66.1 um
+
+The whole run on 13527a1 (release 1.1, runs/release.rst) gave the same detailed placement from an empty build
+(3.7 um mean, 66.1 um largest), its global placement reached overflow 0.0999 at iteration 655 with no
+snapshot, and its floorplan check passed all 37 items with the west-edge registers within 548 um of their pins.

@@ -8,70 +8,61 @@ through four AXI4 masters and takes descriptors over AHB-Lite. This repository p
 SG13G2 at 118 MHz, as a hardened engine partition (`cabac_engine`) placed four times around the top's spine
 (`margam_cabac`), with 17 SRAMs. The sky130 kit stays as a synthesized reference (`margam_cabac_sky130`).
 
-<img src="runs/images/top_run24.png" width="400" alt="margam_cabac, top run 24">
+<img src="runs/images/top_release11.png" width="400" alt="margam_cabac, release 1.1">
 
-The top of release 1.0 and of the whole run on 9c2d80c (TopMetal2 hidden), the same picture as top run 24's: the band with the four
-AXI masters and the staging SRAMs along the north edge, the four engines 2x2, and the spine between them with
-the (m,n) table at mid-height.
+The top of release 1.1 (TopMetal2 hidden): the band with the four AXI masters and the staging SRAMs along the
+north edge, the four engines 2x2, and the spine between them with the (m,n) table at mid-height. The west end,
+which holds all of clk_fab, sits at the band's west end beside its pins.
 
-**Status: not signed off.** The last whole run is `make signoff` from an empty build on a clean clone of
-9c2d80c (runs/release.rst, "Whole run on 9c2d80c"), the RTL of release 1.0. It printed SIGNOFF PASS for
-`cabac_engine` (30 checks) and for `margam_cabac` (31 checks, DRC and LVS with no waiver), the sky130 reference
-level passed its function and size checks, and the project's own checks passed except the floorplan check's
-west-edge bound. The physical figures below come from that run.
-
-Since then the west end has become one unit that holds all of clk_fab and both halves of each mailbox, joined
-to the spine by two clk_core word links (doc/specification.rst, West end, reviewed in doc/design_review.rst).
-Its RTL is bb3e971's again at d12162f, which reverts the slice-index copy of 230252c (runs/rtl_freeze.rst), and
-its bench (b3f8430) passes all twelve bench runs. The top's global placement converges, the global route runs
-on the exact capacity, and the flow holds the rate-control output registers and the completion FIFO in a box
-150 um in from the west edge. Top run 53 (runs/top_detail_route.rst) is the first top of the west-end RTL
-routed to GDS: no global-route overflow, every floorplan item passed (west-edge bound 548 um against 900),
-and its sign-off passes every check but `record` (setup +0.350 ns, hold +0.060 ns, DRC and LVS clean; run in
-two parts on the same layout, runs/top_detail_route.rst). The project's flat timing misses hold
-by 10 ps at two engine inputs; clock skew (0.754 ns) and scan shift pass. It was built by running the flow's
-stages on a copy of top run 52's clock-tree database while its fixes were made, not by `make signoff` from an
-empty build, and its figures are not in the table below. The whole run on 9d769c3 (moved to
-8a62dc9 before its top's ECO) stopped in the top's route repair (`GRT-0703` on taking out hold buffers), so
-no whole run of the west-end RTL exists and release 1.1 is not made. Release 1.0 stays the signed-off state
-of the block, apart from the west-edge bound.
+**Status: signed off (release 1.1).** `make signoff` from an empty build on a clean clone of 13527a1 (the
+whole run on 13527a1, runs/release.rst) rebuilt every level and ran the project's own checks, all of which
+passed: floorplan, flat timing, clock skew, scan shift, four-state run, kit comparison, sky130 timing and each
+check on its bad input. Its sign-off printed SIGNOFF PASS for `cabac_engine` (30 checks) and passed every check
+of `margam_cabac` but `record`, whose figures were still release 1.0's. The five figures that the west-end RTL
+moves were recorded again from that build, and the release bars (`signoff run --release`) then gave SIGNOFF
+PASS on the same build at both levels: `cabac_engine` with 30 checks and `margam_cabac` with 31, DRC and LVS
+with no waiver. The sky130 reference level passed its function and size checks. `signoff/pending` is empty.
+The figures below and in runs/release.rst come from that build, at commit 0daaf29 (release 1.1).
 
 ## Targets and results
 
-| Target | Limit | Result | Run, commit |
-|---|---|---|---|
-| clk_core setup, engine, slow corner | 8.47 ns, slack >= 0 | +0.068 ns (sign-off) | whole run, 9c2d80c |
-| hold, engine, fast corner | slack >= 0 | +0.054 ns (sign-off) | whole run, 9c2d80c |
-| clk_core setup, top, slow corner | slack >= 0 | +0.297 ns (sign-off) | whole run, 9c2d80c |
-| hold, top, fast corner | slack >= 0 | +0.060 ns (sign-off) | whole run, 9c2d80c |
-| flat timing, both levels, every mode and corner | slack >= 0 | setup +0.195 ns (slow), hold +0.014 ns (fast) | whole run, 9c2d80c |
-| clk_core insertion, through the hierarchy | 5.1 ns | 4.299 ns (flat check) | whole run, 9c2d80c |
-| clk_core skew, all sinks of both levels | 0.8 ns | 0.747 ns (flat check, 12,107 registers and SRAM clock pins) | whole run, 9c2d80c |
-| engine clock skew | within the 0.8 ns | 0.310 ns (sign-off) | whole run, 9c2d80c |
-| clock slew, typical corner | 150 ps | engine 82.1 ps, top 124.4 ps (sign-off) | whole run, 9c2d80c |
-| utilization, engine at freeze | 53% | 52.79% placed | whole run, 9c2d80c |
-| utilization, top at freeze | 52% | 51.77% placed | whole run, 9c2d80c |
-| die area goals | engine 1.025 mm2, top 6.22 mm2 | engine 1.020 mm2, top 6.192 mm2 (sign-off goals pass) | whole run, 9c2d80c |
-| plain channels | 30 um | 29.82 um | whole run, 9c2d80c |
-| static IR drop, engine share | 1.5% | 0.115% VDD, 0.068% VSS (sign-off) | whole run, 9c2d80c |
-| static IR drop, top share | 1.5% | 0.151% VDD, 0.164% VSS (sign-off) | whole run, 9c2d80c |
-| DRC and LVS, engine | clean | clean | whole run, 9c2d80c |
-| DRC and LVS, top | clean | clean (density not checked by sign-off) | whole run, 9c2d80c |
-| electrical limits, top | none over | none over at any corner (worst capacitance 53.7 fF against 64 at a staging SRAM output, worst slew 2.219 ns against 2.507) | whole run, 9c2d80c |
-| power, engine, workload | | 12.18 mW | whole run, 9c2d80c |
-| power, top, workload | | 71.02 mW (sign-off: 49.28 mW in the engines and SRAMs, 10.78 mW in the top's clock network, 0.009 mW leakage) | whole run, 9c2d80c |
-| throughput, all four engines coding | 472 Mbin/s | 472.26 Mbin/s | CI function check on d12162f's RTL at 0ff08ce (230252c, bb3e971 and 9c2d80c: the same) |
-| throughput, whole workload | 300 Mbin/s | 434.52 Mbin/s | CI function check on d12162f's RTL at 0ff08ce (230252c, bb3e971 and 9c2d80c: the same) |
-| cells, engine (estimate 16,000) | at most 48,000 synthesized | 9,391 with FWD_DEPTH 16 | whole run, 9c2d80c |
-| cells, top (estimate 12,000) | at most 36,000 synthesized | 18,917 | whole run, 9c2d80c |
-| scan chains, top | about 1,000 flops | 921 to 924 flops (5 clk_core chains), 506 (clk_fab), shift simulation passes | whole run, 9c2d80c |
-| bench on both kits' memory models | identical streams and cycles | identical, 12 runs | whole run on 9d769c3, d12162f's RTL (9c2d80c: the same) |
-| sky130 reference at 85 MHz, ss 1.60 V 100 C | slack >= 0, all mapped | +4.475 ns clk_core, +2.040 ns clk_fab, all mapped | whole run on 9d769c3, d12162f's RTL (9c2d80c: +4.510, +2.446) |
-| coverage, engine | 90% lines and branches | 99.4%, 98.8% | whole run, 9c2d80c |
-| coverage, top | 90% lines and branches | 99.6%, 99.0% | CI function check on d12162f's RTL at 0ff08ce (230252c, bb3e971 and 9c2d80c: the same) |
-| mutants, engine | 85% of 30, 70% of 20 in control | 96.7%, 90% | whole run, 9c2d80c |
-| mutants, top | 85% of 30, 70% of 20 in control | 93.3%, 90% | CI function check on d12162f's RTL at 0ff08ce (230252c and bb3e971: the same; 9c2d80c: 90%, 90%) |
-| mutants, sky130 reference | 85% of 30, 70% of 20 in control | 90%, 90% | whole run on 9d769c3, d12162f's RTL (9c2d80c: 86.7%, 90%) |
+Every figure comes from the whole run on 13527a1 (release 1.1, runs/release.rst) unless the row says otherwise.
+
+| Target | Limit | Result |
+|---|---|---|
+| clk_core setup, engine, slow corner | 8.47 ns, slack >= 0 | +0.068 ns (sign-off) |
+| hold, engine, fast corner | slack >= 0 | +0.054 ns (sign-off) |
+| clk_core setup, top, slow corner | slack >= 0 | +0.307 ns (sign-off) |
+| hold, top, fast corner | slack >= 0 | +0.060 ns (sign-off) |
+| flat timing, both levels, every mode and corner | slack >= 0 | setup +0.169 ns (slow), hold +0.019 ns (fast) |
+| clk_core insertion, through the hierarchy | 5.1 ns | 4.445 ns (flat check) |
+| clk_core skew, all sinks of both levels | 0.8 ns | 0.685 ns (flat check, 12,247 registers and SRAM clock pins) |
+| engine clock skew | within the 0.8 ns | 0.310 ns (sign-off) |
+| clock slew, typical corner | 150 ps | engine 82.1 ps, top 149.1 ps (sign-off) |
+| utilization, engine at freeze | 53% | 52.79% placed |
+| utilization, top at freeze | 52% | 51.67% placed |
+| die area goals | engine 1.025 mm2, top 6.22 mm2 | engine 1.020 mm2, top 6.218 mm2 (sign-off goals pass) |
+| plain channels | 30 um | 29.82 um |
+| registers behind west-edge ports (floorplan) | within 900 um of the pin | 548 um at most, 92 ports |
+| static IR drop, engine share | 1.5% | 0.114% VDD, 0.068% VSS (sign-off) |
+| static IR drop, top share | 1.5% | 0.232% VDD, 0.187% VSS (sign-off) |
+| DRC and LVS, engine | clean | clean |
+| DRC and LVS, top | clean | clean (density not checked by sign-off) |
+| electrical limits, top | none over | none over at any corner (worst capacitance 268.5 fF against 300, worst slew 2.181 ns against 2.507) |
+| power, engine, workload | | 11.99 mW |
+| power, top, workload | | 71.47 mW (sign-off: 48.50 mW in the engines and SRAMs, 11.37 mW in the top's clock network, 0.009 mW leakage) |
+| throughput, all four engines coding | 472 Mbin/s | 472.26 Mbin/s (sign-off bench) |
+| throughput, whole workload | 300 Mbin/s | 434.52 Mbin/s (sign-off bench) |
+| cells, engine (estimate 16,000) | at most 48,000 synthesized | 9,391 with FWD_DEPTH 16 |
+| cells, top (estimate 12,000) | at most 36,000 synthesized | 19,664 |
+| scan chains, top | about 1,000 flops | 949 to 952 flops (5 clk_core chains), 509 (clk_fab), shift simulation passes on all 22 chains |
+| bench on both kits' memory models | identical streams and cycles | identical, 12 runs |
+| sky130 reference at 85 MHz, ss 1.60 V 100 C | slack >= 0, all mapped | +4.475 ns clk_core, +2.040 ns clk_fab, all mapped |
+| coverage, engine | 90% lines and branches | 99.4%, 98.8% |
+| coverage, top | 90% lines and branches | 99.6%, 99.0% |
+| mutants, engine | 85% of 30, 70% of 20 in control | 96.7%, 90% |
+| mutants, top | 85% of 30, 70% of 20 in control | 93.3%, 90% |
+| mutants, sky130 reference | 85% of 30, 70% of 20 in control | 90%, 90% |
 
 ## What is closed and what is open
 
@@ -80,55 +71,79 @@ both levels with all 17 SRAMs at size, the self-checking bench (all twelve runs 
 both levels from synthesis to GDS and views with their sign-off, the sky130 reference synthesis and its timing
 check, the hand-off scripts (`make handoff`: GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per
 mode and a manifest), the integration notes, and the project's own checks (four-state run, kit comparison, flat
-timing, clock skew, scan shift, floorplan targets), each seen to fail once on a bad input.
+timing, clock skew, scan shift, floorplan targets), each seen to fail once on a bad input. `signoff/pending` is
+empty.
 
-The top's misses of the release rehearsal (run 23: setup -0.282 ns and five slew pins at sign-off, 0.839 ns of
-skew over both levels) are closed by the scripted ECO stage on the routed database
-(`flow/margam_cabac/route_eco.tcl`), which runs twice, the second time on the first one's extraction. It sizes
-drivers near a limit and the cells of paths below 0.3 ns of setup, buffers drivers with no larger cell, moves the
-registers of a clock leaf spread over more than 400 um to its buffer, and keeps 60 ps of hold at every endpoint at the fast
-corner (runs/top_detail_route.rst, runs 23 and 24).
+Since release 1.0 these have been closed in the design and the flow:
 
-After the release the bench's fab_reset sweeps hold rst_fab_n for three clk_fab cycles, the interface's minimum,
-in place of two, and the sky130 constraints name all 22 scan chains. The specification now allows clk_core from
-50 MHz, below clk_fab, and the `pictures` run uses 50 MHz. There a record receiver whose acknowledge is a
-one-cycle pulse hangs the run, so the sky130 reference's mutant draw reaches 86.7% against its 85% bar and the
-top's reaches 90% (runs/mutants.rst, A core clock below the fabric clock).
+- The west end is one unit that holds all of clk_fab and both halves of each mailbox, joined to the spine by
+  two clk_core word links (doc/specification.rst, West end; reviewed in doc/design_review.rst, rows 11 to 16
+  and the findings after them). Its registers lie within 548 um of their west-edge pins, against 2,072 um in
+  release 1.0 (runs/top_placement.rst).
+- The top's global placement reaches its overflow target without falling back to a snapshot, and detailed
+  placement's largest move is 66 um (runs/top_placement.rst).
+- The global route runs on the exact capacity, with no region wrapped, and ends with no overflow
+  (runs/top_route.rst).
+- Route repair takes out hold buffers before its incremental global route, the open-net stage and the route
+  ECO hold the nets that they do not change, and the ECO's second pass touches 18 nets against release 1.0's
+  720 (runs/top_detail_route.rst).
 
-Open, with its figure in `signoff/pending`:
+Open:
 
-- `make signoff`'s top flow stops in route repair on this commit's flow: the stage takes out hold buffers that
-  cost setup on paths from input ports inside the global router's incremental pass, and on the whole run's
-  database (9d769c3, 36 such buffers on `axi0_rvalid` and `axi2_rvalid` paths) the router failed to merge the
-  routes of a removed buffer's two nets (`GRT-0703`, "No segment was found in the routing that connects to the
-  pin position"). Taken out one at a time, the fourth and 17 more of the 36 failed alike; top run 53 took out 3
-  and passed. The stage now takes them out before the pass, routes globally again and routes the merged nets
-  again (b10f235), which passed route repair on a copy of that run's database; that run's own build then went on to GDS and
-  hand-off views by `make flow-top-route`, outside `make signoff` and without sign-off, but no whole run has used it.
-  So no whole run of the west-end RTL exists, its top's sign-off, flat timing, clock skew, scan shift and
-  hand-off views are not made by `make signoff`, and release 1.1 is not made.
-- Flat timing on top run 53 misses hold at the fast corner by 10 ps at `u_engine3/start_first_mb[0]` (and 0.4 ps
-  at `[2]`), from channel 3's start registers on its gated slice clock. The top's own view of the engine reads
-  +0.037 ns there, under the route ECO's 65 ps margin at engine inputs, but the ECO did not list the pin; its
-  session loads both corners, and why it read the pin above the margin was not traced.
-- The top's `record` figures in `runs/signoff.csv` are still release 1.0's; top run 53 moves six of them
-  (synthesized cells, endpoints, exceptions, wire length, bench cycles), and they are renewed only from a
-  whole run.
-- The west-edge bound (900 um) failed in the last whole run (2,072 um, release 1.0's RTL). On the west-end RTL
-  with the box it passes on top run 53 (548 um) and on the whole run on 9d769c3 at detailed placement, but no
-  whole run has reached the end with it.
-
-Not closed and not pending:
-
-- Top runs 25 to 34 (runs/top_placement.rst, runs/top_route.rst) closed two faults that every top run up to
-  release 1.0 had: global placement diverged and fell back to a snapshot, and the global route ran on region
-  adjustments that wrapped to 65,534 tracks over the engines and SRAMs. Cells that a repair leaves where no row
-  is now move to the nearest wide row before each legalization of the top's stages (78482be, 0ff08ce), which
-  took detailed placement's largest move from 999 um to 66 um (mean 3.7 um) on top run 52's database. The
-  shared repair stages (after the clock tree, hold and route repair) do not run that step.
 - The block has no fill, and no layer but GatPoly and TopMetal2 reaches the kit's minimum density (Metal2 at
-  15.8% against 35% in the top's stream of release 1.0). Sign-off does not check density. The chip's fill must
-  cover the block (doc/integration.rst, Fill).
+  15.8% against 35% in the top's stream of release 1.0; release 1.1's stream was not run through the density
+  deck). Sign-off does not check density. The chip's fill must cover the block (doc/integration.rst, Fill).
+- The shared repair stages (after the clock tree, hold and route repair) do not move cells that a repair left
+  off the rows before they legalize; only the top's own stages do.
+- The top's clock slew at the typical corner passes with 0.95 ps in hand (149.05 ps against 150 ps at
+  `u_channel2/slice_index[5]`).
+
+## Release 1.1
+
+Release 1.1 is commit 0daaf29. Its build is the whole run on 13527a1 (`make signoff` from an empty
+build on a clean clone), whose RTL, flow and configuration the release commit shares. The two commits between them renew the
+top's record figures and empty the pending list, and change no input of the build. The release bars
+(`signoff run --release`) passed on that build at both levels (runs/release.rst, Release 1.1). It contains the
+same parts as release 1.0, and `make views` or `make signoff` writes the same hand-off views to
+`build/handoff`. The manifest names the run that built the views when `HANDOFF_ENGINE_RUN` and
+`HANDOFF_TOP_RUN` are given, and otherwise the build's own commit. To rebuild release 1.1, check out 0daaf29
+in a clean clone and run `make signoff` with an empty `build/`; the whole run took 2 h 22 min on 15 cores.
+
+What the chip sees differently from release 1.0:
+
+| Item | Release 1.0 | Release 1.1 |
+|---|---|---|
+| outline | 3,050.40 x 2,029.86 um | 3,051.84 x 2,037.42 um (engines and their placement unchanged) |
+| west-edge pins | AHB-Lite, irq, rate control, clk_fab, rst_fab_n on the band's west end | the same ports and edge, at new positions (doc/integration.rst, pin map) |
+| north-edge and scan pins | as placed in release 1.0 | at new positions along the same edges |
+| clk_core frequency | 118 MHz | 50 to 118 MHz, so below clk_fab too |
+| PUSH, core side's handling before the answer | at least 2 + b clk_core cycles (b: bits of slice_index up to the highest set bit) | at least 12 + b, or 11 for a queue-full refusal |
+| MN_TABLE write, core side's handling | at least 2 clk_core cycles | at least 9 |
+| completion record, from the completion queue to the record request | 2 clk_core cycles | 6 |
+| `rc_valid` after the top samples the engine's overflow event | one to four clk_core cycles | two to five, and records never delay it |
+| an MN_TABLE write in the first clk_fab cycle after rst_fab_n | held until the core side acknowledges | held for at least four clk_fab cycles first |
+| a record whose acknowledge met rst_fab_n | sent again unless the fab side had taken it | sent again unless the core side had seen the acknowledge; one taken just before the reset can reach the emptied FIFO once more, with the same seq |
+
+The responses of every register access, the register map, clk_fab and the port budgets are those of release
+1.0 (doc/interface.rst). The latency figures are minimums and are derived in
+doc/specification.rst, West end, Latency.
+
+Known limitations of 1.1:
+
+- No fill, and the kit's density deck was not run on release 1.1's streams (see above).
+- The LEF abstracts carry no antenna figures, so the chip must place antenna diodes at the block's pins as the
+  integration notes describe.
+- A core reset that lands within an SRAM input's hold window could corrupt a write to any SRAM. Only the (m,n)
+  table's address register has no reset, to avoid that case for the table.
+- After a short core reset, the mailboxes' settle window at 118 and 75 MHz leaves about 6 ns of margin.
+- The bench has no case for the answer bit's behaviour without reset, and checks the rate-control latency as a
+  spread against the slice region's last beat, not as an absolute count.
+- The route ECO keeps its own procedure for holding the clock trunk through its antenna rounds, apart from the
+  one that route repair and the open-net stage share.
+- At the fast corner, hold at the engines' 748 boundary pins reads up to 61 ps worse (14 ps on average) in
+  flat timing than in the top's timing on the engine's Liberty view (whole run on 13527a1). The route ECO keeps
+  65 ps of hold at those pins to cover it, and flat timing passes with +0.019 ns.
+- Bench survivors of the mutant draws are listed with their reasons in runs/mutants.rst.
 
 ## Release 1.0
 
@@ -139,12 +154,13 @@ the sign-off configurations, the specification, interface and integration notes,
 the hand-off views. `make views` or `make signoff` writes them to `build/handoff`: for each level the GDS, the
 LEF abstract, Liberty at the slow, typical and fast corners, the netlist with and without supply pins, SPEF at
 each corner, the SDC of each mode and a manifest with the checksums, commit and run of every file. No view is
-committed.
+committed. To rebuild release 1.0, check out 0a4fb21 in a clean clone and run `make signoff` (or `make views`
+for the views alone) with an empty `build/`.
 
 Known limitations of 1.0:
 
-- The block is not signed off. At 1.0 two items were pending: the west-edge bound, which stays open, and the
-  sky130 reference's mutant bar, which the bench passes since 9c2d80c.
+- The block was not signed off. At 1.0 two items were pending: the west-edge bound, closed in release 1.1, and
+  the sky130 reference's mutant bar, which the bench passes since 9c2d80c.
 - No fill (see above).
 - The LEF abstracts carry no antenna figures, so the chip must place antenna diodes at the block's pins as
   the integration notes describe.
@@ -177,7 +193,7 @@ flow-top-route` (top to GDS and views), `make handoff` (the hand-off views of bo
 check-own-bad`. `make views` rebuilds both levels to GDS and writes the hand-off views, and `make signoff` runs
 the whole sign-off of every level and the project's own checks (`scripts/signoff_all.sh`, which ends with a list
 of every part and its result, and keeps each part's log in `build/signoff/all`); both take hours and run outside
-CI (`make signoff` took 2 h 35 min on 15 cores for release 1.0). The
+CI (`make signoff` took 2 h 22 min on 15 cores for release 1.1). The
 west-end step of the top's placement holds the rate-control output registers and the completion FIFO in a box
 near the west edge (`TOP_WEST_DENSITY=0.60`, `TOP_WEST_OFFSET=150`, `TOP_WEST_HEIGHT=0.5`; an empty density
 turns it off), and the SRAM capture registers go to their pins unless `TOP_CAPTURE_AT_PINS` is set empty;
