@@ -338,6 +338,11 @@ settings in a session of its own, without the stage's timing weights (blockages 
 read as full). The band carries the most, next to the AXI pins, and the staging gap and the (m,n) table's side
 channels pass the links down the spine.
 
+The hand-off views were written again on the same build at d3a85cc, once this table of runs had the run's
+row, by ``make handoff HANDOFF_ENGINE_RUN="whole run on 13527a1 (release 1.1)" HANDOFF_TOP_RUN=...`` with the
+same name. The manifest now names that run for both levels, and the checksums read in both manifests (the
+databases, GDS, LEF and netlists of both levels) are the same.
+
 Not run on this build: the kit's strict antenna and density decks (probed on release 1.0's streams only) and
 the flow's own ``make lvs``. The top's clock slew at the typical corner is 149.05 ps against 150 ps
 (``u_channel2/slice_index[5]``), so it passes with under 1 ps in hand.
