@@ -571,25 +571,11 @@ check_placement -verbose
 set route_args [list -output_drc $reports/${eco_to}_drc.rpt -output_maze $reports/${eco_to}_maze.log -verbose 1]
 detailed_route {*}$route_args
 
-# Antenna rounds
-# The antenna repair cannot read a FIXED wire (ANT-0016), so the trunk is
-# ROUTED for the repair and held again for the router.
-proc trunk_wires {type} {
-  foreach net $::trunk {
-    set_wire_type $net $type
-  }
+# Antenna rounds, with the trunk held through each route
+foreach net $trunk {
+  set_wire_type $net ROUTED
 }
-trunk_wires ROUTED
-for {set round 1} {$round <= 3 && [check_antennas -report_file $reports/antennas_${eco_to}_$round.log]} {incr round} {
-  remove_fillers
-  repair_antennas_freed sg13g2_antennanp -iterations 1 -ratio_margin 10
-  global_connect
-  filler_placement [fill_cells]
-  check_placement -verbose
-  trunk_wires FIXED
-  detailed_route {*}$route_args
-  trunk_wires ROUTED
-}
+antenna_rounds 3 $route_args $reports/antennas_$eco_to $trunk
 check_antennas -report_file $reports/antennas_$eco_to.log
 if {![design_is_routed]} {
   error "nets are left unrouted"

@@ -138,8 +138,10 @@ Known limitations of 1.1:
 - After a short core reset, the mailboxes' settle window at 118 and 75 MHz leaves about 6 ns of margin.
 - The bench has no case for the answer bit's behaviour without reset, and checks the rate-control latency as a
   spread against the slice region's last beat, not as an absolute count.
-- The route ECO keeps its own procedure for holding the clock trunk through its antenna rounds, apart from the
-  one that route repair and the open-net stage share.
+- The route ECO of release 1.1 holds the clock trunk through its antenna rounds with a loop of its own, apart
+  from the one that route repair and the open-net stage share. After the release it uses the shared one, and
+  on the release build's ECO input its first pass then writes a byte-identical database
+  (runs/top_detail_route.rst); its second pass was not run again.
 - At the fast corner, hold at the engines' 748 boundary pins reads up to 61 ps worse (14 ps on average) in
   flat timing than in the top's timing on the engine's Liberty view (whole run on 13527a1). The route ECO keeps
   65 ps of hold at those pins to cover it, and flat timing passes with +0.019 ns.
