@@ -185,8 +185,10 @@ reason = "the masters' AXI4 profile fixes them: ID 0, INCR bursts of 8-byte beat
 [[allow]]
 what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]",
-  "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[2*]", "ahb_haddr[3*]",
-  "ahb_hburst", "ahb_hprot", "ahb_hsize", "ahb_htrans[0]", "axi*_rid", "axi*_bid", "axi*_rresp[0]", "axi*_bresp[0]"]
+  "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]",
+  "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]",
+  "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]", "ahb_hburst", "ahb_hprot", "ahb_hsize",
+  "ahb_htrans[0]", "axi*_rid", "axi*_bid", "axi*_rresp[0]", "axi*_bresp[0]"]
 reason = "the slave decodes HADDR[11:2] and takes every access as a word, HTRANS[1] alone marks a transfer, IDs are always 0 and RESP[1] alone marks an error"
 
 # Power

@@ -94,6 +94,10 @@ module cabac_coder_low
   assign low_rest  = low_sum[17:0] & ~(18'h3FC00 << position);
 
   // Low register
+  // RESTART keeps the pending bits that RAW symbols have written and moves them down by one, so that
+  // the lowest lands on bit 9. That bit is the new codeword's first bit, which is always 0 and never
+  // carried into, so the bit that sits there is written in its place. A RESTART always follows an
+  // ALIGN, so pending is at least 1 and codILow is 0.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 4'd0;
@@ -101,7 +105,7 @@ module cabac_coder_low
       pending <= 4'd0;
     end else if (valid) begin
       case (kind)
-        SYM_RESTART: pending <= 4'd0;
+        SYM_RESTART: pending <= pending - 4'd1;
         SYM_ALIGN:   pending <= 4'd1;
         default:     pending <= take ? 4'(pending_sum - 5'd8) : pending_sum[3:0];
       endcase
@@ -113,7 +117,7 @@ module cabac_coder_low
       low <= 18'd0;
     end else if (valid) begin
       case (kind)
-        SYM_RESTART: low <= 18'd0;
+        SYM_RESTART: low <= low >> 1;
         SYM_ALIGN:   low <= 18'd0;
         default:     low <= take ? low_rest : low_sum[17:0];
       endcase

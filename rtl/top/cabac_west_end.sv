@@ -53,7 +53,8 @@ module cabac_west_end
   logic core_reset_fab;
   logic fab_reset_core;
 
-  // rst_core_n raises the fab side's flag at once. The fab logic acts only on a synchronized copy.
+  // rst_core_n raises the fab side's flag at once. The fab logic, STATUS included, sees only the
+  // synchronized copy.
   cabac_reset_sync u_core_reset_flag (
     .clk      (clk_fab),
     .rst_n_in (rst_core_n),
@@ -134,7 +135,7 @@ module cabac_west_end
     .reg_index    (reg_index),
     .write_data   (ahb_hwdata),
     .read_data    (ahb_hrdata),
-    .core_in_reset(core_in_reset_flag || core_reset_fab),
+    .core_in_reset(core_reset_fab),
     .mailbox_busy (message_busy),
     .descriptor   (pushed_descriptor),
     .se_words_zero(se_words_zero),
