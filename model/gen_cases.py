@@ -476,6 +476,26 @@ def case_errors():
     aborted = [read_later, read_first, read_pcm, read_last]
     items = aborted + [item for item in items if item not in aborted]
     case.place(items)
+
+    # Cuts that leave I_PCM sample bits short of a byte at the RESTART. Ten-bit samples end off a byte after
+    # an odd number of PCM words, and nine-bit luma samples after a number of words that is not a multiple
+    # of four.
+    pic = PictureParams(width_mbs=3, chroma_422=1, bit_depth_luma=10, bit_depth_chroma=10)
+    mbs = [random_macroblock(rng, pic, profile, I_16X16), pcm_mb(rng, pic),
+           random_macroblock(rng, pic, profile, I_NXN)]
+    words = slice_words(mbs, pic)
+    pcm_start = len(mbs[0].words(8)) + 1
+    item = case.slice(words, pic, 45, 31, 15, se_words=pcm_start + 2 * rng.randrange(0, 64) + 1)
+    case.place_alone(item, (item.result.coded_bytes + rng.randrange(0, 40) + 7) // 8 * 8)
+
+    pic = PictureParams(width_mbs=3, bit_depth_luma=9, bit_depth_chroma=10)
+    mbs = [random_macroblock(rng, pic, profile, I_NXN), pcm_mb(rng, pic),
+           random_macroblock(rng, pic, profile, I_16X16)]
+    words = slice_words(mbs, pic)
+    pcm_start = len(mbs[0].words(4)) + 1
+    cuts = [word for word in range(pcm_start + 1, pcm_start + 128) if word % 2 == 0 and (word - pcm_start) % 4]
+    item = case.slice(words, pic, 48, 33, 16, read_error=rng.choice(cuts))
+    case.place_alone(item, (item.result.coded_bytes + rng.randrange(0, 40) + 7) // 8 * 8)
     return case
 
 

@@ -408,6 +408,27 @@ module margam_cabac_tb;
     end
   end
 
+  // HRDATA changes only on clk_fab
+  // A change up to 1 ns after the rising edge is allowed for the cell delays of gate-level runs. The check
+  // starts with the first fab reset, because nothing before it has a defined value.
+  realtime fab_rise_time = -1.0;
+  bit      fab_reset_seen = 0;
+
+  always @(posedge clk_fab) begin
+    fab_rise_time = $realtime;
+  end
+
+  always @(negedge rst_fab_n) begin
+    fab_reset_seen = 1;
+  end
+
+  always @(ahb_hrdata) begin
+    if (fab_reset_seen && rst_fab_n === 1'b1 && (fab_rise_time < 0.0 || $realtime - fab_rise_time > 1.0)) begin
+      fail($sformatf("ahb_hrdata changed to %h %0.3f ns after the last rising edge of clk_fab", ahb_hrdata,
+                     $realtime - fab_rise_time));
+    end
+  end
+
   // watchdogs
   longint last_progress = 0;
   int     records_seen = 0;
@@ -1455,6 +1476,7 @@ module margam_cabac_tb;
     int table_span;
     logic [31:0] good_word;
     logic [31:0] bad_word;
+    int status_tickets [3];
     outcomes = '{0, 0, 0};
     delivered = 0;
     load_table();
@@ -1472,6 +1494,7 @@ module margam_cabac_tb;
     core_cycles(37);
     #2.3;
     rst_core_n = 0;
+    // This read ends on the third clk_fab edge after the assertion, so the synchronized copy shows the reset.
     reg_read(STATUS, data);
     if (!data[0]) begin
       fail("STATUS.core_in_reset clear during core reset");
@@ -1502,6 +1525,29 @@ module margam_cabac_tb;
     wait_core_out_of_reset(4);
     settle();
     run_slots(0, slot_count - 1);
+
+    // STATUS reads across the assertion of rst_core_n
+    // The first read's data phase ends 0.2 ns after the assertion and the next two end on the second and third
+    // clk_fab edges after it. The fab side sees the reset only through its two-flop copy, so only the third
+    // read shows core_in_reset, and HRDATA must not change at the assertion.
+    fab_cycles(1);
+    #1;
+    for (int k = 0; k < 3; k++) begin
+      status_tickets[k] = u_ahb.post(0, BASE | 32'(STATUS), 0);
+    end
+    fab_cycles(2);
+    #(fab_period_ns - 0.2);
+    rst_core_n = 0;
+    for (int k = 0; k < 3; k++) begin
+      u_ahb.collect(status_tickets[k], data, status, waits);
+      if (status != OKAY || data[0] != (k == 2)) begin
+        fail($sformatf("STATUS read ending on clk_fab edge %0d after rst_core_n asserted answered %s with core_in_reset %b",
+                       k + 1, status_name(status), data[0]));
+      end
+    end
+    rst_core_n = 1;
+    wait_core_out_of_reset(6);
+    settle();
 
     // core reset at every core cycle of a PUSH transfer
     push_span = (2 * (push_span + 3) * 1333) / 847 + 4;
