@@ -929,9 +929,9 @@ module cabac_tb_scoreboard (
 
   // Throughput from the ports. A slice is taken to code from the end of its context initialization to the W
   // beat that carries its last coded byte (COMP_BYTES of the descriptor, or its last beat on overflow), less the
-  // fixed latency of the initialization pipeline and of the flush, packing and drain. That latency is measured
-  // on an empty slice run alone beforehand: the time from its first AR to its first W beat, less 512 cycles of
-  // initialization and its one bin. Initializations are replayed from the first AR of each slice, which follows
+  // latency of the initialization pipeline and of the flush, packing and drain. That latency is measured on an
+  // empty slice run alone beforehand (the time from its first AR to its first W beat, less 512 cycles of
+  // initialization and its one bin) and taken down to the least that a slice's last beat can have. Initializations are replayed from the first AR of each slice, which follows
   // its dispatch by a few cycles: 512 cycles each, one at a time in dispatch order, as the one initializer serves
   // them. The bins of a slice are spread evenly over its span, and the figure counts them only over the cycles in
   // which all four engines are inside a span.

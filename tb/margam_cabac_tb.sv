@@ -986,7 +986,7 @@ module margam_cabac_tb;
     end
   endtask
 
-  // sustained four-engine run, after an empty slice that measures the fixed latency
+  // sustained four-engine run, after an empty slice that measures the latency
   task automatic test_workload();
     int empty_slot;
     int job;
@@ -998,6 +998,11 @@ module margam_cabac_tb;
     drain();
     latency = u_board.job_data_end_cycle(job) - u_board.job_first_read_cycle(job) - 512 - 1;
     $display("latency of initialization pipeline, flush and drain: %0d cycles", latency);
+
+    // The empty slice's bytes are in the first beat of a four-beat burst, which leaves 27 to 29 cycles after
+    // the last bin, and the least that any slice's last beat can take is 21. Less 8, the latency is therefore
+    // never longer than a slice's own, so no span comes out short and the figure never overstates.
+    latency -= 8;
     if (u_board.job_data_end_cycle(job) < 0 || latency < 0 || latency > 200) begin
       fail($sformatf("the empty slice gave a latency of %0d cycles", latency));
       latency = 0;
