@@ -121,13 +121,16 @@ level.
 Resets
 ======
 
-rst_core_n may be asserted and deasserted asynchronously. It is synchronized inside the top and in each engine.
-A core reset abandons open slices and the AXI transactions in flight, and the masters drive no VALID and no
-READY while it is asserted. The NoC port that faces the four masters must therefore be reset with rst_core_n,
-so that it holds no transaction that the block has dropped and sends no response to the block after it.
-The block keeps no record that a core reset happened beyond STATUS.core_in_reset, which reads 1 only for a few
-clk_fab cycles after a short pulse. rst_core_n must therefore come from a reset controller that software
-drives or can read, so that software knows of every core reset and pushes its slices again.
+rst_core_n may be asserted and deasserted asynchronously. It is synchronized inside the top and in each engine,
+and captured at once on the fab side. It must be held asserted for at least 40 ns (two clk_core cycles at
+50 MHz), because it reaches these six captures up to about 3 mm apart over repeated nets, and a shorter pulse
+could clear some of them and not others. A core reset abandons open slices and the AXI transactions in flight,
+and the masters drive no VALID and no READY while it is asserted. The NoC port that faces the four masters must
+therefore be reset with rst_core_n, so that it holds no transaction that the block has dropped and sends no
+response to the block after it. The block keeps no record that a core reset happened beyond
+STATUS.core_in_reset, which reads 1 only for a few clk_fab cycles after a short pulse. rst_core_n must
+therefore come from a reset controller that software drives or can read, so that software knows of every core
+reset and pushes its slices again.
 
 rst_fab_n is the AHB HRESETn. It may be asserted asynchronously, but it must be deasserted synchronously to
 clk_fab, within the AHB input budget after the clock edge, because the slave uses it directly and accepts a

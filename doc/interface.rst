@@ -232,12 +232,14 @@ the burst, and the next burst starts only after the last beat and the address of
 accepted. WSTRB is always 8'hFF. Bytes are in stream order, the first byte at the lowest address. Up to 63
 bursts may wait for their B response.
 
-An RRESP or BRESP other than OKAY is an error, and either ends the slice early. No further read burst is
-issued, the beat in error and all later beats are dropped, and the words staged before the error still reach
-the engine. The top then sends the engine ``se_abort``, unless the engine has already stopped or has received
-the slice's last word. The engine codes end_of_slice_flag = 1, flushes and pads the region as for a short
-stream, and every byte it delivers is written. The record shows read_error or write_error, and stream_short
-when the stream was cut.
+An RRESP or BRESP other than OKAY is an error, and either ends the slice early. An ARVALID can still rise in
+the cycle after the response in error, and none of the slice rises from the second cycle after it. Every R
+beat from the cycle after the error on is dropped. An R beat in error is dropped too, while an R beat taken in
+the same cycle as a B error is still staged, and the words staged before the error reach the engine. The top
+then sends the engine ``se_abort``, unless the engine has already stopped or has received the slice's last
+word. The engine codes end_of_slice_flag = 1, flushes and pads the region as for a short stream, and every
+byte it delivers is written. The record shows read_error or write_error, and stream_short when the stream was
+cut.
 
 After an R error the slice gets exactly the words before the beat in error. Where a B error cuts the stream
 depends on when the response arrives, so the bytes of a slice with a B error are not defined beyond its
@@ -249,6 +251,11 @@ AxQOS is 4'hF when the address belongs to the engine holding the oldest open sli
 sampled when ARVALID or AWVALID rises and held with the rest of the address until READY, so it never changes
 while an address waits. A slice that becomes the oldest while its address waits therefore gets 4'hF from its
 next address on.
+
+The oldest open slice stays the oldest until its record is written. Counted from the last of its W beats, B
+responses and R beats, an address of the next oldest open slice carries 4'h0 if its VALID rises within 7
+cycles and 4'hF if it rises 11 or more cycles later. In between it carries 4'hF from the 8th cycle on, one
+cycle later for each other engine's completion that is recorded first (one a cycle, lowest engine first).
 
 While rst_core_n is asserted, and in the first two clk_core edges after it rises, every master holds
 ARVALID, AWVALID, WVALID, RREADY and BREADY low.
@@ -325,12 +332,14 @@ Offsets are from the slave's base.
    * - 0x014
      - SLICE_SIZE
      - RW
-     - [23:3] bytes in each slice's region, [2:0] read 0
+     - [23:3] bytes in each slice's region, [2:0] read 0. A slice with SLICE_SIZE 0 writes no byte and
+       reports overflow, with one rate-control event
    * - 0x018
      - PIC_PARAMS
      - RW
      - [7:0] width_mbs_minus1, [8] chroma_422 (0 4:2:0, 1 4:2:2), [9] transform_8x8_mode, [10] field_pic,
-       [13:12] bit_depth_luma_minus8, [15:14] bit_depth_chroma_minus8
+       [13:12] bit_depth_luma_minus8, [15:14] bit_depth_chroma_minus8 (each 0 to 3, where 3 gives 11-bit
+       I_PCM samples, outside the profile)
    * - 0x020
      - SE_BASE
      - RW
@@ -367,10 +376,10 @@ Offsets are from the slave's base.
        [31:24] n of context 2i + 1, each signed
 
 Bits not listed read 0. COMP_INFO and COMP_BYTES read 0 while no record is available.
-STATUS.core_in_reset is 1 from the assertion of rst_core_n until the fab side's synchronized copy shows the
-core out of reset, on the fourth or fifth clk_fab edge after rst_core_n rises. completion_available is 1 while
-the completion FIFO holds a record. mailbox_busy is 1 from the start of a core-bound transfer until its
-handshake has returned to idle.
+STATUS.core_in_reset follows the fab side's two-flop synchronized copy of the core reset. It rises on the
+second or third clk_fab edge after rst_core_n asserts and falls on the fourth or fifth clk_fab edge after
+rst_core_n rises. completion_available is 1 while the completion FIFO holds a record. mailbox_busy is 1 from
+the start of a core-bound transfer until its handshake has returned to idle.
 
 The (m,n) table must be loaded before descriptors are pushed. It is an SRAM in the core domain, so its
 contents are kept through either reset.
@@ -490,7 +499,8 @@ pin, and every output comes from a register. All signals are on clk_core.
    * - ``idle``
      - out
      - 1
-     - 1 while the engine holds no slice, from ``done_valid`` until the next start
+     - 1 while the engine holds no slice. It rises with ``done_valid`` and is 0 from the second cycle after
+       ``start_valid``
    * - ``init_request``
      - out
      - 1
@@ -502,7 +512,8 @@ pin, and every output comes from a register. All signals are on clk_core.
    * - ``se_valid``, ``se_data``, ``se_last``
      - in
      - 1, 32, 1
-     - one syntax-element word, ``se_last`` marking the slice's final word
+     - one syntax-element word, ``se_last`` marking the slice's final word. A slice's words may arrive from
+       the cycle of its ``start_valid`` on, and a word that arrives before it is dropped
    * - ``se_abort``
      - in
      - 1
@@ -561,13 +572,19 @@ These figures hold in clk_core cycles, and the testbench's throughput measuremen
    * - first bin of the slice
      - coded 523 cycles after its initialization starts
    * - coding
-     - one bin a cycle from the first bin to the last, with no stall when the slice has no I_PCM and the
-       write channel is not held back, apart from at most a few cycles on very long runs of 0xFF bytes
+     - one bin a cycle from the first bin to the last when the slice has no I_PCM and the write channel is not
+       held back, except that the coder waits whenever a byte other than 0xFF is resolved while the byte
+       packer is still writing out the bytes before it. A slice loses at most one cycle for each byte held
+       back as 0xFF for a carry (written as 0xFF, or as 0x00 after the carry) and each emulation prevention
+       byte
    * - last output beat
-     - the W beat that carries the slice's last coded byte leaves the port 23 to 35 cycles after the last
-       bin, never fewer than 23
+     - the W beat that carries the slice's last coded byte leaves the port 21 to 37 cycles after the last
+       bin, and one cycle later for each held 0xFF byte and emulation prevention byte that the byte packer
+       still has to write when the slice's flush begins
 
-The top therefore codes exactly four bins a cycle while all four engines code, 472.3 Mbin/s at 8.47 ns.
+While all four engines code, the top therefore codes four bins a cycle, 472.3 Mbin/s at 8.47 ns, less the
+cycles that the engines lose in this way. The stages behind these figures are in the specification,
+Throughput.
 
 Where requests meet
 ===================
@@ -617,11 +634,14 @@ Where requests meet
 Resets
 ======
 
-Each domain can be reset alone. The table gives what each reset does while the other domain runs. A
-reset is captured asynchronously in the other domain, whose running logic acts on a two-flop synchronized
-copy of it. rst_fab_n must be held for at least three clk_fab cycles, so that the core side sees it before
-a new PUSH can change the message that it may still be sending.
-rst_core_n needs no minimum width beyond that of its cells.
+Each domain can be reset alone. The table gives what each reset does while the other domain runs.
+rst_core_n is captured asynchronously on the fab side, and the core side samples rst_fab_n as data, so the
+running logic of each domain acts on a two-flop synchronized copy of the other's reset. rst_fab_n must be
+held for at least three clk_fab cycles, so that the core side sees it before a new PUSH can change the
+message that it may still be sending. rst_core_n must be held for at least 40 ns (two clk_core cycles at
+50 MHz), because it reaches six asynchronous captures up to about 3 mm apart over repeated nets (the top's
+reset synchronizer, the west end's core-reset flag and the synchronizer in each engine), and a shorter pulse
+could clear some of them and not others.
 
 .. list-table::
    :header-rows: 1

@@ -77,8 +77,10 @@ Syntax-element input
 
 The top sends 32-bit syntax-element words over a credit-based link with registers at both ends. The
 encoder writes each macroblock as an MB_HDR word, then (for I_NxN only) its PRED words, then its residual
-words. An I_PCM macroblock is an MB_HDR word followed by its PCM words. A slice contains the words of its
-macroblocks and nothing else. The type is in bits [31:28].
+words. An I_PCM macroblock is an MB_HDR word followed by its PCM words. SE_WORDS may exceed the slice's
+words. The engine stops at end_of_slice_flag = 1, the later words are dropped, and the record is that of the
+whole slice, except that an R error on a beat fetched past its end still sets read_error. The type is in bits
+[31:28].
 
 .. list-table::
    :header-rows: 1
@@ -92,11 +94,13 @@ macroblocks and nothing else. The type is in bits [31:28].
      - [27:26] mb_kind (0 I_NxN, 1 I_16x16, 2 I_PCM), [25] transform_size_8x8_flag (I_NxN with
        transform_8x8_mode), [24:23] Intra16x16 prediction mode, [22:19] cbp_luma (I_NxN 0 to 15, I_16x16 0 or
        15), [18:17] cbp_chroma (0 to 2), [16:15] intra_chroma_pred_mode, [14:8] mb_qp_delta (signed, -32 to
-       31), [7] end_of_slice (last macroblock of the slice), [6] luma DC coded_block_flag (I_16x16), [5] Cb DC
+       31, ignored where mb_qp_delta is not coded, that is for I_NxN with both cbp fields 0 and for I_PCM),
+       [7] end_of_slice (last macroblock of the slice), [6] luma DC coded_block_flag (I_16x16), [5] Cb DC
        coded_block_flag, [4] Cr DC coded_block_flag, [3:0] zero
    * - 0x2
      - PRED
-     - four intra modes, mode k in bits [4k+3:4k]: [3] prev_intra_pred_mode_flag, [2:0] rem_intra_pred_mode.
+     - four intra modes, mode k in bits [4k+3:4k]: [3] prev_intra_pred_mode_flag, [2:0] rem_intra_pred_mode,
+       ignored when prev_intra_pred_mode_flag is 1.
        Four words for 4x4 prediction (16 modes in block order), one word for 8x8 (4 modes)
    * - 0x3
      - CBF
@@ -197,7 +201,9 @@ the coder a stream of symbols.
    * - RAW
      - up to 12 bits written as they are, first bit first, with no arithmetic coding
    * - RESTART
-     - initialize the coder (codILow 0, codIRange 510, first bit flag set, no outstanding bits)
+     - start a new codeword (codIRange 510, codILow 0, no outstanding bits) after the bits that RAW symbols
+       have written and that have not yet made a byte, which are kept. The new codeword's first bit, always
+       0, is not written
    * - END
      - end of the slice data, with a bin that says whether the slice ended short
 
@@ -302,14 +308,13 @@ Short streams and errors
 ------------------------
 
 No input can hang an engine. A slice's stream can end before its last macroblock, by its word count or by an
-abort that the top sends after an R or B error. The engine then codes bins in syntax order up to the first
-bin that needs a word it has not received. Elements carried by the MB_HDR word (intra_chroma_pred_mode,
-coded_block_pattern, mb_qp_delta, the DC flags and end_of_slice_flag) are coded when their turn comes, even
-after the PRED or residual words have run out. The engine then codes end_of_slice_flag = 1, flushes, pads and
-reports the slice as short, so a short slice ends with TERM 1, ALIGN and END 1. A cut inside the samples of an
-I_PCM macroblock puts a RESTART before that TERM 1, because the coder was flushed before the samples. A cut
-exactly at a macroblock boundary codes that macroblock's end_of_slice_flag = 0 and then the short end. Where
-a B error cuts the stream depends on when its response arrives.
+abort that the top sends after an R or B error. The engine codes every bin before the first one that needs a
+word it has not received, the MB_HDR word's own elements included, and none after it. It then codes
+end_of_slice_flag = 1, flushes, pads and reports the slice as short, so a short slice ends with TERM 1, ALIGN
+and END 1. A cut inside the samples of an I_PCM macroblock puts a RESTART before that TERM 1, because the
+coder was flushed before the samples. A cut exactly at a macroblock boundary codes that macroblock's
+end_of_slice_flag = 0 and then the short end. Where a B error cuts the stream depends on when its response
+arrives.
 
 Words that arrive after the engine has finished the slice are taken, credited and ignored. A descriptor with
 zero words is refused at the AHB port and never reaches an engine.
@@ -337,9 +342,9 @@ for all its words. The high half of the last beat is dropped when the word count
 Staging feeds the engine's link, which allows 8 words in flight without credit. When the engine signals that
 it needs no more words, the reader stops fetching and drops the slice's staged words, and any beats still
 outstanding are received and dropped. An R error response, or a B error on the same channel, ends the slice
-early. No further burst is issued, the beat in error and every later beat are dropped, the words already
-staged are still sent, and the engine then gets an abort, unless it has stopped or has the slice's last word
-already.
+early. The reader registers the error, so from the cycle after the error response no burst is issued and
+every beat is dropped, as is an R beat in error itself. The words already staged are still sent, and the
+engine then gets an abort, unless it has stopped or has the slice's last word already.
 
 Writer
 ------
@@ -636,20 +641,65 @@ Throughput
 ==========
 
 Each engine codes one bin a cycle, so four engines give 4 / 8.47 ns = 472.3 Mbin/s. An engine codes one bin
-a cycle from its slice's first bin to its last with no stall, as long as the slice has no I_PCM and the write
-channel takes its output, apart from at most a few cycles on very long runs of 0xFF bytes. The top therefore
-gives exactly four bins a cycle while all four engines code. The sustained workload figure counts bins over
-the cycles in which all four engines are between the first and last bin of a slice, so it reaches the goal of
-472 only when fewer than about one engine cycle in 1,850 is lost. Between slices an engine waits for its
-initialization, which holds the initializer for 513 cycles and can be queued behind three others, so the
-figure over the whole workload is lower, and its goal is 300. The port timing that the measurement uses is
-given in the interface document.
+a cycle from its slice's first bin to its last, as long as the slice has no I_PCM and the write channel takes
+its output, except for the cycles that the byte packer costs (below). The sustained workload figure counts
+bins over the cycles in which all four engines are between the first and last bin of a slice, so it reaches
+the goal of 472 only when fewer than about one engine cycle in 1,850 is lost. With the standard's I-slice
+(m,n) values such losses are rare. Between slices an engine waits for its initialization, which holds the initializer for 513
+cycles and can be queued behind three others, so the figure over the whole workload is lower, and its goal is
+300. The port timing that the measurement uses is given in the interface document.
 
-Nothing inside a slice may stall at this rate. The binarizer has no bubble between elements, the forwarding
-window covers the coder's whole forwarding span, and staging fills at twice the rate of consumption. The read
-side needs at most 0.5 words a cycle for each engine, 236 MB/s, against 472 MB/s that a channel can deliver. The
-output of a coded slice is about one bit for each bin, far below one 8-byte beat a cycle. I_PCM writes up to 12
-bits a cycle and is kept out of the sustained run.
+Apart from the byte packer, nothing inside a slice stalls at this rate. The binarizer has no bubble between
+elements, the forwarding window covers the coder's whole forwarding span, and staging fills at twice the rate
+of consumption. The read side needs at most 0.5 words a cycle for each engine, 236 MB/s, against 472 MB/s that
+a channel can deliver. The output of a coded slice is about one bit for each bin, far below one 8-byte beat a
+cycle. I_PCM writes up to 12 bits a cycle and is kept out of the sustained run.
+
+Carry resolution hands the packer its bytes as runs, each a resolved byte followed by the 0xFF bytes held
+after it for a carry, at most one run a cycle. The packer writes one byte a cycle, and one cycle more for each
+0x03 that it inserts. It keeps one run waiting while it writes the one before, and the whole coder stops while
+that run waits. A run without held bytes or insertions takes one cycle, so only these can put the packer
+behind. Every run is also written for at least one cycle in which the coder moves, so a slice loses at most
+one cycle for each held 0xFF byte and each inserted 0x03. A run of n held bytes loses up to n cycles, when the
+bytes after it are resolved on consecutive cycles.
+
+The last output beat follows the last bin through the stages below, counted from the cycle in which the
+binarizer issues end_of_slice_flag = 1. That is the point at which the interface document counts the first
+bin too, 523 cycles after the initialization starts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 14 16
+
+   * - Step
+     - Cycles
+     - After the last bin
+   * - the binarizer's bin and symbol registers and the coder's three stages before the range stage
+     - 6
+     - 6
+   * - the flush symbols and END through the range stage, the low register and its byte register, up to
+       the slice's last run at carry resolution
+     - 5
+     - 11
+   * - the packer writes the last byte, and closes its word one cycle later unless the byte fills it
+     - 1 or 2
+     - 12 or 13
+   * - packer word register, size check, bit buffer write and read, SRAM output and port registers
+     - 6
+     - 18 or 19
+   * - the channel's register, the beat count, and AW with the burst's first W beat
+     - 3
+     - 21 or 22
+
+21 cycles is the least, for a byte that closes the last beat of a burst issued at once, a one-beat burst that
+ends at a 4 KB boundary or at the region's end. A four-beat burst waits for its eighth word, so a byte in its
+first beat waits for 6 or 7 more words, which leave the bit buffer one a cycle (27 to 29). The link has 8
+credits, and a word's credit comes back only after its beat has left, so the previous burst holds all 8 until
+it leaves. Its credits come back one a cycle from 10 cycles after its last word left the bit buffer. That word
+can leave as little as two cycles before the slice's last word is ready, and the eighth word of the new burst
+then leaves 17 cycles after it, with the burst's first beat 6 cycles later, 37 cycles after the last bin. A
+held 0xFF byte or an inserted 0x03 that the packer still has to write when the flush begins delays all of this
+by one cycle.
 
 Clocks and resets
 =================
@@ -681,14 +731,14 @@ the top and one more in each engine, so the long wire to the engines is not a ti
 AHB HRESETn. The system deasserts it synchronously to clk_fab and the clk_fab logic uses it directly, so the
 slave takes a transfer in the first cycle after it.
 
-Each domain can be reset alone. Each reset is captured asynchronously in the other domain, so even a short
-pulse is seen, but the running logic of the other domain sees only a two-flop synchronized copy. That copy
-clears the other domain's half of each handshake on a clock edge. Either reset therefore clears both halves
-of every handshake without running logic sampling an asynchronous flag. An AHB access that needs the core
-side is held until the core acknowledges it or the synchronized copy shows the core in reset, when it is
-answered with ERROR. No port accepts a transfer while the logic behind it is in reset, and the AXI masters
-drive no VALID and no READY during reset. The outcome of each reset at the ports is given in the interface
-document.
+Each domain can be reset alone. rst_core_n is captured asynchronously on the fab side, and the core side
+samples rst_fab_n through a two-flop synchronizer. The running logic of either domain sees only a two-flop
+synchronized copy of the other's reset, which clears that domain's half of each handshake on a clock edge.
+Either reset therefore clears both halves of every handshake without running logic sampling an asynchronous
+flag. An AHB access that needs the core side is held until the core acknowledges it or the synchronized copy
+shows the core in reset, when it is answered with ERROR. No port accepts a transfer while the logic behind it
+is in reset, and the AXI masters drive no VALID and no READY during reset. The outcome of each reset at the
+ports is given in the interface document.
 
 Memories
 ========
@@ -1241,7 +1291,7 @@ every run.
      - padding gaps of 0 to 5 bytes, overflow by one byte and far past the region, rate-control events. Then
        18 overflowing slices over all four engines while software pops slowly, so that 13 records wait and
        dispatch stops, with a PUSH answered meanwhile, pops at every offset to a record's arrival, and every
-       rc_ event checked
+       ``rc_`` event checked
    * - ``contexts``
      - two slices on one engine, the first a single I_16x16 macroblock of exactly 8 context updates, the
        second opening on the same context at another QP, and back-to-back use of one context and of the two
@@ -1254,12 +1304,14 @@ every run.
      - four aborted slices first, one on each engine (read errors on a later beat, the first beat, inside
        I_PCM samples and the last beat), a zero-length PUSH, streams cut inside a residual, inside I_PCM
        samples and at a macroblock boundary, a write error, words past the last macroblock, then good slices on
-       every engine
+       every engine. Two more slices cut 10-bit and 9-bit I_PCM samples off a byte boundary, by SE_WORDS and by
+       a read error
    * - ``backpressure``
      - the field case with READY stalls on 30% of cycles, gaps in R on 40% and B delayed by 60 cycles
    * - ``core_reset``
      - rst_core_n in mid-traffic, core-bound accesses during it, a PUSH in the first clk_fab cycle after it,
-       and the reset at every cycle offset of a PUSH, of a table write and of a completion record. A table
+       STATUS reads whose data phases end on the first three clk_fab edges after the assertion, and the reset
+       at every cycle offset of a PUSH, of a table write and of a completion record. A table
        word that got ERROR is written again, and a slice that opens on it is coded after each reset
    * - ``fab_reset``
      - rst_fab_n in mid-traffic, a register write in the first cycle after it, and the reset at every clk_core
@@ -1272,6 +1324,7 @@ every run.
    * - ``field``
      - field pictures in 4:2:2 10-bit and 4:2:0 8-bit with the 8x8 transform
 
+Every run fails if ``ahb_hrdata`` changes more than 1 ns after a clk_fab rising edge while rst_fab_n is high.
 Every run checks the bytes in memory against the model, except in the region of a slice with a B error, where it
 checks the record's flags and that no write falls outside the region. It also checks the AXI protocol of all
 four masters (constants, alignment, burst length and 4 KB, address and data held while waiting, no VALID or
