@@ -153,7 +153,7 @@ findings follow the first's.
      - Answers and records have their own credits. Rate-control events come from the channels over their own
        registered path. A record is sent only when the west end has room for all of it.
      - bench run ``padding``, 18 overflowing slices on all four engines with no pop until 13 have completed,
-       one rc_ event for each, their spread in time, and a PUSH that ends OKAY meanwhile
+       one ``rc_`` event for each, their spread in time, and a PUSH that ends OKAY meanwhile
    * - A fab reset during a long hold acknowledged the wrong PUSH. D1 held, rst_fab_n for three cycles, PUSH
        D2 in the first cycle after reloaded the hold register, the link carried a mix of D1 and D2, and the
        late acknowledge ended D2 with OKAY.

@@ -511,7 +511,7 @@ apply at that stage. Each run that decided something has a record of its own.
      - \-
      - 524,677 cells placed (51.7%)
      - `top_placement`_
-   * - top run 47 (rc_ output registers and FIFO only, 0.50)
+   * - top run 47 (``rc_`` output registers and FIFO only, 0.50)
      - as runs 40 to 44
      - global route, 7 overflow (none at the west end)
      - +0.374 (placement)
@@ -521,7 +521,7 @@ apply at that stage. Each run that decided something has a record of its own.
      - \-
      - 524,416 cells placed (51.7%)
      - `top_placement`_
-   * - top run 48 (rc_ output registers and FIFO only, 0.60: the flow of 683793f)
+   * - top run 48 (``rc_`` output registers and FIFO only, 0.60: the flow of 683793f)
      - 683793f settings on 244b7e7
      - global route, 1 overflow at engine 1's inner top corner; all 37 floorplan items pass
      - +0.321 (placement)
