@@ -58,8 +58,6 @@ if {[llength $held]} {
   }
 }
 
-source flow/margam_cabac/link_buffers.tcl
-
 # Timing-driven placement adds buffers, which need their supplies.
 global_connect
 
