@@ -601,6 +601,26 @@ apply at that stage. Each run that decided something has a record of its own.
      - 0
      - 606,639 (cells)
      - `release`_
+   * - whole run on b73960a
+     - b73960a
+     - make signoff from an empty build: engine SIGNOFF PASS (setup +0.108, hold +0.047), sky130 reference passes; the top stopped at its global route
+     - \-
+     - \-
+     - \-
+     - 16
+     - \-
+     - \-
+     - `top_route`_
+   * - whole run on b73960a, continued with the link buffers below the staging row
+     - 1aedaa8 (top placement on), same build
+     - top global route
+     - \-
+     - \-
+     - \-
+     - 18
+     - \-
+     - \-
+     - `top_route`_
    * - flat timing and clock skew, top run 14
      - 0213ad5
      - routed top, both levels flat

@@ -95,3 +95,16 @@ On bb3e971 the top's outline search, on the synthesized 995,642 um2 of cells and
 rows than at 7802fa8: a 318.36 um band, a 556.80 um spine and a 3051.84 x 2037.42 um die (6.218 mm2, goal at
 most 6.22 mm2). Top run 30 (a92671a) places the top at 51.70% of band and spine (cells 522,473 um2, SRAMs
 464,786 um2, placeable 1,909,710 um2), within the target's half point. The engine is unchanged.
+
+The RTL moved again after release 1.1, at b73960a, for two faults found by reading the RTL against the
+specification. Both need a new layout. The whole run on b73960a rebuilt and signed off the engine, but the
+top's global route left overflow (runs/top_route.rst, The RTL of b73960a), so the top has no layout of this RTL
+yet. The RTL is frozen at b73960a.
+
+- The coder's RESTART cleared the low register together with the sample bits that RAW symbols had put there
+  and that had not yet made a byte, so a stream cut inside I_PCM samples of 9 to 11 bits lost up to 7 bits
+  before the restarted coder's flush. RESTART now moves those bits down one place onto the new codeword's first
+  bit, which is never written.
+- STATUS.core_in_reset reached ``ahb_hrdata`` from ``u_core_reset_flag``, which ``rst_core_n`` clears
+  asynchronously, so HRDATA could change at any point of the clk_fab cycle. The bit now reads only the fab
+  side's two-flop copy.

@@ -384,3 +384,72 @@ The short that neither run settled is between two rate-control outputs, ``net209
 runs from a repeater at the spine's north end (x = 1,335 and 1,411 um), where the rate-control registers sat,
 to its output buffer at the west edge, 1.3 mm across the band over staging SRAM 2. Holding those registers at
 the west end (runs/top_placement.rst, top runs 37 to 48) takes both nets off that path.
+
+The RTL of b73960a (whole run on b73960a)
+-----------------------------------------
+
+The whole run on b73960a is ``make signoff`` on a clean clone of the commit that mends the coder's RESTART and
+STATUS.core_in_reset (runs/rtl_freeze.rst). The engine's flow and its sign-off passed (SIGNOFF PASS with 30
+checks, setup +0.108 ns, hold +0.047 ns), as did the four-state run, the kit comparison (12 identical runs) and
+the sky130 reference (+4.475 ns clk_core, +1.071 ns clk_fab, against +2.040 ns in release 1.1; the worst clk_fab
+path now runs from the slave's registered address through the read mux to ``ahb_hrdata[11]``). The top
+synthesized to 996,003 um2 of cells and SRAMs, 361 um2 more than release 1.1, so the outline search took a die
+0.96 um wider (3,052.80 x 2,037.42 um), and the east engines and everything right of the spine moved by that
+much. Both passes of global placement converged (iterations 672 and 652, overflow 0.0992 and 0.1000), but the
+global route stopped on 16 of overflow after 63 of its extra iterations::
+
+    [WARNING GRT-0230] Congestion iterations cannot increase overflow, reached the maximum number of times the total overflow can be increased.
+    congestion band: 10 gcell edges over capacity, overflow 13
+    congestion engine_edges: 1 gcell edges over capacity, overflow 1
+    congestion channels: 2 gcell edges over capacity, overflow 2
+    congestion total overflow 16
+    Error: global_route.tcl, 141 global routing leaves 16 of overflow
+
+Every edge over capacity lies within 30 um of engine 1's inner top corner (x = 1,800 to 1,829 um, y = 1,677 to
+1,721 um), where staging SRAM 3 overhangs the spine and sits on the engine's top edge. Six of them have no
+capacity at all. The nets on them are engine links (``se_data``, ``out_data``) from buffers that sit in the band
+just above the staging row and drive one pin of engine 1 or engine 3, on the engines' inner edge, 300 to 1,600
+um further south. Such a net's bounding box ends at the engine edge, and the router brought it down over the
+SRAM on TopMetal1 and across the engine's corner instead of through the spine.
+
+.. image:: images/top_b73960a_corner.png
+   :width: 600
+   :alt: the spine's north end beside engine 1 after global routing on b73960a
+
+The spine's north end on b73960a: the staging gap on the left, staging SRAM 3 across the top right and engine 1
+below it on the right. The overflow lies at the engine's corner under the SRAM.
+
+Four global routes of the same placed database, on 8 threads, changed only the router's capacity or grid, and
+each left the overflow at the same corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - Overflow
+   * - as in the flow (Metal3 reserve 0.45, Metal5 0.1)
+     - 16
+   * - Metal3 reserve 0.35
+     - 15
+   * - Metal3 reserve 0.35, Metal5 0
+     - 17
+   * - gcell grid starting on the band's bottom edge and engine 1's box edge
+     - 16
+   * - gcell grid starting on the band's bottom edge and engine 1's core edge
+     - 16
+
+So the capacity is not the cause. Global placement leaves 49 buffers in the band within 20 um of the staging
+row, each driving a single engine pin: timing-driven placement buffers the links along their straight lines,
+and a buffer that lands on a staging SRAM is legalized onto the band's side. A third attempt (1aedaa8) moved
+each of them after global placement into the spine, 15 um below the staging row and 15 um from the inner edge
+of its load's engine, so that only its input net crossed the row. The same build was continued from the
+placement on, on 8 threads. Placement and the clock tree passed, and the global route stopped after 57 extra
+iterations with 18 of overflow at the same corner (13 gcell edges in the band, 1 at the engine edge, 3 in the
+channels). Nine edges there have no capacity, and the nets on them are now engine outputs (``out_data[46]``,
+``out_data[56]``) on their way up to the band. The step was taken out again (5016357).
+
+What is left open: every edge with no capacity lies in the two gcell rows from y = 1,677.6 to 1,692.0 um and
+x = 1,800 to 1,829 um, 16 to 30 um below the engine's top edge, while the engine's margin further south carries
+these links without overflow. What blocks that spot on every layer was not found. Release 1.1 routed the same
+floorplan with no overflow, on a die 0.96 um narrower. Detailed routing, the repairs, the final database and the
+top's sign-off were not run on b73960a.

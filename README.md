@@ -14,19 +14,25 @@ The top of release 1.1 (TopMetal2 hidden): the band with the four AXI masters an
 north edge, the four engines 2x2, and the spine between them with the (m,n) table at mid-height. The west end,
 which holds all of clk_fab, sits at the band's west end beside its pins.
 
-**Status: signed off (release 1.1).** `make signoff` from an empty build on a clean clone of 13527a1 (the
-whole run on 13527a1, runs/release.rst) rebuilt every level and ran the project's own checks, all of which
-passed: floorplan, flat timing, clock skew, scan shift, four-state run, kit comparison, sky130 timing and each
-check on its bad input. Its sign-off printed SIGNOFF PASS for `cabac_engine` (30 checks) and passed every check
-of `margam_cabac` but `record`, whose figures were still release 1.0's. The five figures that the west-end RTL
-moves were recorded again from that build, and the release bars (`signoff run --release`) then gave SIGNOFF
-PASS on the same build at both levels: `cabac_engine` with 30 checks and `margam_cabac` with 31, DRC and LVS
-with no waiver. The sky130 reference level passed its function and size checks. `signoff/pending` is empty.
-The figures below and in runs/release.rst come from that build, at commit 0daaf29 (release 1.1).
+**Status: release 1.1 is signed off; the RTL at HEAD is not.** Release 1.1 (commit 0daaf29) passed every level:
+`make signoff` from an empty build on a clean clone of 13527a1 (the whole run on 13527a1, runs/release.rst)
+rebuilt every level and ran the project's own checks, all of which passed, and the release bars (`signoff run
+--release`) then gave SIGNOFF PASS on that build at both levels, `cabac_engine` with 30 checks and
+`margam_cabac` with 31, DRC and LVS with no waiver. The table below comes from that build.
+
+Since then the RTL has moved, at b73960a, for two faults of release 1.1: a stream cut inside I_PCM samples of
+9 to 11 bits lost the sample bits that had not made a byte, and STATUS.core_in_reset reached `ahb_hrdata` from a
+flop that `rst_core_n` clears asynchronously (runs/rtl_freeze.rst). The bench now fails on both faults and
+passes on the mended RTL. The whole run on b73960a signed off the engine (SIGNOFF PASS, 30 checks) and passed the
+sky130 reference, but the top's global route stopped with 16 of overflow at engine 1's inner top corner, and
+three attempts left 15 to 18 there (runs/top_route.rst, The RTL of b73960a). So the top has no layout, sign-off or
+hand-off views of the mended RTL, and `signoff/pending` lists that as `top_flow`. Release 1.1's views carry both
+faults.
 
 ## Targets and results
 
 Every figure comes from the whole run on 13527a1 (release 1.1, runs/release.rst) unless the row says otherwise.
+The figures of HEAD that differ are in the next table.
 
 | Target | Limit | Result |
 |---|---|---|
@@ -64,6 +70,24 @@ Every figure comes from the whole run on 13527a1 (release 1.1, runs/release.rst)
 | mutants, top | 85% of 30, 70% of 20 in control | 93.3%, 90% |
 | mutants, sky130 reference | 85% of 30, 70% of 20 in control | 90%, 90% |
 
+At HEAD (the RTL of b73960a, the bench of c938ee5):
+
+| Target | Limit | Result |
+|---|---|---|
+| clk_core setup, engine, slow corner | slack >= 0 | +0.108 ns (sign-off, whole run on b73960a) |
+| hold, engine, fast corner | slack >= 0 | +0.047 ns (sign-off, whole run on b73960a) |
+| engine clock skew and slew | 0.8 ns, 150 ps | 0.132 ns, 78.2 ps (sign-off, whole run on b73960a) |
+| static IR drop, engine share | 1.5% | 0.101% VDD, 0.065% VSS (sign-off, whole run on b73960a) |
+| power, engine, workload | | 12.16 mW (sign-off, whole run on b73960a) |
+| cells, engine (estimate 16,000) | at most 48,000 synthesized | 9,435 with FWD_DEPTH 16 (whole run on b73960a) |
+| top layout | routed and signed off | not made: global route overflow 16 (whole run on b73960a) |
+| throughput, all four engines coding | 472 Mbin/s | 472.17 Mbin/s (CI run on a clean clone of c938ee5); the measurement now takes the least output latency, so it never overstates |
+| throughput, whole workload | 300 Mbin/s | 434.52 Mbin/s (same run) |
+| coverage, top | 90% lines and branches | 99.61%, 99.03% (same run) |
+| mutants, top | 85% of 30, 70% of 20 in control | 93.3%, 90% (same run) |
+| mutants and coverage, engine | as above | 96.7%, 85%; 99.41%, 98.76% (sign-off, whole run on b73960a) |
+| sky130 reference at 85 MHz | slack >= 0, all mapped | +4.475 ns clk_core, +1.071 ns clk_fab, all mapped (whole run on b73960a) |
+
 ## What is closed and what is open
 
 Closed: the specification and review table (`doc/`), the bit-exact reference model and its cases, the RTL of
@@ -71,8 +95,7 @@ both levels with all 17 SRAMs at size, the self-checking bench (all twelve runs 
 both levels from synthesis to GDS and views with their sign-off, the sky130 reference synthesis and its timing
 check, the hand-off scripts (`make handoff`: GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per
 mode and a manifest), the integration notes, and the project's own checks (four-state run, kit comparison, flat
-timing, clock skew, scan shift, floorplan targets), each seen to fail once on a bad input. `signoff/pending` is
-empty.
+timing, clock skew, scan shift, floorplan targets), each seen to fail once on a bad input.
 
 Since release 1.0 these have been closed in the design and the flow:
 
@@ -90,6 +113,10 @@ Since release 1.0 these have been closed in the design and the flow:
 
 Open:
 
+- The top's layout of the RTL at b73960a (`top_flow` in `signoff/pending`). Its global route leaves 15 to 18 of
+  overflow where staging SRAM 3 meets engine 1's inner top corner, on gcells that have no capacity on any
+  layer; what blocks them was not found (runs/top_route.rst). Until it routes, the top's sign-off, flat timing,
+  clock skew, scan shift and hand-off views stand at release 1.1, whose RTL has both faults.
 - The block has no fill, and no layer but GatPoly and TopMetal2 reaches the kit's minimum density (Metal2 at
   15.8% against 35% in the top's stream of release 1.0; release 1.1's stream was not run through the density
   deck). Sign-off does not check density. The chip's fill must cover the block (doc/integration.rst, Fill).
@@ -130,6 +157,11 @@ doc/specification.rst, West end, Latency.
 
 Known limitations of 1.1:
 
+- A stream cut inside I_PCM samples of 9 to 11 bits (by SE_WORDS, an R error or an abort) loses the sample bits
+  after the last whole byte before the restarted coder's flush. The byte count is right, the bytes are not.
+- STATUS.core_in_reset can change `ahb_hrdata` at any point of the clk_fab cycle when `rst_core_n` asserts
+  during a STATUS read, so the master's read-data register can go metastable.
+- Both are mended in the RTL at b73960a, which has no top layout yet (see Open).
 - No fill, and the kit's density deck was not run on release 1.1's streams (see above).
 - The LEF abstracts carry no antenna figures, so the chip must place antenna diodes at the block's pins as the
   integration notes describe.
