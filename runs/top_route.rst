@@ -449,7 +449,11 @@ channels). Nine edges there have no capacity, and the nets on them are now engin
 ``out_data[56]``) on their way up to the band. The step was taken out again (5016357).
 
 What is left open: every edge with no capacity lies in the two gcell rows from y = 1,677.6 to 1,692.0 um and
-x = 1,800 to 1,829 um, 16 to 30 um below the engine's top edge, while the engine's margin further south carries
-these links without overflow. What blocks that spot on every layer was not found. Release 1.1 routed the same
-floorplan with no overflow, on a die 0.96 um narrower. Detailed routing, the repairs, the final database and the
-top's sign-off were not run on b73960a.
+x = 1,800 to 1,829 um, 16 to 30 um below the engine's top edge. The engine's abstract obstructs Metal1 to Metal5
+up to its pin edge, so those gcells, 4.8 um of whose 7.2 lie over the engine, have no horizontal capacity, and
+the one open strip there is the engine's 10.7 um top margin under the staging SRAM. The top's VDD strap on
+TopMetal1 at x = 1,799.2 to 1,801.4 um takes that gcell column's TopMetal1 track. The nets on those edges jog
+east from the spine into the engine's area, presumably toward TopMetal1 tracks over the engine that lead north
+over the SRAM, but their routes were not read wire by wire. Release 1.1 routed the same floorplan with no
+overflow, on a die 0.96 um narrower. Detailed routing, the repairs, the final database and the top's sign-off
+were not run on b73960a.

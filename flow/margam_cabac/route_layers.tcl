@@ -129,8 +129,9 @@ if {$foot ne "NULL" && $root ne "NULL"} {
     [expr {$x + 10.0}] [microns [[$root getBBox] yMax]]] Metal4 1.0
 }
 
-# The engines' abstract obstructs only their core, so the 10 um margin of each
-# engine is open to the top's wires. On the die-edge side of the engines such
+# The engines' abstract obstructs Metal1 to Metal5 up to the pin edge, which
+# faces the spine, and leaves the 10 um margin on its other three sides open
+# to the top's wires. On the die-edge side of the engines such
 # a margin leads nowhere but round an engine: on run 20 the global router took
 # three of engine 2's link nets from the band west along Metal5 and 1.6 mm
 # down the margin along the die's west edge, 3 mm round where 2 mm through the
