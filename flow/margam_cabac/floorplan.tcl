@@ -122,6 +122,12 @@ foreach {name orient x y} [list \
 # die's edge. A passage of 30 um beside it (up to top run 32) narrowed the gap
 # by as much, and the global route overflowed at the gap's west side, where the
 # wires from the spine's north end turn into the band's west half.
+# The row stands two cell rows above the engines' top edge. The links of the
+# north engines run under it towards the outer channels, in the engines' 10.7 um
+# top margin, and with the SRAMs on that edge the margin's one gcell row at the
+# spine overflowed (the whole run on b73960a). The lift gives that passage
+# 18 um, and no cell row lies in it, inside the macros' halo.
+set stage_lift 7.56
 set stage_master [[find_macro *u_channel0*u_stage_ram*] getMaster]
 set stage_width [microns [$stage_master getWidth]]
 set stage_height [microns [$stage_master getHeight]]
@@ -133,13 +139,14 @@ set slot_x [list \
   [site_floor [expr {$core_right - $stage_width}]]]
 foreach channel_index {0 2 3 1} x $slot_x {
   set macro [find_macro *u_channel${channel_index}*u_stage_ram*]
-  place_macro -macro_name [$macro getName] -orientation MX -exact -location [list $x $band_bottom]
+  set y [expr {$band_bottom + $stage_lift}]
+  place_macro -macro_name [$macro getName] -orientation MX -exact -location [list $x $y]
   set stage_x($channel_index) $x
-  puts [format "staging %d MX at (%.2f, %.2f)" $channel_index $x $band_bottom]
+  puts [format "staging %d MX at (%.2f, %.2f)" $channel_index $x $y]
 }
 set gap_left [expr {$stage_x(2) + $stage_width}]
 set gap_right $stage_x(3)
-set stage_top [expr {$band_bottom + $stage_height}]
+set stage_top [expr {$band_bottom + $stage_lift + $stage_height}]
 puts [format "staging gap over the spine: %.2f um" [expr {$gap_right - $gap_left}]]
 
 # (m,n) table

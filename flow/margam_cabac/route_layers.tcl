@@ -170,32 +170,3 @@ foreach side {west east} {
   }
   puts "die-edge margin closed to routing: $side $region"
 }
-
-# Under the staging row, each north engine's 10.7 um top margin runs from the
-# spine to the die's edge on Metal2 to Metal5, and its only way in from the
-# spine is the pair of gcells at the engine's inner top corner, which lie
-# mostly over the engine and have no horizontal capacity. The global router
-# sent the links of engine 1 east along it towards channel 1 and stopped with
-# 16 of overflow at that corner (the whole run on b73960a). Closed, the links
-# cross the staging row through the gap or over the SRAMs on TopMetal1 and
-# turn east in the band.
-set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
-foreach inst [block_macros] {
-  set master [$inst getMaster]
-  if {[$master getName] ne "cabac_engine" || [[$inst getBBox] yMax] < $core_middle} {
-    continue
-  }
-  set obstructed_top 0
-  foreach obstruction [$master getObstructions] {
-    if {[[$obstruction getTechLayer] getName] eq "Metal5"} {
-      set obstructed_top [expr {max($obstructed_top, [$obstruction yMax])}]
-    }
-  }
-  set box [$inst getBBox]
-  set region [list [microns [$box xMin]] [microns [expr {[$box yMin] + $obstructed_top}]] [microns [$box xMax]] \
-    [microns [$box yMax]]]
-  foreach layer {Metal2 Metal3 Metal4 Metal5} {
-    close_layer $layer {*}$region
-  }
-  puts "top margin closed to routing: [$inst getName] $region"
-}
