@@ -190,7 +190,10 @@ foreach inst [block_macros] {
   }
 }
 set band_y [expr {($stage_top + 12.0 + $core_top) / 2}]
-set band_split [expr {[microns $band_bottom] - 100.0}]
+# Registers below the band's edge join the spine's tree. In the band's trees
+# they took subtrees across the staging row, whose crossings the links fill,
+# and the global route sent such clock nets 3.5 mm round the outer SRAMs.
+set band_split [microns $band_bottom]
 set west_x [expr {([microns [$core xMin]] + $spine_middle) / 2}]
 set east_x [expr {([microns [$core xMax]] + $spine_middle) / 2}]
 
