@@ -621,6 +621,26 @@ apply at that stage. Each run that decided something has a record of its own.
      - \-
      - \-
      - `top_route`_
+   * - build of b52597f, north engines' top margins closed
+     - 061d5b9 (top global route on), build begun empty at b52597f
+     - top route repair, stopped on GRT-0232 after 450 hold buffers
+     - -0.74 (detailed route, extracted)
+     - \-
+     - -0.28
+     - 0
+     - 0 (detailed route)
+     - \-
+     - `top_route`_
+   * - same build, staging row lifted 7.56 um
+     - 402c2c0 (top floorplan on)
+     - top global route, stopped on clock detours of up to 3.5 mm
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - `top_route`_
    * - flat timing and clock skew, top run 14
      - 0213ad5
      - routed top, both levels flat

@@ -457,3 +457,60 @@ east from the spine into the engine's area, presumably toward TopMetal1 tracks o
 over the SRAM, but their routes were not read wire by wire. Release 1.1 routed the same floorplan with no
 overflow, on a die 0.96 um narrower. Detailed routing, the repairs, the final database and the top's sign-off
 were not run on b73960a.
+
+The staging row lifted off the engines (whole run on HEADCOMMIT)
+--------------------------------------------------------------------------
+
+The congestion report of the whole run on b73960a names the nets on every edge over capacity. The largest
+entries are the edges into the north engines' top margins at their inner corners::
+
+    violation type: Horizontal congestion
+        srcs: net:out_data\[36\] net:out_data\[52\] ... net:se_data\[32\] ... net:se_data\[51\] ...
+        comment: capacity:15 usage:19 overflow:4
+        bbox = (1800.0000, 1699.2000) - (1807.2000, 1706.4000) on Layer -
+    violation type: Horizontal congestion
+        srcs: net:se_data\[10\] ... net:se_data\[31\] ...
+        comment: capacity:24 usage:25 overflow:1
+        bbox = (1238.4000, 1699.2000) - (1245.6000, 1706.4000) on Layer -
+
+The abstract obstructs the engine from y = 10.71 to 813.33 um of its 824.04, so each north engine keeps a
+10.7 um margin along its top edge, under the staging row (y = 1,697.0 to 1,707.7 um at the top). The margin is
+open on Metal2 to Metal5 from the spine to the die's edge, and the global router used it as a passage: the
+links of engine 1 (``se_data[32]`` to ``[63]``, ``out_data``) ran east along it towards channel 1's logic above
+staging SRAM 1, and those of engine 0 ran west. Below the staging row, such a link's bounding box holds nothing
+routable but the first gcell column of the spine, TopMetal1 over the engine and that margin, whose entrance at
+the spine is one gcell row. Once it was full, the nets left over took the gcells below it (y = 1,677.6 to
+1,692.0 um), which lie partly over the engine and have no horizontal capacity. The earlier attempts changed
+capacity, the grid or the link buffers' places, and left the passage as it was.
+
+The first fix (061d5b9) closed both north engines' top margins on Metal2 to Metal5 with routing obstructions,
+so that the links would cross the staging row through the gap or over the SRAMs on TopMetal1. The global route
+of the b73960a placement then converged after 42 extra iterations with no overflow, on 4 and on 8 threads
+alike. But the crossing was full: nets of channel 0 and of the west end detoured round it (``u_channel0/
+stream_end``, 1,002 um routed for a 527 um bounding box; ``fwd_data[25]``, 2,328 um for 1,254 um), detailed
+routing read -0.74 ns of setup and -0.28 ns of hold with slews up to 3.09 ns, and route repair's incremental
+global route stopped after 450 hold buffers and 2,072 nets to route again::
+
+    [INFO RSZ-0032] Inserted 450 hold buffers.
+    route repair: 2072 nets routed again
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+So the passage is needed, and its entrance was too narrow. The second fix (402c2c0, reverting 061d5b9) lifts
+the staging row by two cell rows, 7.56 um, so that the passage under it is 18 um tall, of which 7.6 um lie
+outside the engines on every layer. The macros' 12 um halo keeps cell rows out of it. The band above the
+staging SRAMs loses two cell rows.
+
+With the row lifted (402c2c0), the global route again ended with no overflow, but the stage stopped on its
+clock detour check::
+
+    clock detour: clknet_1_1_0_clk_core_west_net_regs, 3499 um routed for 464 um of span
+    clock detour: clknet_2_2_0_clk_core_west_net_regs, 3463 um routed for 312 um of span
+    Error: global_route.tcl, 196 clock nets routed over 2 mm beyond their span: see the lines above
+
+The band's two register trees took every register down to 100 um below the band, so some of their subtrees
+joined a buffer in the band to one in the spine just below the staging row. Clock nets route on Metal4 and
+above, and at mid-height of the staging row the gap's Metal4 columns held 11 to 13 routes each, their whole
+capacity, so those nets went west along the passage, up the die's edge beside staging SRAM 0 and back east on
+Metal5 over it. From 44b7586 every register below the band's edge belongs to the spine's tree, and only the
+trunk crosses the row. The global route then converged after 56 extra iterations with no overflow, and the
+longest clock net was 1,750 um for a 990 um span (``delaynet_46_clk_core``).
