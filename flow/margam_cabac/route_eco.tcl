@@ -216,20 +216,21 @@ puts "route eco: $split drivers with no larger cell buffered"
 # endpoint gains, no path through the cell's input nets falls below the
 # margin (or further, if it was already below), and the fast corner's hold
 # through the cell stays above the hold floor.
-proc worst_slack_through {object kind corner} {
-  set path [find_timing_paths -through $object -path_delay $kind -corner $corner]
-  if {$path eq ""} {
-    return 1e9
+# A search returns one path for each path group that it meets.
+proc worst_slack_of {paths} {
+  set worst 1e9
+  foreach path $paths {
+    set worst [expr {min($worst, [get_property $path slack])}]
   }
-  return [get_property $path slack]
+  return $worst
+}
+
+proc worst_slack_through {object kind corner} {
+  return [worst_slack_of [find_timing_paths -through $object -path_delay $kind -corner $corner]]
 }
 
 proc endpoint_slack {pin} {
-  set path [find_timing_paths -to $pin -path_delay max -corner slow]
-  if {$path eq ""} {
-    return 1e9
-  }
-  return [get_property $path slack]
+  return [worst_slack_of [find_timing_paths -to $pin -path_delay max -corner slow]]
 }
 
 # Cells of a path that may be sized, each with the delay of its stage (the
@@ -439,8 +440,7 @@ foreach engine [block_macros] {
     }
   }
   foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-    set path [find_timing_paths -to $pin -path_delay min -corner fast]
-    if {$path ne "" && [get_property $path slack] < $hold_margin} {
+    if {[worst_slack_of [find_timing_paths -to $pin -path_delay min -corner fast]] < $hold_margin} {
       dict set hold_ends [get_full_name $pin] [list $pin $hold_margin]
     }
   }
@@ -477,11 +477,7 @@ foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1
 # A delay cell stays only where the slow corner keeps its setup floor.
 set setup_floor 0.1
 proc setup_at {pin} {
-  set path [find_timing_paths -to $pin -path_delay max -corner slow]
-  if {$path eq ""} {
-    return 1e9
-  }
-  return [get_property $path slack]
+  return [worst_slack_of [find_timing_paths -to $pin -path_delay max -corner slow]]
 }
 set held_count 0
 dict for {name end} $hold_ends {
@@ -490,11 +486,11 @@ dict for {name end} $hold_ends {
     continue
   }
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  set before [get_property [find_timing_paths -to $pin -path_delay min -corner fast] slack]
+  set before [worst_slack_of [find_timing_paths -to $pin -path_delay min -corner fast]]
   insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $pin -location [pin_location $inst $pin] \
     -buffer_name eco_hold_$held_count -net_name eco_hold_net_$held_count
   set buffer [[[[$inst findITerm [get_property $pin lib_pin_name]] getNet] getFirstOutput] getInst]
-  set after [get_property [find_timing_paths -to $pin -path_delay min -corner fast] slack]
+  set after [worst_slack_of [find_timing_paths -to $pin -path_delay min -corner fast]]
   set kept sg13g2_buf_1
   foreach delay_cell {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {
     if {$after >= $margin} {
@@ -505,12 +501,12 @@ dict for {name end} $hold_ends {
       break
     }
     set kept $delay_cell
-    set after [get_property [find_timing_paths -to $pin -path_delay min -corner fast] slack]
+    set after [worst_slack_of [find_timing_paths -to $pin -path_delay min -corner fast]]
   }
   if {[[$buffer getMaster] getName] ne $kept} {
     replace_cell [get_cells [$buffer getName]] $kept
   }
-  set after [get_property [find_timing_paths -to $pin -path_delay min -corner fast] slack]
+  set after [worst_slack_of [find_timing_paths -to $pin -path_delay min -corner fast]]
   puts [format "route eco: hold at %s, %+.3f to %+.3f ns with %s, setup %+.3f ns" $name $before $after \
     [[$buffer getMaster] getName] [setup_at $pin]]
   incr held_count
