@@ -641,6 +641,26 @@ apply at that stage. Each run that decided something has a record of its own.
      - \-
      - \-
      - `top_route`_
+   * - same build, registers below the band on the spine's clock tree
+     - 44b7586 (top clock tree on)
+     - top route ECO, stopped on STA-2201 in its leaf-move step
+     - -0.44 (detailed route, extracted)
+     - \-
+     - -0.33
+     - 0
+     - 0 (detailed route)
+     - \-
+     - `release`_
+   * - whole run on 2a8c890, release bars at d7aa76b
+     - 2a8c890, build begun empty at b52597f
+     - sign-off of both levels: engine SIGNOFF PASS; top fails clocks only (typical clock slew 171.93 ps); flat clk_core skew 1.073 ns
+     - +0.315
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 6,219,800 (die)
+     - `release`_
    * - flat timing and clock skew, top run 14
      - 0213ad5
      - routed top, both levels flat

@@ -346,3 +346,98 @@ databases, GDS, LEF and netlists of both levels) are the same.
 Not run on this build: the kit's strict antenna and density decks (probed on release 1.0's streams only) and
 the flow's own ``make lvs``. The top's clock slew at the typical corner is 149.05 ps against 150 ps
 (``u_channel2/slice_index[5]``), so it passes with under 1 ps in hand.
+
+Whole run on 2a8c890
+====================
+
+The RTL of b73960a mends the I_PCM cut and STATUS.core_in_reset (runs/rtl_freeze.rst). Its first whole run
+stopped at the top's global route, and the fixes that followed (runs/top_route.rst) lift the staging row
+7.56 um off the engines (402c2c0), put every register below the band on the spine's clock tree (44b7586) and
+make the route ECO's slack lookups take the worst of several paths (2a8c890). The build began empty at b52597f,
+on a new machine, with ``make signoff`` on 4 threads for the engine and 8 for the top: the engine, the sky130
+reference and the top up to its clock tree were made then. The top was made again from its floorplan by
+``make flow-top-to-detail-place`` and ``make flow-top-route`` at 402c2c0, 44b7586 and 2a8c890, each stage
+starting again where its inputs had changed. ``make signoff`` then ran at 2a8c890 in that build, so that every
+stage it found current has the inputs of 2a8c890, and the record of the top was renewed and the release bars
+run on the same build at d7aa76b, from a second working tree of that commit.
+
+The top's flow at 2a8c890, against the first whole run on b73960a:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Whole run on b73960a
+     - Build of 2a8c890
+   * - global placement
+     - converged (iterations 672 and 652)
+     - converged (iteration 639), detailed placement's largest move 74.1 um
+   * - global route
+     - stopped, 16 of overflow at engine 1's inner top corner
+     - no overflow after 56 extra iterations, longest clock net 1,750 um for a 990 um span
+   * - detailed route, extracted
+     - not run
+     - 11,890 violations to none; setup -0.44 ns, hold -0.33 ns, slews up to 3.56 ns
+   * - route repair
+     - not run
+     - 46 buffers, 215 hold buffers, 1,357 nets routed again
+   * - route ECO, first and second pass
+     - not run
+     - 47 and 5 drivers sized, 11 and 1 buffered, 18 registers moved to their leaf buffers, 266 and 6 hold
+       pins, 769 and 48 nets routed again
+   * - final session
+     - not run
+     - setup +0.32 ns, hold +0.06 ns
+
+The first pass of the route ECO stopped at 44b7586 in its leaf-move step with ``STA-2201`` (``get_property
+-object_type must be specified with object name argument``). Its slack lookups handed ``get_property`` the
+whole result of ``find_timing_paths``, which holds one path for each path group that the search meets, and the
+stage now takes the worst of them (2a8c890). Which lookup met two groups was not traced.
+
+The release bars on the build, at d7aa76b::
+
+    SIGNOFF PASS cabac_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL margam_cabac (not signed off): 30 passed; failed: clocks; not applicable: frozen, rebuilt, faults
+    fail slew/func/typ_1p20V_25C: 171.93 ps (at most 150), u_channel2/slice_index[0]$_DFF_PN0_/CLK; 4 of 5259 pins over
+
+At the top every other check passed, among them setup +0.315 ns and hold +0.060 ns, DRC (without the kit's
+extra rules, which the tool leaves out of a release over 10,000 cells) and LVS, IR drop 0.236% and 0.178%,
+power 71.74 mW, the bench at 472.17 Mbin/s, coverage 99.61% and 99.03%, and mutants 93.3% and 90%. The record
+check passed 18 of 18 on the figures renewed at d7aa76b (``--only bench,size,routing,constrained,exceptions
+--record``). Against release 1.1's record, the top's wire length rose by 4.1% (2.743e6 against 2.635e6 um),
+its cells from 19,664 to 19,735 and its timed endpoints from 27,814 to 27,818.
+
+Of the project's own checks in the whole run, the floorplan check passed 37 of 37 (utilization 51.68%, the
+farthest west-edge register 568 um from its pin), flat timing passed in every mode and corner (setup
++0.114 ns at the slow corner, hold +0.011 ns at the fast), and the sky130 reference passed at 85 MHz
+(+4.475 ns clk_core, +1.071 ns clk_fab, all mapped), as did the kit comparison (12 identical runs) and the
+four-state run, and the scan shift passed on all 22 chains (12,727 flops). The flat clock check fails:
+
+::
+
+    clock_skew top                sinks  4759 from  3.926 to  4.999 spread  1.073
+    clock_skew insertion 4.999 ns (limit 5.100), skew 1.073 ns (limit 0.800) over 12247 registers and SRAM clock pins
+    clock_skew FAIL: skew 1.073 ns over 0.800
+
+Of the top's 4,759 register clock pins, 25 lie above 4.72 ns, and all 25 hang on the slice-clock trees of
+channels 2 and 3 (``clknet_4_*_u_channel3/slice_clk``, one ``u_channel2/slice_clk`` leaf); the latest are
+``u_channel3/start_first_mb`` at 4.999 ns. The four pins over the slew limit are on channel 2's slice clock.
+Both slice-clock gates stand in the spine (``u_channel2/u_slice_gate/u_icg`` at 1,301, 1,365 um and
+``u_channel3/u_slice_gate/u_icg`` at 1,703, 1,444 um), each behind an ``sg13g2_dlygate4sd2_1`` that the tree
+stage puts ahead of early gates, and their trees reach registers in the band and near the southern engines'
+pins. Both gates lie more than 100 um below the band, so they were on the spine's tree before 44b7586 as well.
+What made their trees late on this build was not traced, and no repair of either miss was tried.
+
+.. image:: images/top_2a8c890.png
+   :width: 600
+   :alt: margam_cabac, build of 2a8c890
+
+The top of the build of 2a8c890 (TopMetal2 hidden), with the staging row 7.56 um above the north engines.
+
+.. image:: images/top_lifted_row_corner.png
+   :width: 360
+   :alt: the spine's north end beside engine 1 on the build of 2a8c890
+
+The same corner as in runs/top_route.rst on b73960a: staging SRAM 3 across the top, engine 1 below it on the
+right and the spine on the left. The dark strip between the SRAM and the engine is the passage that the lift
+opens.

@@ -458,8 +458,8 @@ over the SRAM, but their routes were not read wire by wire. Release 1.1 routed t
 overflow, on a die 0.96 um narrower. Detailed routing, the repairs, the final database and the top's sign-off
 were not run on b73960a.
 
-The staging row lifted off the engines (whole run on HEADCOMMIT)
---------------------------------------------------------------------------
+The staging row lifted off the engines (whole run on 2a8c890)
+-------------------------------------------------------------
 
 The congestion report of the whole run on b73960a names the nets on every edge over capacity. The largest
 entries are the edges into the north engines' top margins at their inner corners::
@@ -514,3 +514,7 @@ capacity, so those nets went west along the passage, up the die's edge beside st
 Metal5 over it. From 44b7586 every register below the band's edge belongs to the spine's tree, and only the
 trunk crosses the row. The global route then converged after 56 extra iterations with no overflow, and the
 longest clock net was 1,750 um for a 990 um span (``delaynet_46_clk_core``).
+
+Detailed routing, the repairs and the sign-off of that build are recorded in runs/release.rst, Whole run on
+2a8c890. Its top routes clean and passes every sign-off check but the clock slew at the typical corner, and the
+flat clock check fails on skew. Both misses lie on the slice-clock trees of channels 2 and 3.

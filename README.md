@@ -14,20 +14,22 @@ The top of release 1.1 (TopMetal2 hidden): the band with the four AXI masters an
 north edge, the four engines 2x2, and the spine between them with the (m,n) table at mid-height. The west end,
 which holds all of clk_fab, sits at the band's west end beside its pins.
 
-**Status: release 1.1 is signed off; the RTL at HEAD is not.** Release 1.1 (commit 0daaf29) passed every level:
-`make signoff` from an empty build on a clean clone of 13527a1 (the whole run on 13527a1, runs/release.rst)
-rebuilt every level and ran the project's own checks, all of which passed, and the release bars (`signoff run
---release`) then gave SIGNOFF PASS on that build at both levels, `cabac_engine` with 30 checks and
-`margam_cabac` with 31, DRC and LVS with no waiver. The table below comes from that build.
+**Status: release 1.1 is signed off; the RTL at HEAD is laid out but not signed off.** Release 1.1 (commit
+0daaf29) passed every level: `make signoff` from an empty build on a clean clone of 13527a1 (the whole run on
+13527a1, runs/release.rst) rebuilt every level and ran the project's own checks, all of which passed, and the
+release bars (`signoff run --release`) then gave SIGNOFF PASS on that build at both levels, `cabac_engine` with
+30 checks and `margam_cabac` with 31, DRC and LVS with no waiver. The first table below comes from that build.
 
 Since then the RTL has moved, at b73960a, for two faults of release 1.1: a stream cut inside I_PCM samples of
 9 to 11 bits lost the sample bits that had not made a byte, and STATUS.core_in_reset reached `ahb_hrdata` from a
 flop that `rst_core_n` clears asynchronously (runs/rtl_freeze.rst). The bench now fails on both faults and
-passes on the mended RTL. The whole run on b73960a signed off the engine (SIGNOFF PASS, 30 checks) and passed the
-sky130 reference, but the top's global route stopped with 16 of overflow at engine 1's inner top corner, and
-three attempts left 15 to 18 there (runs/top_route.rst, The RTL of b73960a). So the top has no layout, sign-off or
-hand-off views of the mended RTL, and `signoff/pending` lists that as `top_flow`. Release 1.1's views carry both
-faults.
+passes on the mended RTL. The top's global route on that RTL first overflowed where the north engines' top
+margins meet the spine. With the staging row lifted 7.56 um off the engines, the spine's clock tree taking every
+register below the band, and a mend to the route ECO, the whole run on 2a8c890 laid out both levels
+(runs/top_route.rst, runs/release.rst). The engine signs off, and every check of the top passes but its clocks:
+the flat clk_core skew is 1.073 ns against the specification's 0.8 ns, from 25 registers behind the slice-clock
+gates of channels 2 and 3 (`clock_skew` in `signoff/pending`). So HEAD is not signed off, and release 1.1's
+views, which carry both faults, are still the hand-off.
 
 ## Targets and results
 
@@ -70,23 +72,34 @@ The figures of HEAD that differ are in the next table.
 | mutants, top | 85% of 30, 70% of 20 in control | 93.3%, 90% |
 | mutants, sky130 reference | 85% of 30, 70% of 20 in control | 90%, 90% |
 
-At HEAD (the RTL of b73960a, the bench of c938ee5):
+At HEAD: the whole run on 2a8c890 (`make signoff` at 2a8c890 in a build that began empty at b52597f, every
+stage's inputs equal to 2a8c890's; runs/release.rst) and the release bars on that build at d7aa76b, whose only
+change is the renewed record of the top. "Bars" below names the release bars' run.
 
 | Target | Limit | Result |
 |---|---|---|
-| clk_core setup, engine, slow corner | slack >= 0 | +0.108 ns (sign-off, whole run on b73960a) |
-| hold, engine, fast corner | slack >= 0 | +0.047 ns (sign-off, whole run on b73960a) |
-| engine clock skew and slew | 0.8 ns, 150 ps | 0.132 ns, 78.2 ps (sign-off, whole run on b73960a) |
-| static IR drop, engine share | 1.5% | 0.101% VDD, 0.065% VSS (sign-off, whole run on b73960a) |
-| power, engine, workload | | 12.16 mW (sign-off, whole run on b73960a) |
-| cells, engine (estimate 16,000) | at most 48,000 synthesized | 9,435 with FWD_DEPTH 16 (whole run on b73960a) |
-| top layout | routed and signed off | not made: global route overflow 16 (whole run on b73960a) |
-| throughput, all four engines coding | 472 Mbin/s | 472.17 Mbin/s (CI run on a clean clone of c938ee5); the measurement now takes the least output latency, so it never overstates |
-| throughput, whole workload | 300 Mbin/s | 434.52 Mbin/s (same run) |
-| coverage, top | 90% lines and branches | 99.61%, 99.03% (same run) |
-| mutants, top | 85% of 30, 70% of 20 in control | 93.3%, 90% (same run) |
-| mutants and coverage, engine | as above | 96.7%, 85%; 99.41%, 98.76% (sign-off, whole run on b73960a) |
-| sky130 reference at 85 MHz | slack >= 0, all mapped | +4.475 ns clk_core, +1.071 ns clk_fab, all mapped (whole run on b73960a) |
+| clk_core setup, engine, slow corner | slack >= 0 | +0.108 ns (bars) |
+| hold, engine, fast corner | slack >= 0 | +0.047 ns (bars) |
+| clk_core setup, top, slow corner | slack >= 0 | +0.315 ns (bars) |
+| hold, top, fast corner | slack >= 0 | +0.060 ns (bars) |
+| flat timing, both levels, every mode and corner | slack >= 0 | setup +0.114 ns (slow), hold +0.011 ns (fast) (whole run on 2a8c890) |
+| clk_core insertion, through the hierarchy | 5.1 ns | 4.999 ns (flat check, whole run on 2a8c890) |
+| clk_core skew, all sinks of both levels | 0.8 ns | **1.073 ns, missed** (same check, 12,247 sinks) |
+| clock slew, typical corner | 150 ps | engine 78.2 ps; top **171.93 ps, missed** on 4 of 5,259 clock pins (bars) |
+| scan shift, all chains | every chain shifts | 22 chains, 12,727 flops (whole run on 2a8c890) |
+| utilization, top, and west-edge registers (floorplan) | 52%; within 900 um of the pin | 51.68% placed; 568 um at most (whole run on 2a8c890) |
+| die area goals | engine 1.025 mm2, top 6.22 mm2 | engine 1.020 mm2, top 6.220 mm2 (bars, goals pass) |
+| static IR drop, engine share | 1.5% | 0.101% VDD, 0.065% VSS (bars) |
+| static IR drop, top share | 1.5% | 0.236% VDD, 0.178% VSS (bars) |
+| DRC and LVS, both levels | clean | clean (bars; at the top the kit's extra rules were left out, as the tool does for a release over 10,000 cells) |
+| power, workload | | engine 12.16 mW, top 71.74 mW (bars) |
+| cells, engine (estimate 16,000) | at most 48,000 synthesized | 9,435 with FWD_DEPTH 16 (bars) |
+| cells, top (estimate 12,000) | at most 36,000 synthesized | 19,735 (bars) |
+| throughput, all four engines coding | 472 Mbin/s | 472.17 Mbin/s (bars); the measurement takes the least output latency, so it never overstates |
+| throughput, whole workload | 300 Mbin/s | 434.52 Mbin/s (bars) |
+| coverage, engine and top | 90% lines and branches | engine 99.41%, 98.76%; top 99.61%, 99.03% (bars) |
+| mutants, engine and top | 85% of 30, 70% of 20 in control | engine 96.7%, 85%; top 93.3%, 90% (bars) |
+| sky130 reference at 85 MHz | slack >= 0, all mapped | +4.475 ns clk_core, +1.071 ns clk_fab, all mapped (whole run on 2a8c890) |
 
 ## What is closed and what is open
 
@@ -113,17 +126,17 @@ Since release 1.0 these have been closed in the design and the flow:
 
 Open:
 
-- The top's layout of the RTL at b73960a (`top_flow` in `signoff/pending`). Its global route leaves 15 to 18 of
-  overflow where staging SRAM 3 meets engine 1's inner top corner, on gcells that have no capacity on any
-  layer; what blocks them was not found (runs/top_route.rst). Until it routes, the top's sign-off, flat timing,
-  clock skew, scan shift and hand-off views stand at release 1.1, whose RTL has both faults.
+- The top's clock tree on the RTL at b73960a (`clocks` and `clock_skew` in `signoff/pending`). In the whole run
+  on 2a8c890 the flat clk_core skew is 1.073 ns against 0.8 ns, and the clock slew at the typical corner reaches
+  171.93 ps against 150 ps on 4 pins. Every sink above the skew bound, and every pin over the slew limit, lies on
+  the slice-clock trees of channels 2 and 3, whose gates stand in the spine behind a delay cell from the tree
+  stage (runs/release.rst, Whole run on 2a8c890). Until they are repaired, the top's hand-off views stand at
+  release 1.1, whose RTL has both faults.
 - The block has no fill, and no layer but GatPoly and TopMetal2 reaches the kit's minimum density (Metal2 at
   15.8% against 35% in the top's stream of release 1.0; release 1.1's stream was not run through the density
   deck). Sign-off does not check density. The chip's fill must cover the block (doc/integration.rst, Fill).
 - The shared repair stages (after the clock tree, hold and route repair) do not move cells that a repair left
   off the rows before they legalize; only the top's own stages do.
-- The top's clock slew at the typical corner passes with 0.95 ps in hand (149.05 ps against 150 ps at
-  `u_channel2/slice_index[5]`).
 
 ## Release 1.1
 
@@ -161,7 +174,7 @@ Known limitations of 1.1:
   after the last whole byte before the restarted coder's flush. The byte count is right, the bytes are not.
 - STATUS.core_in_reset can change `ahb_hrdata` at any point of the clk_fab cycle when `rst_core_n` asserts
   during a STATUS read, so the master's read-data register can go metastable.
-- Both are mended in the RTL at b73960a, which has no top layout yet (see Open).
+- Both are mended in the RTL at b73960a, whose layout is not yet signed off (see Open).
 - No fill, and the kit's density deck was not run on release 1.1's streams (see above).
 - The LEF abstracts carry no antenna figures, so the chip must place antenna diodes at the block's pins as the
   integration notes describe.
