@@ -26,9 +26,10 @@ flop that `rst_core_n` clears asynchronously (runs/rtl_freeze.rst). The bench no
 passes on the mended RTL. The top's global route on that RTL first overflowed where the north engines' top
 margins meet the spine. With the staging row lifted 7.56 um off the engines, the spine's clock tree taking every
 register below the band, and a mend to the route ECO, the whole run on 2a8c890 laid out both levels
-(runs/top_route.rst, runs/release.rst). The engine signs off, and every check of the top passes but its clocks:
-the flat clk_core skew is 1.073 ns against the specification's 0.8 ns, from 25 registers behind the slice-clock
-gates of channels 2 and 3 (`clock_skew` in `signoff/pending`). So HEAD is not signed off, and release 1.1's
+(runs/top_route.rst, runs/release.rst). The engine signs off. Every sign-off check of the top passes but
+`clocks`, where the clock slew at the typical corner reaches 171.93 ps against 150 ps, and the flat clock check
+fails on skew, 1.073 ns against the specification's 0.8 ns. Both misses lie on the slice-clock trees of
+channels 2 and 3 (`clocks` and `clock_skew` in `signoff/pending`). So HEAD is not signed off, and release 1.1's
 views, which carry both faults, are still the hand-off.
 
 ## Targets and results
