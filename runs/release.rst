@@ -394,6 +394,11 @@ The first pass of the route ECO stopped at 44b7586 in its leaf-move step with ``
 whole result of ``find_timing_paths``, which holds one path for each path group that the search meets, and the
 stage now takes the worst of them (2a8c890). Which lookup met two groups was not traced.
 
+Every part of ``make signoff`` had ended when this record was written except the top's sign-off, which had
+passed every check it had finished but ``clocks`` (the same slew miss) and was still running its DRC with the
+kit's full deck, so its verdict is not recorded here. All other parts passed but ``clock_skew``. The release
+bars, which run the same configuration, stand in for it:
+
 The release bars on the build, at d7aa76b::
 
     SIGNOFF PASS cabac_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
