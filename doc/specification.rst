@@ -938,8 +938,8 @@ global route overflowed at the gap's west side. Engine-bound wires cross the SRA
 SRAMs on Metal5 and TopMetal1.
 
 The row stands two cell rows (7.56 um) above the north engines' top edge. The links between a north engine
-and its channel, which sits above an outer SRAM, run from the engine's pins up the spine and then under the
-row, along the engine's 10.7 um top margin, which its abstract leaves open. With the SRAMs on the engines'
+and its channel, which sits above an outer SRAM, can run from the engine's pins up the spine and then under
+the row, along the engine's 10.7 um top margin, which its abstract leaves open. With the SRAMs on the engines'
 edge that passage was one gcell high at the spine, and the global route overflowed there (runs/top_route.rst).
 The 12 um halo round the macros keeps cell rows out of it.
 

@@ -476,9 +476,6 @@ foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1
 
 # A delay cell stays only where the slow corner keeps its setup floor.
 set setup_floor 0.1
-proc setup_at {pin} {
-  return [worst_slack_of [find_timing_paths -to $pin -path_delay max -corner slow]]
-}
 set held_count 0
 dict for {name end} $hold_ends {
   lassign $end pin margin
@@ -497,7 +494,7 @@ dict for {name end} $hold_ends {
       break
     }
     replace_cell [get_cells [$buffer getName]] $delay_cell
-    if {[setup_at $pin] < $setup_floor} {
+    if {[endpoint_slack $pin] < $setup_floor} {
       break
     }
     set kept $delay_cell
@@ -508,7 +505,7 @@ dict for {name end} $hold_ends {
   }
   set after [worst_slack_of [find_timing_paths -to $pin -path_delay min -corner fast]]
   puts [format "route eco: hold at %s, %+.3f to %+.3f ns with %s, setup %+.3f ns" $name $before $after \
-    [[$buffer getMaster] getName] [setup_at $pin]]
+    [[$buffer getMaster] getName] [endpoint_slack $pin]]
   incr held_count
 }
 puts "route eco: $held_count pins below their hold margin at the fast corner"
