@@ -75,7 +75,9 @@ The figures of HEAD that differ are in the next table.
 
 At HEAD: the whole run on 2a8c890 (`make signoff` at 2a8c890 in a build that began empty at b52597f, every
 stage's inputs equal to 2a8c890's; runs/release.rst) and the release bars on that build at d7aa76b, whose only
-change is the renewed record of the top. "Bars" below names the release bars' run.
+change is the renewed record of the top. "Bars" below names the release bars' run. After 2a8c890 only
+documents, run records and one route-ECO refactor (85bcb6a, the same lookups without a duplicate procedure)
+changed; the ECO stages were not run again with it.
 
 | Target | Limit | Result |
 |---|---|---|
