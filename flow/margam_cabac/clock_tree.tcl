@@ -314,6 +314,13 @@ foreach net $structure_nets {
   $net clearSpecial
 }
 
+# The taps were sg13g2_buf_2 only to keep the builder off their nets. Each
+# drives the root of its tree up to 150 um away, where a buf_2 gave 0.27 ns of
+# slew after routing, so they take a buf_8 now.
+foreach tap [dict values $tap_buffers] {
+  $tap swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+}
+
 global_connect
 detailed_placement
 check_placement -verbose
@@ -474,6 +481,37 @@ foreach net [clock_nets_below $tree_roots] {
   }
 }
 puts "clock buffers moved across an SRAM: $crossed"
+
+# Gated trees' roots beside their gates
+# The placer leaves a clock gate by its enable logic, and the builder puts the
+# root of the gated tree in the middle of the registers. The gate's weak output
+# (sg13g2_slgcp_1 is the kit's only size) then drove up to 600 um of wire to
+# that root, with 1.2 ns of slew at the slow corner after routing, and the
+# slice clocks of channels 2 and 3 came 0.6 ns late. A root that stands
+# further off moves beside its gate, and drives the long wire itself.
+set roots_moved 0
+foreach gate [$block getInsts] {
+  if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1 || ![string match sg13g2_buf_* [[[lindex $loads 0] getMaster] getName]]} {
+    continue
+  }
+  set root [lindex $loads 0]
+  lassign [$gate getLocation] gate_x gate_y
+  lassign [$root getLocation] root_x root_y
+  if {abs($root_x - $gate_x) + abs($root_y - $gate_y) > [dbu 40.0]} {
+    $root setLocation $gate_x $gate_y
+    incr roots_moved
+  }
+}
+puts "gated tree roots moved beside their gates: $roots_moved"
 
 # test_mode
 # Case analysis holds test_mode constant, so the port buffers and the design
