@@ -126,8 +126,11 @@ foreach {name orient x y} [list \
 # north engines run under it towards the outer channels, in the engines' 10.7 um
 # top margin, and with the SRAMs on that edge the margin's one gcell row at the
 # spine overflowed (the whole run on b73960a). The lift gives that passage
-# 18 um, and no cell row lies in it, inside the macros' halo.
-set stage_lift 7.56
+# 25.8 um, and no cell row lies in it, inside the macros' halo. At 18 um the
+# global route passed once and then overflowed at the passage's entrance with
+# the tree stage's next change, since the macros' edges leave only two full
+# gcell rows in it.
+set stage_lift 15.12
 set stage_master [[find_macro *u_channel0*u_stage_ram*] getMaster]
 set stage_width [microns [$stage_master getWidth]]
 set stage_height [microns [$stage_master getHeight]]
