@@ -937,11 +937,12 @@ Until top run 32 staging 0 stood 30 um off the west edge for them, which narrowe
 global route overflowed at the gap's west side. Engine-bound wires cross the SRAM row in the gap and over the
 SRAMs on Metal5 and TopMetal1.
 
-The row stands two cell rows (7.56 um) above the north engines' top edge. The links between a north engine
+The row stands four cell rows (15.12 um) above the north engines' top edge. The links between a north engine
 and its channel, which sits above an outer SRAM, can run from the engine's pins up the spine and then under
 the row, along the engine's 10.7 um top margin, which its abstract leaves open. With the SRAMs on the engines'
-edge that passage was one gcell high at the spine, and the global route overflowed there (runs/top_route.rst).
-The 12 um halo round the macros keeps cell rows out of it.
+edge that passage was one gcell high at the spine, and with two cell rows of lift it held only two whole gcell
+rows. The global route overflowed at its entrance both times (runs/top_route.rst). The 12 um halo round the macros
+keeps cell rows out of it.
 
 The west end (see West end) belongs at the band's west end, above staging 0, and the floorplan check keeps
 every register behind a west-edge port within 900 um of its pin. The strip above staging 0 is shared with
@@ -1216,7 +1217,9 @@ The trunk runs on Metal5 and TopMetal1 with a non-default rule, along the south 
 up the spine to the tree's root at the middle of the engine column, level with the (m,n) table's pins. From the
 root the tree reaches each engine's clock pin, at mid-height of its spine edge, and the band, whose own tree
 spans the band's width from the top of the spine. Registers below the band's edge belong to the spine's tree,
-so that only the trunk crosses the staging row. In the first placed run the trunk is about 1.5 mm along the
+so that only the trunk crosses the staging row. A clock gate is placed by its enable logic, and the root of
+its gated tree stands beside it, since the gate (sg13g2_slgcp_1, the kit's only size) is too weak to drive the
+few hundred microns to the middle of its registers. In the first placed run the trunk is about 1.5 mm along the
 channel and 0.85 mm up the spine, with each engine pin about 0.7 mm from the root, the four equal by symmetry. A
 rough slow-corner estimate, with a buffer every 500 um of Metal5 at about 0.15 ns a stage, gives about 1.1 ns
 from the pin to the engine pins, within the top's 2.5 ns. No tree has been built yet, so this is an estimate
