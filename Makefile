@@ -96,9 +96,9 @@ check-own-bad:
 views:
 	$(MAKE) flow-ci
 	$(MAKE) -f flow/flow.mk flow-engine-route
-	$(MAKE) flow-top-to-detail-place FLOW_THREADS=8
-	$(MAKE) flow-top-route FLOW_THREADS=8
-	$(MAKE) handoff FLOW_THREADS=8
+	$(MAKE) flow-top-to-detail-place FLOW_THREADS=4
+	$(MAKE) flow-top-route FLOW_THREADS=4
+	$(MAKE) handoff FLOW_THREADS=4
 
 # The engine's sign-off runs beside the top's flow, and every part runs to its
 # end; build/signoff/all holds each part's log and the closing list.

@@ -43,10 +43,12 @@ names+=(engine_flow sky130_synth xprop compare_kits)
 ( run compare_kits make compare-kits ) &
 wait
 
-# Top flow on 8 threads, beside the engine's sign-off and the sky130 reference
+# Top flow on 4 threads, the count at which its layout was closed (a route
+# repeats exactly only at one thread count), beside the engine's sign-off and the
+# sky130 reference
 names+=(top_flow signoff_engine engine_floorplan signoff_sky130 sky130_check)
-( after engine_flow top_flow bash -c "make flow-top-to-detail-place FLOW_THREADS=8 && \
-    make flow-top-route FLOW_THREADS=8 && make handoff FLOW_THREADS=8" ) &
+( after engine_flow top_flow bash -c "make flow-top-to-detail-place FLOW_THREADS=4 && \
+    make flow-top-route FLOW_THREADS=4 && make handoff FLOW_THREADS=4" ) &
 ( after engine_flow signoff_engine signoff run signoff/cabac_engine.toml -j "$jobs" --out build/signoff/cabac_engine
   after engine_flow engine_floorplan make -f flow/flow.mk flow-engine-check ) &
 # The sky130 reference is a synthesis only, so its sign-off is the function and size checks, and
