@@ -2,7 +2,7 @@
 Runs
 ====
 
-Every run below was made on 4 threads, except the top's runs 13 to 30 and 34 to 53 and the whole runs' tops, which used 8 (run 38: 6). Timing is at the slow corner (1.08 V, 125 C) for setup and at the fast
+Every run below was made on 4 threads, except the top's runs 13 to 30 and 34 to 53 and the tops of the whole runs before dec2f36, which used 8 (run 38: 6). Timing is at the slow corner (1.08 V, 125 C) for setup and at the fast
 corner for hold, from the sign-off tool where the stage column says so and from our own flow sessions otherwise.
 Figures before detailed routing rest on estimated wires and are estimates. A dash means the figure does not
 apply at that stage. Each run that decided something has a record of its own.
@@ -660,6 +660,36 @@ apply at that stage. Each run that decided something has a record of its own.
      - 0
      - 0
      - 6,219,800 (die)
+     - `release`_
+   * - same build, clock gates moved to their registers
+     - not committed (tree stage on 2a8c890's placement)
+     - top global route, stopped on 9 of overflow in the band
+     - \-
+     - \-
+     - \-
+     - 9
+     - \-
+     - \-
+     - `top_route`_
+   * - same build, gated trees' roots beside their gates, taps sg13g2_buf_8
+     - e53b122 (top clock tree on)
+     - top global route, stopped on 11 of overflow at the passage under the staging row
+     - \-
+     - \-
+     - \-
+     - 11
+     - \-
+     - \-
+     - `top_route`_
+   * - whole run on dec2f36 (release 1.2), release bars at d6433c3
+     - de3f0dd (top floorplan on, staging row lifted 15.12 um), dec2f36
+     - sign-off of both levels: SIGNOFF PASS at both; flat clk_core skew 0.730 ns, insertion 4.388 ns
+     - +0.275
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 6,219,836 (die)
      - `release`_
    * - flat timing and clock skew, top run 14
      - 0213ad5

@@ -518,3 +518,106 @@ longest clock net was 1,750 um for a 990 um span (``delaynet_46_clk_core``).
 Detailed routing, the repairs and the sign-off of that build are recorded in runs/release.rst, Whole run on
 2a8c890. Its top routes clean and passes every sign-off check but the clock slew at the typical corner, and the
 flat clock check fails on skew. Both misses lie on the slice-clock trees of channels 2 and 3.
+
+Gated trees' roots beside their gates (whole run on dec2f36)
+------------------------------------------------------------
+
+The whole run on 2a8c890 missed the flat clock skew (1.073 ns against 0.8 ns) and the clock slew at the
+typical corner (171.93 ps against 150 ps), both on the slice-clock trees of channels 2 and 3. The clock path
+to one of the latest registers, read on that build's final database at the slow corner, shows where the time went
+(a one-off query, not committed; locations in um)::
+
+    net u_channel2/slice_clk drv u_channel2/u_slice_gate/u_icg sg13g2_slgcp_1 (1301,1365) loads 1
+        x 1432..1432 y 852..852 drvslew 1.210712
+    net clknet_0_u_channel2\/slice_clk drv clkbuf_0_u_channel2\/slice_clk sg13g2_buf_16 (1421,850) loads 2
+
+The tree builder puts a gated tree's root in the middle of the gate's registers, and channel 2's slice
+registers lie both near the southern engine's pins (y = 350 to 440 um) and at mid-height (y = 1,280 to
+1,480 um). Their middle, and so the root, lay 515 um below the gate, which the placer had left beside its
+enable logic. The clock gate has the kit's one size, sg13g2_slgcp_1, and drove that wire alone: 1.21 ns of
+slew at the slow corner and 0.71 ns at the typical. Channel 3's gate was 590 um from its root, with the same
+result. The same was true, on a smaller scale, in the band: channel 0's writer slot gates drove 180 um to their
+roots with 0.40 ns of slew, and the band's west tree came 0.4 ns later after routing than at the global route.
+The taps were sg13g2_buf_2, which keeps the tree builder off their nets, and drove 150 um to the roots of their
+trees with up to 0.27 ns of slew.
+
+Three changes were tried at the global route, each on a new clock tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Clock spread at the tree (slow, estimate)
+     - Global route
+   * - each gate moved to the middle of its registers before the tree is built
+     - 0.736 ns
+     - 9 of overflow, not continued
+   * - each gated tree's root moved beside its gate after the tree is built (e53b122), taps sg13g2_buf_8
+     - 0.619 ns
+     - 11 of overflow
+   * - the same, with the staging row lifted 15.12 um (de3f0dd)
+     - 0.702 ns
+     - no overflow; clock spread over both levels' registers 0.554 ns at the route stage's balance
+
+Moving the gates put 73 of them and their enable logic in new places, and the global route overflowed in the
+band. Moving only the roots keeps the placement, and the root, a buf_16, drives the long wire instead of the
+gate. Both times the overflow lay at the entrance of the passage under the staging row, where the run on
+b73960a overflowed too::
+
+    violation type: Horizontal congestion
+        srcs: net:se_data\[125\] net:net19128 net:net18960 net:net19132 net:net18954
+        comment: capacity:2 usage:5 overflow:3
+        bbox = (1800.0000, 1692.0000) - (1807.2000, 1699.2000) on Layer -
+
+The edge at x = 1,807.2 um lies inside engine 1, where the passage between the engine's obstruction
+(y = 1,697.0 um) and staging SRAM 3 (y = 1,715.28 um) leaves two whole gcell rows and two of 2 tracks each. The
+global route of 2a8c890 had needed 56 extra iterations to fit it, so the passage had no margin. Lifting the row
+by four cell rows instead of two (de3f0dd) adds a third whole gcell row. The band above the row loses two more
+cell rows, and the top's placed utilization is 51.8%.
+
+With the lift the global route converged after 58 extra iterations with no overflow. Two clock nets were
+reported as detours, both under the stage's 2 mm bound::
+
+    clock detour: clknet_2_0_0_u_channel3\/slice_clk, 1440 um routed for 539 um of span
+    clock detour: clknet_1_0_0_clk_core_spine_net_regs, 943 um routed for 303 um of span
+    clock nets global_route: longest clknet_4_6__leaf_u_channel2\/slice_clk, 1440 um routed for 1095 um of span
+
+The route stage's balance then read, at the slow corner on the global route::
+
+    clock slow tap spine: 2341 registers, 3.463 to 4.016 ns, mean 3.705 ns
+    clock slow tap west: 1228 registers, 3.481 to 3.850 ns, mean 3.685 ns
+    clock slow tap east: 1181 registers, 3.634 to 3.801 ns, mean 3.725 ns
+    clock slow all clk_core registers: 3.463 to 4.016 ns, skew 0.554 ns
+
+against 3.641 to 4.680 ns (1.039 ns) on the build of 2a8c890. The tree stage still puts a delay cell ahead of
+the slice-clock gates of channels 2 and 3, which its placement estimate reads as 0.65 ns early, now an
+sg13g2_dlygate4sd3_1. On the final database, with extracted wires, the same report gives 0.702 ns over both
+levels (``make flow-top-clock-report``); the west band's tree reads 0.27 ns later there than on the global
+route, against 0.41 ns on the build of 2a8c890, and that difference was not traced further.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Build of 2a8c890
+     - Build of dec2f36
+   * - detailed placement, largest move
+     - 74.1 um
+     - 71.9 um (utilization 51.8%)
+   * - global route
+     - no overflow after 56 extra iterations
+     - no overflow after 58 extra iterations
+   * - detailed route
+     - 11,890 violations to none; setup -0.44 ns, hold -0.33 ns (extracted)
+     - 12,883 violations to none; setup -0.45 ns, hold -0.01 ns (extracted)
+   * - route repair
+     - 46 buffers, 215 hold buffers, 1,357 nets routed again
+     - 35 buffers, 2 hold buffers taken out, 1,791 nets routed again
+   * - route ECO, first and second pass
+     - 47 and 5 drivers sized, 11 and 1 buffered, 18 registers moved, 266 and 6 hold pins, 769 and 48 nets
+     - 43 and 2 drivers sized, 13 and 1 buffered, no register moved, 195 and 2 hold pins, 612 and 22 nets
+   * - final session
+     - setup +0.32 ns, hold +0.06 ns
+     - setup +0.27 ns, hold +0.06 ns
+
+The sign-off of this build is recorded in runs/release.rst, Whole run on dec2f36.
