@@ -2,18 +2,16 @@
 Integration notes
 =================
 
-margam_cabac is delivered as a hard block for IHP SG13G2. It is a 3:2 rectangle of 3,051.84 x 2,037.42 um
-(release 1.1) with its AXI4 masters on the north edge, its AHB-Lite slave and status pins on the west edge, and
+margam_cabac is delivered as a hard block for IHP SG13G2. It is a 3:2 rectangle of 3,052.80 x 2,037.42 um
+(release 1.2) with its AXI4 masters on the north edge, its AHB-Lite slave and status pins on the west edge, and
 clk_core entering at the southwest corner. It contains four placements of the hardened ``cabac_engine``
-partition (1,237.44 x 824.04 um each, release 1.1) and 17 SRAM macros. Ports, registers and the outcome of
+partition (1,237.92 x 824.04 um each, release 1.2) and 17 SRAM macros. Ports, registers and the outcome of
 each reset are given in the interface document, and the budgets and the floorplan are derived in the
 specification. This page gives what the chip must provide and how the hand-off views are used.
 
-The figures on this page come from the runs named beside them. The views are those of release 1.1, made by
-``make signoff`` from an empty build on a clean clone of 13527a1 (the whole run on 13527a1). The engine's
-sign-off gave SIGNOFF PASS. The top's passed every check but ``record``, which compares the run's figures with
-the recorded ones, and those were still release 1.0's. Once they were recorded from that build, the release
-bars gave SIGNOFF PASS at both levels on the same build (release 1.1, commit 0daaf29).
+The figures on this page come from the runs named beside them. The views are those of release 1.2, made by
+``make signoff`` at dec2f36 in a build whose every stage has the inputs of that commit (the whole run on
+dec2f36). The release bars gave SIGNOFF PASS at both levels on the same build.
 
 Outline and pins
 ================
@@ -38,7 +36,7 @@ Outline and pins
      - none
 
 The chip's NoC port should sit directly north of the block, because the AXI budget assumes it is adjacent.
-The pin map by edge of release 1.1, with the span of every port, is at the end of this page.
+The pin map by edge of release 1.2, with the span of every port, is at the end of this page.
 
 Clocks
 ======
@@ -61,37 +59,39 @@ must budget the difference in its own port timing. The Liberty views carry the b
    :widths: 16 28 28 28
 
    * - Corner
-     - Mean arrival at port registers, clk_core / clk_fab (release 1.1 sign-off)
-     - Clock tree path in the Liberty view, clk_core, rising (release 1.1)
-     - Clock tree path in the Liberty view, clk_fab, rising (release 1.1)
+     - Mean arrival at port registers, clk_core / clk_fab (release 1.2 sign-off)
+     - Clock tree path in the Liberty view, clk_core, rising (release 1.2)
+     - Clock tree path in the Liberty view, clk_fab, rising (release 1.2)
    * - slow
-     - 3.876 / 1.760 ns
-     - 3.50 to 4.14 ns
-     - 1.54 to 1.86 ns
+     - 3.819 / 1.568 ns
+     - 3.39 to 4.09 ns
+     - 1.34 to 1.71 ns
    * - typical
-     - 2.477 / 1.110 ns
-     - 2.24 to 2.63 ns
-     - 0.98 to 1.16 ns
+     - 2.452 / 1.011 ns
+     - 2.18 to 2.61 ns
+     - 0.87 to 1.10 ns
    * - fast
-     - 1.703 / 0.745 ns
-     - 1.52 to 1.83 ns
-     - 0.67 to 0.75 ns
+     - 1.695 / 0.698 ns
+     - 0.90 to 1.80 ns
+     - 0.60 to 0.77 ns
 
-The mean arrivals are those that sign-off reports over the port registers (1,522 on clk_core, 394 on clk_fab,
-in func mode) in its port-skew check. At the slow corner the port registers lie within 0.317 ns (clk_core) and
-0.168 ns (clk_fab) of them. The mean arrivals come from the sign-off's own timing, not from the views.
+The mean arrivals are those that sign-off reports over the port registers (1,521 on clk_core, 394 on clk_fab,
+in func mode) in its port-skew check. At the slow corner the port registers lie within 0.374 ns (clk_core) and
+0.225 ns (clk_fab) of them. The mean arrivals come from the sign-off's own timing, not from the views. The fast view's clk_core
+minimum, 0.90 ns, lies below the earliest port register at that corner (1.534 ns in the port-skew check), and
+where the view takes it from was not traced.
 
 Over both levels, from the block's clk_core pin to every register and SRAM clock pin (12,247 sinks), the
-insertion at the slow corner is at most 4.445 ns against the specification's 5.1 ns, and the skew is
-0.685 ns against its 0.8 ns (flat clock check on release 1.1). The top's tree reaches the clock pins of
-``u_engine0`` and ``u_engine1`` at 2.238 and 2.237 ns and those of ``u_engine2`` and ``u_engine3`` at
-2.222 ns, and the tree inside an engine adds 1.644 to 1.973 ns.
+insertion at the slow corner is at most 4.388 ns against the specification's 5.1 ns, and the skew is
+0.730 ns against its 0.8 ns (flat clock check on release 1.2). The top's tree reaches the clock pins of
+``u_engine0`` and ``u_engine1`` at 2.218 ns and those of ``u_engine2`` and ``u_engine3`` at 2.200 ns, and
+the tree inside an engine adds 1.590 to 1.955 ns.
 
 Power
 =====
 
-The block's supply pins are horizontal TopMetal2 straps across its full width, from x = 10.08 to 3,041.76 um
-(release 1.1). VDD has 50 straps and VSS 51, all 5 um wide at a 40 um pitch, and each VDD strap lies 10 um
+The block's supply pins are horizontal TopMetal2 straps across its full width, from x = 10.08 to 3,042.72 um
+(release 1.2). VDD has 50 straps and VSS 51, all 5 um wide at a 40 um pitch, and each VDD strap lies 10 um
 above a VSS strap. TopMetal2 is the kit's top metal, so the chip joins the straps on TopMetal2 at the block's
 west and east edges, for example from a ring around the block. Inside, TopMetal2 joins each engine's TopMetal1
 straps, and the SRAMs' Metal4 supply pins (VDD!, VDDARRAY! and VSS!) are reached through Metal5 macro grids,
@@ -106,17 +106,17 @@ level.
    :widths: 16 28 28 28
 
    * - Rail
-     - Engine (release 1.1, sign-off)
-     - Top (release 1.1, sign-off)
+     - Engine (release 1.2, sign-off)
+     - Top (release 1.2, sign-off)
      - Left to the chip
    * - VDD
-     - 0.114% (1.37 mV)
-     - 0.232% (2.78 mV)
-     - 2.65%
+     - 0.101% (1.21 mV)
+     - 0.261% (3.14 mV)
+     - 2.63%
    * - VSS
-     - 0.068% (0.82 mV)
-     - 0.187% (2.24 mV)
-     - 2.74%
+     - 0.065% (0.78 mV)
+     - 0.174% (2.08 mV)
+     - 2.76%
 
 Resets
 ======
@@ -220,17 +220,17 @@ placed design, so their lengths come from the runs named.
    * - 0 to 15
      - clk_core
      - chain 4k + i through ``u_engine``\ k, its ``scan_in[i]`` and ``scan_out[i]`` (k and i 0 to 3)
-     - 467, 467, 466, 467 in each engine (release 1.1)
+     - 467, 467, 466, 467 in each engine (release 1.2)
    * - 16 to 20
      - clk_core
      - the top's core registers
-     - 950, 949, 949, 952, 950 (release 1.1)
+     - 950, 949, 949, 952, 950 (release 1.2)
    * - 21
      - clk_fab
      - the top's fab registers, all in ``u_west_end``
-     - 509 (release 1.1)
+     - 509 (release 1.2)
 
-There are 22 chains and 12,727 flops in all (release 1.1). The longest chain, 952 flops,
+There are 22 chains and 12,727 flops in all (release 1.2). The longest chain, 952 flops,
 shifts in 38.1 us at 25 MHz.
 
 Routing over the block
@@ -251,8 +251,8 @@ Fill
 
 The block carries no metal or active fill, and the sign-off DRC does not check density. The chip's fill must
 cover the block. The kit's density deck was run once, on the top's stream of release 1.0 with its engines and
-SRAMs, and not on release 1.1, so the figures below are release 1.0's. Every layer but GatPoly and TopMetal2
-lies well under its minimum before fill.
+SRAMs, and not on releases 1.1 and 1.2, so the figures below are release 1.0's. Every layer but GatPoly and
+TopMetal2 lies well under its minimum before fill.
 
 .. list-table::
    :header-rows: 1
@@ -428,9 +428,10 @@ The design writes whole bytes only (the context memory uses the masks 0x00FF and
 remap is exact.
 
 The IHP hold repair puts a delay cell directly in front of an SRAM input where the input needs it. In
-release 1.1, 137 SRAM inputs of an engine are driven by one (54 on the context state memory, 54 on the
-bit buffer, 29 on the neighbor line), among 480 delay cells in the engine. In release 1.1 the four staging
-memories have 52 each and the (m,n) table 44, among 912 delay cells in the top.
+release 1.2, 135 SRAM inputs of an engine are driven by one (54 on the context state memory, 52 on the
+bit buffer, 29 on the neighbor line), among 468 delay cells in the engine. In release 1.2 the four staging
+memories have 50, 52, 52 and 52 (``u_channel0`` to ``u_channel3``) and the (m,n) table 44, among 965 delay
+cells in the top.
 
 Pin map
 =======
@@ -443,7 +444,7 @@ same heights.
 
 .. pin map: written by scripts/pin_map.py, do not edit
 
-``cabac_engine``, 1237.44 x 824.04 um, 193 signal pins (whole run on 13527a1).
+``cabac_engine``, 1237.92 x 824.04 um, 193 signal pins (whole run on dec2f36).
 
 .. csv-table::
    :header: "Edge", "Port", "Bits", "Layer", "From (um)", "To (um)"
@@ -487,7 +488,7 @@ same heights.
 
 Supply pins: VDD on TopMetal1 (16 vertical straps, 2.2 um wide), VSS on TopMetal1 (16 vertical straps, 2.2 um wide).
 
-``margam_cabac``, 3051.84 x 2037.42 um, 1303 signal pins (whole run on 13527a1).
+``margam_cabac``, 3052.80 x 2037.42 um, 1303 signal pins (whole run on dec2f36).
 
 .. csv-table::
    :header: "Edge", "Port", "Bits", "Layer", "From (um)", "To (um)"
@@ -567,80 +568,80 @@ Supply pins: VDD on TopMetal1 (16 vertical straps, 2.2 um wide), VSS on TopMetal
    "north", "``axi2_bresp[1:0]`` (input)", 2, "Metal2", 1402.46, 1405.06
    "north", "``axi2_bvalid`` (input)", 1, "Metal2", 1407.26, 1407.46
    "north", "``axi2_bready`` (output)", 1, "Metal2", 1409.66, 1409.86
-   "north", "``axi3_arid[3:0]`` (output)", 4, "Metal2", 1633.82, 1641.22
-   "north", "``axi3_araddr[31:0]`` (output)", 32, "Metal2", 1643.42, 1718.02
-   "north", "``axi3_arlen[7:0]`` (output)", 8, "Metal2", 1720.22, 1737.22
-   "north", "``axi3_arsize[2:0]`` (output)", 3, "Metal2", 1739.42, 1744.42
-   "north", "``axi3_arburst[1:0]`` (output)", 2, "Metal2", 1746.62, 1749.22
-   "north", "``axi3_arlock`` (output)", 1, "Metal2", 1751.42, 1751.62
-   "north", "``axi3_arcache[3:0]`` (output)", 4, "Metal2", 1753.82, 1761.22
-   "north", "``axi3_arprot[2:0]`` (output)", 3, "Metal2", 1763.42, 1768.42
-   "north", "``axi3_arqos[3:0]`` (output)", 4, "Metal2", 1770.62, 1778.02
-   "north", "``axi3_arvalid`` (output)", 1, "Metal2", 1780.22, 1780.42
-   "north", "``axi3_arready`` (input)", 1, "Metal2", 1782.62, 1782.82
-   "north", "``axi3_rid[3:0]`` (input)", 4, "Metal2", 1785.02, 1792.42
-   "north", "``axi3_rdata[63:0]`` (input)", 64, "Metal2", 1794.62, 1946.02
-   "north", "``axi3_rresp[1:0]`` (input)", 2, "Metal2", 1948.22, 1950.82
-   "north", "``axi3_rlast`` (input)", 1, "Metal2", 1953.02, 1953.22
-   "north", "``axi3_rvalid`` (input)", 1, "Metal2", 1955.42, 1955.62
-   "north", "``axi3_rready`` (output)", 1, "Metal2", 1957.82, 1958.02
-   "north", "``axi3_awid[3:0]`` (output)", 4, "Metal2", 1960.22, 1967.62
-   "north", "``axi3_awaddr[31:0]`` (output)", 32, "Metal2", 1969.82, 2044.42
-   "north", "``axi3_awlen[7:0]`` (output)", 8, "Metal2", 2046.62, 2063.62
-   "north", "``axi3_awsize[2:0]`` (output)", 3, "Metal2", 2065.82, 2070.82
-   "north", "``axi3_awburst[1:0]`` (output)", 2, "Metal2", 2073.02, 2075.62
-   "north", "``axi3_awlock`` (output)", 1, "Metal2", 2077.82, 2078.02
-   "north", "``axi3_awcache[3:0]`` (output)", 4, "Metal2", 2080.22, 2087.62
-   "north", "``axi3_awprot[2:0]`` (output)", 3, "Metal2", 2089.82, 2094.82
-   "north", "``axi3_awqos[3:0]`` (output)", 4, "Metal2", 2097.02, 2104.42
-   "north", "``axi3_awvalid`` (output)", 1, "Metal2", 2106.62, 2106.82
-   "north", "``axi3_awready`` (input)", 1, "Metal2", 2109.02, 2109.22
-   "north", "``axi3_wdata[63:0]`` (output)", 64, "Metal2", 2111.42, 2262.82
-   "north", "``axi3_wstrb[7:0]`` (output)", 8, "Metal2", 2265.02, 2282.02
-   "north", "``axi3_wlast`` (output)", 1, "Metal2", 2284.22, 2284.42
-   "north", "``axi3_wvalid`` (output)", 1, "Metal2", 2286.62, 2286.82
-   "north", "``axi3_wready`` (input)", 1, "Metal2", 2289.02, 2289.22
-   "north", "``axi3_bid[3:0]`` (input)", 4, "Metal2", 2291.42, 2298.82
-   "north", "``axi3_bresp[1:0]`` (input)", 2, "Metal2", 2301.02, 2303.62
-   "north", "``axi3_bvalid`` (input)", 1, "Metal2", 2305.82, 2306.02
-   "north", "``axi3_bready`` (output)", 1, "Metal2", 2308.22, 2308.42
-   "north", "``axi1_arid[3:0]`` (output)", 4, "Metal2", 2348.54, 2355.94
-   "north", "``axi1_araddr[31:0]`` (output)", 32, "Metal2", 2358.14, 2432.74
-   "north", "``axi1_arlen[7:0]`` (output)", 8, "Metal2", 2434.94, 2451.94
-   "north", "``axi1_arsize[2:0]`` (output)", 3, "Metal2", 2454.14, 2459.14
-   "north", "``axi1_arburst[1:0]`` (output)", 2, "Metal2", 2461.34, 2463.94
-   "north", "``axi1_arlock`` (output)", 1, "Metal2", 2466.14, 2466.34
-   "north", "``axi1_arcache[3:0]`` (output)", 4, "Metal2", 2468.54, 2475.94
-   "north", "``axi1_arprot[2:0]`` (output)", 3, "Metal2", 2478.14, 2483.14
-   "north", "``axi1_arqos[3:0]`` (output)", 4, "Metal2", 2485.34, 2492.74
-   "north", "``axi1_arvalid`` (output)", 1, "Metal2", 2494.94, 2495.14
-   "north", "``axi1_arready`` (input)", 1, "Metal2", 2497.34, 2497.54
-   "north", "``axi1_rid[3:0]`` (input)", 4, "Metal2", 2499.74, 2507.14
-   "north", "``axi1_rdata[63:0]`` (input)", 64, "Metal2", 2509.34, 2660.74
-   "north", "``axi1_rresp[1:0]`` (input)", 2, "Metal2", 2662.94, 2665.54
-   "north", "``axi1_rlast`` (input)", 1, "Metal2", 2667.74, 2667.94
-   "north", "``axi1_rvalid`` (input)", 1, "Metal2", 2670.14, 2670.34
-   "north", "``axi1_rready`` (output)", 1, "Metal2", 2672.54, 2672.74
-   "north", "``axi1_awid[3:0]`` (output)", 4, "Metal2", 2674.94, 2682.34
-   "north", "``axi1_awaddr[31:0]`` (output)", 32, "Metal2", 2684.54, 2759.14
-   "north", "``axi1_awlen[7:0]`` (output)", 8, "Metal2", 2761.34, 2778.34
-   "north", "``axi1_awsize[2:0]`` (output)", 3, "Metal2", 2780.54, 2785.54
-   "north", "``axi1_awburst[1:0]`` (output)", 2, "Metal2", 2787.74, 2790.34
-   "north", "``axi1_awlock`` (output)", 1, "Metal2", 2792.54, 2792.74
-   "north", "``axi1_awcache[3:0]`` (output)", 4, "Metal2", 2794.94, 2802.34
-   "north", "``axi1_awprot[2:0]`` (output)", 3, "Metal2", 2804.54, 2809.54
-   "north", "``axi1_awqos[3:0]`` (output)", 4, "Metal2", 2811.74, 2819.14
-   "north", "``axi1_awvalid`` (output)", 1, "Metal2", 2821.34, 2821.54
-   "north", "``axi1_awready`` (input)", 1, "Metal2", 2823.74, 2823.94
-   "north", "``axi1_wdata[63:0]`` (output)", 64, "Metal2", 2826.14, 2977.54
-   "north", "``axi1_wstrb[7:0]`` (output)", 8, "Metal2", 2979.74, 2996.74
-   "north", "``axi1_wlast`` (output)", 1, "Metal2", 2998.94, 2999.14
-   "north", "``axi1_wvalid`` (output)", 1, "Metal2", 3001.34, 3001.54
-   "north", "``axi1_wready`` (input)", 1, "Metal2", 3003.74, 3003.94
-   "north", "``axi1_bid[3:0]`` (input)", 4, "Metal2", 3006.14, 3013.54
-   "north", "``axi1_bresp[1:0]`` (input)", 2, "Metal2", 3015.74, 3018.34
-   "north", "``axi1_bvalid`` (input)", 1, "Metal2", 3020.54, 3020.74
-   "north", "``axi1_bready`` (output)", 1, "Metal2", 3022.94, 3023.14
+   "north", "``axi3_arid[3:0]`` (output)", 4, "Metal2", 1634.78, 1642.18
+   "north", "``axi3_araddr[31:0]`` (output)", 32, "Metal2", 1644.38, 1718.98
+   "north", "``axi3_arlen[7:0]`` (output)", 8, "Metal2", 1721.18, 1738.18
+   "north", "``axi3_arsize[2:0]`` (output)", 3, "Metal2", 1740.38, 1745.38
+   "north", "``axi3_arburst[1:0]`` (output)", 2, "Metal2", 1747.58, 1750.18
+   "north", "``axi3_arlock`` (output)", 1, "Metal2", 1752.38, 1752.58
+   "north", "``axi3_arcache[3:0]`` (output)", 4, "Metal2", 1754.78, 1762.18
+   "north", "``axi3_arprot[2:0]`` (output)", 3, "Metal2", 1764.38, 1769.38
+   "north", "``axi3_arqos[3:0]`` (output)", 4, "Metal2", 1771.58, 1778.98
+   "north", "``axi3_arvalid`` (output)", 1, "Metal2", 1781.18, 1781.38
+   "north", "``axi3_arready`` (input)", 1, "Metal2", 1783.58, 1783.78
+   "north", "``axi3_rid[3:0]`` (input)", 4, "Metal2", 1785.98, 1793.38
+   "north", "``axi3_rdata[63:0]`` (input)", 64, "Metal2", 1795.58, 1946.98
+   "north", "``axi3_rresp[1:0]`` (input)", 2, "Metal2", 1949.18, 1951.78
+   "north", "``axi3_rlast`` (input)", 1, "Metal2", 1953.98, 1954.18
+   "north", "``axi3_rvalid`` (input)", 1, "Metal2", 1956.38, 1956.58
+   "north", "``axi3_rready`` (output)", 1, "Metal2", 1958.78, 1958.98
+   "north", "``axi3_awid[3:0]`` (output)", 4, "Metal2", 1961.18, 1968.58
+   "north", "``axi3_awaddr[31:0]`` (output)", 32, "Metal2", 1970.78, 2045.38
+   "north", "``axi3_awlen[7:0]`` (output)", 8, "Metal2", 2047.58, 2064.58
+   "north", "``axi3_awsize[2:0]`` (output)", 3, "Metal2", 2066.78, 2071.78
+   "north", "``axi3_awburst[1:0]`` (output)", 2, "Metal2", 2073.98, 2076.58
+   "north", "``axi3_awlock`` (output)", 1, "Metal2", 2078.78, 2078.98
+   "north", "``axi3_awcache[3:0]`` (output)", 4, "Metal2", 2081.18, 2088.58
+   "north", "``axi3_awprot[2:0]`` (output)", 3, "Metal2", 2090.78, 2095.78
+   "north", "``axi3_awqos[3:0]`` (output)", 4, "Metal2", 2097.98, 2105.38
+   "north", "``axi3_awvalid`` (output)", 1, "Metal2", 2107.58, 2107.78
+   "north", "``axi3_awready`` (input)", 1, "Metal2", 2109.98, 2110.18
+   "north", "``axi3_wdata[63:0]`` (output)", 64, "Metal2", 2112.38, 2263.78
+   "north", "``axi3_wstrb[7:0]`` (output)", 8, "Metal2", 2265.98, 2282.98
+   "north", "``axi3_wlast`` (output)", 1, "Metal2", 2285.18, 2285.38
+   "north", "``axi3_wvalid`` (output)", 1, "Metal2", 2287.58, 2287.78
+   "north", "``axi3_wready`` (input)", 1, "Metal2", 2289.98, 2290.18
+   "north", "``axi3_bid[3:0]`` (input)", 4, "Metal2", 2292.38, 2299.78
+   "north", "``axi3_bresp[1:0]`` (input)", 2, "Metal2", 2301.98, 2304.58
+   "north", "``axi3_bvalid`` (input)", 1, "Metal2", 2306.78, 2306.98
+   "north", "``axi3_bready`` (output)", 1, "Metal2", 2309.18, 2309.38
+   "north", "``axi1_arid[3:0]`` (output)", 4, "Metal2", 2349.50, 2356.90
+   "north", "``axi1_araddr[31:0]`` (output)", 32, "Metal2", 2359.10, 2433.70
+   "north", "``axi1_arlen[7:0]`` (output)", 8, "Metal2", 2435.90, 2452.90
+   "north", "``axi1_arsize[2:0]`` (output)", 3, "Metal2", 2455.10, 2460.10
+   "north", "``axi1_arburst[1:0]`` (output)", 2, "Metal2", 2462.30, 2464.90
+   "north", "``axi1_arlock`` (output)", 1, "Metal2", 2467.10, 2467.30
+   "north", "``axi1_arcache[3:0]`` (output)", 4, "Metal2", 2469.50, 2476.90
+   "north", "``axi1_arprot[2:0]`` (output)", 3, "Metal2", 2479.10, 2484.10
+   "north", "``axi1_arqos[3:0]`` (output)", 4, "Metal2", 2486.30, 2493.70
+   "north", "``axi1_arvalid`` (output)", 1, "Metal2", 2495.90, 2496.10
+   "north", "``axi1_arready`` (input)", 1, "Metal2", 2498.30, 2498.50
+   "north", "``axi1_rid[3:0]`` (input)", 4, "Metal2", 2500.70, 2508.10
+   "north", "``axi1_rdata[63:0]`` (input)", 64, "Metal2", 2510.30, 2661.70
+   "north", "``axi1_rresp[1:0]`` (input)", 2, "Metal2", 2663.90, 2666.50
+   "north", "``axi1_rlast`` (input)", 1, "Metal2", 2668.70, 2668.90
+   "north", "``axi1_rvalid`` (input)", 1, "Metal2", 2671.10, 2671.30
+   "north", "``axi1_rready`` (output)", 1, "Metal2", 2673.50, 2673.70
+   "north", "``axi1_awid[3:0]`` (output)", 4, "Metal2", 2675.90, 2683.30
+   "north", "``axi1_awaddr[31:0]`` (output)", 32, "Metal2", 2685.50, 2760.10
+   "north", "``axi1_awlen[7:0]`` (output)", 8, "Metal2", 2762.30, 2779.30
+   "north", "``axi1_awsize[2:0]`` (output)", 3, "Metal2", 2781.50, 2786.50
+   "north", "``axi1_awburst[1:0]`` (output)", 2, "Metal2", 2788.70, 2791.30
+   "north", "``axi1_awlock`` (output)", 1, "Metal2", 2793.50, 2793.70
+   "north", "``axi1_awcache[3:0]`` (output)", 4, "Metal2", 2795.90, 2803.30
+   "north", "``axi1_awprot[2:0]`` (output)", 3, "Metal2", 2805.50, 2810.50
+   "north", "``axi1_awqos[3:0]`` (output)", 4, "Metal2", 2812.70, 2820.10
+   "north", "``axi1_awvalid`` (output)", 1, "Metal2", 2822.30, 2822.50
+   "north", "``axi1_awready`` (input)", 1, "Metal2", 2824.70, 2824.90
+   "north", "``axi1_wdata[63:0]`` (output)", 64, "Metal2", 2827.10, 2978.50
+   "north", "``axi1_wstrb[7:0]`` (output)", 8, "Metal2", 2980.70, 2997.70
+   "north", "``axi1_wlast`` (output)", 1, "Metal2", 2999.90, 3000.10
+   "north", "``axi1_wvalid`` (output)", 1, "Metal2", 3002.30, 3002.50
+   "north", "``axi1_wready`` (input)", 1, "Metal2", 3004.70, 3004.90
+   "north", "``axi1_bid[3:0]`` (input)", 4, "Metal2", 3007.10, 3014.50
+   "north", "``axi1_bresp[1:0]`` (input)", 2, "Metal2", 3016.70, 3019.30
+   "north", "``axi1_bvalid`` (input)", 1, "Metal2", 3021.50, 3021.70
+   "north", "``axi1_bready`` (output)", 1, "Metal2", 3023.90, 3024.10
    "south", "``clk_core`` (input)", 1, "Metal2", 20.06, 20.26
    "south", "``rst_core_n`` (input)", 1, "Metal2", 30.14, 30.34
    "south", "``scan_en`` (input)", 1, "Metal2", 1470.62, 1470.82
