@@ -939,10 +939,9 @@ SRAMs on Metal5 and TopMetal1.
 
 The row stands four cell rows (15.12 um) above the north engines' top edge. The links between a north engine
 and its channel, which sits above an outer SRAM, can run from the engine's pins up the spine and then under
-the row, along the engine's 10.7 um top margin, which its abstract leaves open. With the SRAMs on the engines'
-edge that passage was one gcell high at the spine, and with two cell rows of lift it held only two whole gcell
-rows. The global route overflowed at its entrance both times (runs/top_route.rst). The 12 um halo round the macros
-keeps cell rows out of it.
+the row, along the engine's 10.7 um top margin, which its abstract leaves open. The lift makes that passage
+25.8 um tall, three whole gcell rows at its entrance by the spine, which is what the global route needs there
+with no overflow (runs/top_route.rst). The 12 um halo round the macros keeps cell rows out of it.
 
 The west end (see West end) belongs at the band's west end, above staging 0, and the floorplan check keeps
 every register behind a west-edge port within 900 um of its pin. The strip above staging 0 is shared with
