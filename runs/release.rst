@@ -446,3 +446,122 @@ The top of the build of 2a8c890 (TopMetal2 hidden), with the staging row 7.56 um
 The same corner as in runs/top_route.rst on b73960a: staging SRAM 3 across the top, engine 1 below it on the
 right and the spine on the left. The dark strip between the SRAM and the engine is the passage that the lift
 opens.
+
+Release 1.2
+===========
+
+Release 1.2 carries the RTL of b73960a, which mends the I_PCM cut and STATUS.core_in_reset (runs/rtl_freeze.rst),
+and the top's layout on it: the staging row lifted four cell rows off the north engines (de3f0dd), every
+register below the band on the spine's clock tree (44b7586), and each gated tree's root beside its clock gate
+with the taps as sg13g2_buf_8 (e53b122), which repaired the clock skew and slew that the whole run on 2a8c890
+missed (runs/top_route.rst, Gated trees' roots beside their gates).
+
+The build is the one that began empty at b52597f on this machine. The top was made again from its floorplan on 4
+threads by ``make flow-top-to-detail-place`` and ``make flow-top-route`` at de3f0dd, each stage starting again
+where its inputs had changed, and the route ECO ran for the first time with 85bcb6a's lookups. At dec2f36,
+whose only change after de3f0dd pins the top's flow to 4 threads in ``make signoff`` and ``make views``,
+``make signoff`` ran in that build from 05:58: every stage of both levels was found current, so every stage has
+the inputs of dec2f36. It is not a clean clone with an empty build, which was not run for this release.
+The top's record was renewed from the same build while the run went on (d6433c3), before the whole run's
+top sign-off read it. The top's DRC in the whole run used the kit's full deck and passed (4,160 s).
+
+It ran unbroken from 05:58 to 07:49, 1 h 51 min, and the top had been made again from its floorplan beforehand,
+so its flow found every stage current::
+
+    PASS engine_flow             8 s
+    PASS sky130_synth          106 s
+    PASS xprop                   7 s
+    PASS compare_kits         1383 s
+    PASS top_flow               95 s
+    PASS signoff_engine       1077 s
+    PASS engine_floorplan        2 s
+    PASS signoff_sky130        700 s
+    PASS sky130_check            5 s
+    PASS signoff_top          4166 s
+    PASS top_floorplan           2 s
+    PASS top_floorplan_bad       1 s
+    PASS flat_timing            77 s
+    PASS clock_skew             42 s
+    PASS scan_shift            122 s
+    PASS own_bad               116 s
+    16 of 16 parts passed
+
+::
+
+    SIGNOFF PASS cabac_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS margam_cabac: 31 passed; not applicable: frozen, rebuilt, faults
+
+The first release bars of the top, before the record was renewed, failed only ``record``, on a count that
+the check takes exactly::
+
+    fail excepted_endpoints: 4366, recorded as 4358 (within 0.02)
+
+The timed endpoints include the input pins of the antenna cells that route repair places, and the new route
+placed a different set of them (the slow corner's list of 2a8c890 names ``ANTENNA_207/A`` and
+``ANTENNA_235/A``, which this build does not have), so the counts moved with the layout. ``signoff run --only
+bench,size,routing,constrained,exceptions --record`` on the same build passed its five checks and wrote nine
+figures (d6433c3).
+
+The release bars (``signoff run --release``, each level with its own ``--out``) ran on the same build at
+d6433c3::
+
+    SIGNOFF PASS cabac_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS margam_cabac: 31 passed; not applicable: frozen, rebuilt, faults
+
+At the bars the DRC of each level left out the kit's extra rules, as the tool does for a release of over 10,000
+cells. The top's clocks check now reads 131.09 ps of clock slew at the typical corner
+(``u_channel3/start_first_mb[0]``), against 171.93 ps on the build of 2a8c890 and 149.05 ps in release 1.1, and
+its port skew 0.374 ns on clk_core at the slow corner. Setup is +0.275 ns and hold +0.060 ns, the worst hold at
+the slow corner +0.178 ns, IR drop 0.261% on VDD and 0.174% on VSS, power 71.46 mW, and the largest slew and
+capacitance at the slow corner 2.221 ns (limit 2.507) and 273.6 fF (limit 300).
+
+The project's own checks in the whole run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Whole run on 2a8c890
+     - Whole run on dec2f36 (release 1.2)
+   * - floorplan, top
+     - 37 of 37: utilization 51.68%, farthest west-edge register 568 um
+     - 37 of 37: utilization 51.75%, farthest west-edge register 685 um (bound 900), channels 29.82 um
+   * - flat timing, both levels
+     - setup +0.114 ns (slow), hold +0.011 ns (fast)
+     - setup +0.137 ns (func, slow), hold +0.025 ns (fast), every mode and corner passes
+   * - clk_core insertion and skew
+     - 4.999 ns and 1.073 ns, failed
+     - 4.388 ns and 0.730 ns over 12,247 registers and SRAM clock pins
+   * - scan shift
+     - 22 chains, 12,727 flops
+     - 22 chains, 12,727 flops (longest 952)
+   * - kit comparison, four-state run
+     - pass
+     - pass (12 runs identical)
+   * - sky130 reference at 85 MHz
+     - +4.475 ns clk_core, +1.071 ns clk_fab
+     - +4.475 ns clk_core, +1.071 ns clk_fab, all mapped
+   * - each own check on its bad input
+     - fails as it must
+     - fails as it must
+
+The flat clock check's report::
+
+    clock_skew split: top to the engine pins 2.218 ns, inside an engine 1.955 ns
+    clock_skew insertion 4.388 ns (limit 5.100), skew 0.730 ns (limit 0.800) over 12247 registers and SRAM clock pins
+    clock_skew PASS
+
+.. image:: images/top_dec2f36.png
+   :width: 600
+   :alt: margam_cabac, release 1.2
+
+The top of release 1.2 after the final stage (TopMetal2 hidden), with the staging row 15.12 um above the north
+engines.
+
+Not run on this build: the kit's strict antenna and density decks and the flow's own ``make lvs``, as for
+release 1.1. The top's Liberty view at the fast corner gives clk_core clock-tree paths from 0.90 ns, below the
+earliest port register at that corner (1.534 ns), and its source was not traced.
+
+The hand-off views were written again on the same build at 1def247 by ``make handoff`` with
+``HANDOFF_ENGINE_RUN`` and ``HANDOFF_TOP_RUN`` set to this run's row in the table of runs, so the manifest names
+it for both levels, with a clean tree.

@@ -8,101 +8,62 @@ through four AXI4 masters and takes descriptors over AHB-Lite. This repository p
 SG13G2 at 118 MHz, as a hardened engine partition (`cabac_engine`) placed four times around the top's spine
 (`margam_cabac`), with 17 SRAMs. The sky130 kit stays as a synthesized reference (`margam_cabac_sky130`).
 
-<img src="runs/images/top_release11.png" width="400" alt="margam_cabac, release 1.1">
+<img src="runs/images/top_dec2f36.png" width="400" alt="margam_cabac, release 1.2">
 
-The top of release 1.1 (TopMetal2 hidden): the band with the four AXI masters and the staging SRAMs along the
+The top of release 1.2 (TopMetal2 hidden): the band with the four AXI masters and the staging SRAMs along the
 north edge, the four engines 2x2, and the spine between them with the (m,n) table at mid-height. The west end,
 which holds all of clk_fab, sits at the band's west end beside its pins.
 
-**Status: release 1.1 is signed off; the RTL at HEAD is laid out but not signed off.** Release 1.1 (commit
-0daaf29) passed every level: `make signoff` from an empty build on a clean clone of 13527a1 (the whole run on
-13527a1, runs/release.rst) rebuilt every level and ran the project's own checks, all of which passed, and the
-release bars (`signoff run --release`) then gave SIGNOFF PASS on that build at both levels, `cabac_engine` with
-30 checks and `margam_cabac` with 31, DRC and LVS with no waiver. The first table below comes from that build.
-
-Since then the RTL has moved, at b73960a, for two faults of release 1.1: a stream cut inside I_PCM samples of
-9 to 11 bits lost the sample bits that had not made a byte, and STATUS.core_in_reset reached `ahb_hrdata` from a
-flop that `rst_core_n` clears asynchronously (runs/rtl_freeze.rst). The bench now fails on both faults and
-passes on the mended RTL. The top's global route on that RTL first overflowed where the north engines' top
-margins meet the spine. With the staging row lifted 7.56 um off the engines, the spine's clock tree taking every
-register below the band, and a mend to the route ECO, the whole run on 2a8c890 laid out both levels
-(runs/top_route.rst, runs/release.rst). The engine signs off. Every sign-off check of the top passes but
-`clocks`, where the clock slew at the typical corner reaches 171.93 ps against 150 ps, and the flat clock check
-fails on skew, 1.073 ns against the specification's 0.8 ns. Both misses lie on the slice-clock trees of
-channels 2 and 3 (`clocks` and `clock_skew` in `signoff/pending`). So HEAD is not signed off, and release 1.1's
-views, which carry both faults, are still the hand-off.
+**Status: release 1.2 is signed off.** Release 1.2 carries the RTL of b73960a, which mends two
+faults of release 1.1: a stream cut inside I_PCM samples of 9 to 11 bits lost the sample bits that had not made
+a byte, and STATUS.core_in_reset reached `ahb_hrdata` from a flop that `rst_core_n` clears asynchronously
+(runs/rtl_freeze.rst). Its layout lifts the staging row 15.12 um off the north engines, puts every register
+below the band on the spine's clock tree, and stands each gated clock tree's root beside its gate
+(runs/top_route.rst). `make signoff` at dec2f36 found every stage current in that build and ran every level's sign-off and
+the project's own checks, all 16 parts of which passed (the top's DRC with the kit's full deck), and the release bars (`signoff run --release`) then gave SIGNOFF
+PASS at both levels on that build, `cabac_engine` with 30 checks and `margam_cabac` with 31, DRC and LVS with no
+waiver (runs/release.rst, Release 1.2). That build began empty at b52597f on this machine and was not rebuilt
+from an empty build on a clean clone for this release. Nothing is pending in `signoff/pending`.
 
 ## Targets and results
 
-Every figure comes from the whole run on 13527a1 (release 1.1, runs/release.rst) unless the row says otherwise.
-The figures of HEAD that differ are in the next table.
+Every figure comes from the whole run on dec2f36 and the release bars on its build (release 1.2,
+runs/release.rst). "Bars" names the release bars' run.
 
 | Target | Limit | Result |
 |---|---|---|
-| clk_core setup, engine, slow corner | 8.47 ns, slack >= 0 | +0.068 ns (sign-off) |
-| hold, engine, fast corner | slack >= 0 | +0.054 ns (sign-off) |
-| clk_core setup, top, slow corner | slack >= 0 | +0.307 ns (sign-off) |
-| hold, top, fast corner | slack >= 0 | +0.060 ns (sign-off) |
-| flat timing, both levels, every mode and corner | slack >= 0 | setup +0.169 ns (slow), hold +0.019 ns (fast) |
-| clk_core insertion, through the hierarchy | 5.1 ns | 4.445 ns (flat check) |
-| clk_core skew, all sinks of both levels | 0.8 ns | 0.685 ns (flat check, 12,247 registers and SRAM clock pins) |
-| engine clock skew | within the 0.8 ns | 0.310 ns (sign-off) |
-| clock slew, typical corner | 150 ps | engine 82.1 ps, top 149.1 ps (sign-off) |
-| utilization, engine at freeze | 53% | 52.79% placed |
-| utilization, top at freeze | 52% | 51.67% placed |
-| die area goals | engine 1.025 mm2, top 6.22 mm2 | engine 1.020 mm2, top 6.218 mm2 (sign-off goals pass) |
-| plain channels | 30 um | 29.82 um |
-| registers behind west-edge ports (floorplan) | within 900 um of the pin | 548 um at most, 92 ports |
-| static IR drop, engine share | 1.5% | 0.114% VDD, 0.068% VSS (sign-off) |
-| static IR drop, top share | 1.5% | 0.232% VDD, 0.187% VSS (sign-off) |
-| DRC and LVS, engine | clean | clean |
-| DRC and LVS, top | clean | clean (density not checked by sign-off) |
-| electrical limits, top | none over | none over at any corner (worst capacitance 268.5 fF against 300, worst slew 2.181 ns against 2.507) |
-| power, engine, workload | | 11.99 mW |
-| power, top, workload | | 71.47 mW (sign-off: 48.50 mW in the engines and SRAMs, 11.37 mW in the top's clock network, 0.009 mW leakage) |
-| throughput, all four engines coding | 472 Mbin/s | 472.26 Mbin/s (sign-off bench) |
-| throughput, whole workload | 300 Mbin/s | 434.52 Mbin/s (sign-off bench) |
-| cells, engine (estimate 16,000) | at most 48,000 synthesized | 9,391 with FWD_DEPTH 16 |
-| cells, top (estimate 12,000) | at most 36,000 synthesized | 19,664 |
-| scan chains, top | about 1,000 flops | 949 to 952 flops (5 clk_core chains), 509 (clk_fab), shift simulation passes on all 22 chains |
-| bench on both kits' memory models | identical streams and cycles | identical, 12 runs |
-| sky130 reference at 85 MHz, ss 1.60 V 100 C | slack >= 0, all mapped | +4.475 ns clk_core, +2.040 ns clk_fab, all mapped |
-| coverage, engine | 90% lines and branches | 99.4%, 98.8% |
-| coverage, top | 90% lines and branches | 99.6%, 99.0% |
-| mutants, engine | 85% of 30, 70% of 20 in control | 96.7%, 90% |
-| mutants, top | 85% of 30, 70% of 20 in control | 93.3%, 90% |
-| mutants, sky130 reference | 85% of 30, 70% of 20 in control | 90%, 90% |
-
-At HEAD: the whole run on 2a8c890 (`make signoff` at 2a8c890 in a build that began empty at b52597f, every
-stage's inputs equal to 2a8c890's; runs/release.rst) and the release bars on that build at d7aa76b, whose only
-change is the renewed record of the top. "Bars" below names the release bars' run. After 2a8c890 only
-documents, run records and one route-ECO refactor (85bcb6a, the same lookups without a duplicate procedure)
-changed; the ECO stages were not run again with it.
-
-| Target | Limit | Result |
-|---|---|---|
-| clk_core setup, engine, slow corner | slack >= 0 | +0.108 ns (bars) |
+| clk_core setup, engine, slow corner | 8.47 ns, slack >= 0 | +0.108 ns (bars) |
 | hold, engine, fast corner | slack >= 0 | +0.047 ns (bars) |
-| clk_core setup, top, slow corner | slack >= 0 | +0.315 ns (bars) |
+| clk_core setup, top, slow corner | slack >= 0 | +0.275 ns (bars) |
 | hold, top, fast corner | slack >= 0 | +0.060 ns (bars) |
-| flat timing, both levels, every mode and corner | slack >= 0 | setup +0.114 ns (slow), hold +0.011 ns (fast) (whole run on 2a8c890) |
-| clk_core insertion, through the hierarchy | 5.1 ns | 4.999 ns (flat check, whole run on 2a8c890) |
-| clk_core skew, all sinks of both levels | 0.8 ns | **1.073 ns, missed** (same check, 12,247 sinks) |
-| clock slew, typical corner | 150 ps | engine 78.2 ps; top **171.93 ps, missed** on 4 of 5,259 clock pins (bars) |
-| scan shift, all chains | every chain shifts | 22 chains, 12,727 flops (whole run on 2a8c890) |
-| utilization, top, and west-edge registers (floorplan) | 52%; within 900 um of the pin | 51.68% placed; 568 um at most (whole run on 2a8c890) |
+| flat timing, both levels, every mode and corner | slack >= 0 | setup +0.137 ns (slow), hold +0.025 ns (fast) |
+| clk_core insertion, through the hierarchy | 5.1 ns | 4.388 ns (flat check) |
+| clk_core skew, all sinks of both levels | 0.8 ns | 0.730 ns (flat check, 12,247 registers and SRAM clock pins) |
+| engine clock skew | within the 0.8 ns | 0.315 ns (bars) |
+| clock slew, typical corner | 150 ps | engine 78.2 ps, top 131.1 ps (bars) |
+| utilization, engine at freeze | 53% | 52.78% placed |
+| utilization, top at freeze | 52% | 51.75% placed |
 | die area goals | engine 1.025 mm2, top 6.22 mm2 | engine 1.020 mm2, top 6.220 mm2 (bars, goals pass) |
+| plain channels | 30 um | 29.82 um |
+| registers behind west-edge ports (floorplan) | within 900 um of the pin | 685 um at most, 92 ports |
 | static IR drop, engine share | 1.5% | 0.101% VDD, 0.065% VSS (bars) |
-| static IR drop, top share | 1.5% | 0.236% VDD, 0.178% VSS (bars) |
-| DRC and LVS, both levels | clean | clean (bars; at the top the kit's extra rules were left out, as the tool does for a release over 10,000 cells) |
-| power, workload | | engine 12.16 mW, top 71.74 mW (bars) |
-| cells, engine (estimate 16,000) | at most 48,000 synthesized | 9,435 with FWD_DEPTH 16 (bars) |
-| cells, top (estimate 12,000) | at most 36,000 synthesized | 19,735 (bars) |
+| static IR drop, top share | 1.5% | 0.261% VDD, 0.174% VSS (bars) |
+| DRC and LVS, both levels | clean | clean (bars without the kit's extra rules, which the tool leaves out of a release over 10,000 cells; the whole run's top DRC used the full deck and passed) |
+| electrical limits, top | none over | none over at any corner (worst capacitance 273.6 fF against 300, worst slew 2.221 ns against 2.507) |
+| power, engine, workload | | 12.16 mW (bars) |
+| power, top, workload | | 71.46 mW (bars: 49.20 mW in the engines and SRAMs, 10.62 mW in the top's clock network, 0.009 mW leakage) |
 | throughput, all four engines coding | 472 Mbin/s | 472.17 Mbin/s (bars); the measurement takes the least output latency, so it never overstates |
 | throughput, whole workload | 300 Mbin/s | 434.52 Mbin/s (bars) |
-| coverage, engine and top | 90% lines and branches | engine 99.41%, 98.76%; top 99.61%, 99.03% (bars) |
-| mutants, engine and top | 85% of 30, 70% of 20 in control | engine 96.7%, 85%; top 93.3%, 90% (bars) |
-| sky130 reference at 85 MHz | slack >= 0, all mapped | +4.475 ns clk_core, +1.071 ns clk_fab, all mapped (whole run on 2a8c890) |
+| cells, engine (estimate 16,000) | at most 48,000 synthesized | 9,435 with FWD_DEPTH 16 |
+| cells, top (estimate 12,000) | at most 36,000 synthesized | 19,735 |
+| scan chains, top | about 1,000 flops | 949 to 952 flops (5 clk_core chains), 509 (clk_fab), shift simulation passes on all 22 chains |
+| bench on both kits' memory models | identical streams and cycles | identical, 12 runs |
+| sky130 reference at 85 MHz, ss 1.60 V 100 C | slack >= 0, all mapped | +4.475 ns clk_core, +1.071 ns clk_fab, all mapped |
+| coverage, engine | 90% lines and branches | 99.41%, 98.76% (bars) |
+| coverage, top | 90% lines and branches | 99.61%, 99.03% (bars) |
+| mutants, engine | 85% of 30, 70% of 20 in control | 96.7%, 85% (bars) |
+| mutants, top | 85% of 30, 70% of 20 in control | 93.3%, 90% (bars) |
+| mutants, sky130 reference | 85% of 30, 70% of 20 in control | 90%, 90% |
 
 ## What is closed and what is open
 
@@ -117,29 +78,66 @@ Since release 1.0 these have been closed in the design and the flow:
 
 - The west end is one unit that holds all of clk_fab and both halves of each mailbox, joined to the spine by
   two clk_core word links (doc/specification.rst, West end; reviewed in doc/design_review.rst, rows 11 to 16
-  and the findings after them). Its registers lie within 548 um of their west-edge pins, against 2,072 um in
-  release 1.0 (runs/top_placement.rst).
+  and the findings after them). Its registers lie within 685 um of their west-edge pins, against 2,072 um in
+  release 1.0 (runs/top_placement.rst, runs/release.rst).
 - The top's global placement reaches its overflow target without falling back to a snapshot, and detailed
-  placement's largest move is 66 um (runs/top_placement.rst).
+  placement's largest move is 72 um (runs/top_placement.rst, runs/top_route.rst).
 - The global route runs on the exact capacity, with no region wrapped, and ends with no overflow
   (runs/top_route.rst).
-- Route repair takes out hold buffers before its incremental global route, the open-net stage and the route
-  ECO hold the nets that they do not change, and the ECO's second pass touches 18 nets against release 1.0's
-  720 (runs/top_detail_route.rst).
+- Route repair takes out hold buffers before its incremental global route, and the open-net stage and the route
+  ECO hold the nets that they do not change (runs/top_detail_route.rst).
+- Since release 1.1, the I_PCM cut and the STATUS read fault are mended, and the top's clock tree meets the
+  skew and slew limits on that RTL (runs/top_route.rst).
 
 Open:
 
-- The top's clock tree on the RTL at b73960a (`clocks` and `clock_skew` in `signoff/pending`). In the whole run
-  on 2a8c890 the flat clk_core skew is 1.073 ns against 0.8 ns, and the clock slew at the typical corner reaches
-  171.93 ps against 150 ps on 4 pins. Every sink above the skew bound, and every pin over the slew limit, lies on
-  the slice-clock trees of channels 2 and 3, whose gates stand in the spine behind a delay cell from the tree
-  stage (runs/release.rst, Whole run on 2a8c890). Until they are repaired, the top's hand-off views stand at
-  release 1.1, whose RTL has both faults.
 - The block has no fill, and no layer but GatPoly and TopMetal2 reaches the kit's minimum density (Metal2 at
-  15.8% against 35% in the top's stream of release 1.0; release 1.1's stream was not run through the density
-  deck). Sign-off does not check density. The chip's fill must cover the block (doc/integration.rst, Fill).
+  15.8% against 35% in the top's stream of release 1.0; the streams of releases 1.1 and 1.2 were not run through
+  the density deck). Sign-off does not check density. The chip's fill must cover the block (doc/integration.rst,
+  Fill).
 - The shared repair stages (after the clock tree, hold and route repair) do not move cells that a repair left
   off the rows before they legalize; only the top's own stages do.
+- The top's global route reaches no overflow only after 58 extra iterations, so a change to the top's
+  placement or tree can bring back overflow at the passage under the staging row or above staging SRAM 0
+  (runs/top_route.rst).
+
+## Release 1.2
+
+Release 1.2 is the commit that adds this section, and a later commit names its hash. Its build is the
+whole run on dec2f36 (`make signoff` in the build that began empty at b52597f, every stage's inputs equal to dec2f36's), on which the release bars passed at both levels
+(runs/release.rst, Release 1.2). The commits between dec2f36 and the release renew the top's record figures,
+empty the pending list and write the records and documents, and change no input of the build. It contains the
+same parts as release 1.1, and `make views` or `make signoff` writes the hand-off views to `build/handoff`. To
+rebuild release 1.2, check out the release commit in a clean clone and run `make signoff` with an empty `build/`; this
+was not done for the release, so that rebuild has not been seen to give the same database.
+
+What the chip sees differently from release 1.1:
+
+| Item | Release 1.1 | Release 1.2 |
+|---|---|---|
+| outline | 3,051.84 x 2,037.42 um | 3,052.80 x 2,037.42 um; the engine 1,237.92 x 824.04 um (was 1,237.44) |
+| pins | as placed in release 1.1 | the same ports and edges, at new positions (doc/integration.rst, pin map) |
+| I_PCM samples of 9 to 11 bits cut by SE_WORDS, an R error or an abort | the bits after the last whole byte lost | kept, followed by the restarted coder's flush |
+| STATUS.core_in_reset | 1 from the assertion of `rst_core_n`, at any point of the clk_fab cycle | rises on the second or third clk_fab edge after the assertion, from the synchronized copy |
+| clk_core mean arrival at the port registers, slow corner | 3.876 ns | 3.819 ns |
+
+Known limitations of 1.2:
+
+- No fill, and the kit's density deck was not run on release 1.2's streams (see above).
+- The LEF abstracts carry no antenna figures, so the chip must place antenna diodes at the block's pins as the
+  integration notes describe.
+- The top's Liberty view at the fast corner gives clk_core clock-tree paths from 0.90 ns, below every port
+  register's arrival at that corner (1.534 ns at the earliest); where the view takes that figure from was not
+  traced (doc/integration.rst, Clocks).
+- A core reset that lands within an SRAM input's hold window could corrupt a write to any SRAM. Only the (m,n)
+  table's address register has no reset, to avoid that case for the table.
+- After a short core reset, the mailboxes' settle window at 118 and 75 MHz leaves about 6 ns of margin.
+- The bench has no case for the answer bit's behaviour without reset, and checks the rate-control latency as a
+  spread against the slice region's last beat, not as an absolute count.
+- At the fast corner, hold at the engines' boundary pins reads worse in flat timing than in the top's timing on
+  the engine's Liberty view; the route ECO keeps 65 ps of hold at those pins to cover it, and flat timing passes
+  with +0.025 ns.
+- Bench survivors of the mutant draws are listed with their reasons in runs/mutants.rst.
 
 ## Release 1.1
 
@@ -177,7 +175,7 @@ Known limitations of 1.1:
   after the last whole byte before the restarted coder's flush. The byte count is right, the bytes are not.
 - STATUS.core_in_reset can change `ahb_hrdata` at any point of the clk_fab cycle when `rst_core_n` asserts
   during a STATUS read, so the master's read-data register can go metastable.
-- Both are mended in the RTL at b73960a, whose layout is not yet signed off (see Open).
+- Both are mended in release 1.2.
 - No fill, and the kit's density deck was not run on release 1.1's streams (see above).
 - The LEF abstracts carry no antenna figures, so the chip must place antenna diodes at the block's pins as the
   integration notes describe.
