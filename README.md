@@ -14,7 +14,7 @@ The top of release 1.2 (TopMetal2 hidden): the band with the four AXI masters an
 north edge, the four engines 2x2, and the spine between them with the (m,n) table at mid-height. The west end,
 which holds all of clk_fab, sits at the band's west end beside its pins.
 
-**Status: release 1.2 is signed off.** Release 1.2 carries the RTL of b73960a, which mends two
+**Status: release 1.2 is signed off.** Release 1.2 (commit 215877a) carries the RTL of b73960a, which mends two
 faults of release 1.1: a stream cut inside I_PCM samples of 9 to 11 bits lost the sample bits that had not made
 a byte, and STATUS.core_in_reset reached `ahb_hrdata` from a flop that `rst_core_n` clears asynchronously
 (runs/rtl_freeze.rst). Its layout lifts the staging row 15.12 um off the north engines, puts every register
@@ -103,7 +103,7 @@ Open:
 
 ## Release 1.2
 
-Release 1.2 is the commit that adds this section, and a later commit names its hash. Its build is the
+Release 1.2 is commit 215877a. Its build is the
 whole run on dec2f36 (`make signoff` in the build that began empty at b52597f, every stage's inputs equal to dec2f36's), on which the release bars passed at both levels
 (runs/release.rst, Release 1.2). The commits between dec2f36 and the release renew the top's record figures,
 empty the pending list and write the records and documents, and change no input of the build. It contains the
@@ -241,7 +241,7 @@ flow-top-route` (top to GDS and views), `make handoff` (the hand-off views of bo
 check-own-bad`. `make views` rebuilds both levels to GDS and writes the hand-off views, and `make signoff` runs
 the whole sign-off of every level and the project's own checks (`scripts/signoff_all.sh`, which ends with a list
 of every part and its result, and keeps each part's log in `build/signoff/all`); both take hours and run outside
-CI (`make signoff` took 2 h 22 min on 15 cores for release 1.1). The
+CI (`make signoff` took 2 h 22 min on 15 cores from an empty build for release 1.1). The
 west-end step of the top's placement holds the rate-control output registers and the completion FIFO in a box
 near the west edge (`TOP_WEST_DENSITY=0.60`, `TOP_WEST_OFFSET=150`, `TOP_WEST_HEIGHT=0.5`; an empty density
 turns it off), and the SRAM capture registers go to their pins unless `TOP_CAPTURE_AT_PINS` is set empty;
