@@ -460,13 +460,10 @@ The build is the one that began empty at b52597f on this machine. The top was ma
 threads by ``make flow-top-to-detail-place`` and ``make flow-top-route`` at de3f0dd, each stage starting again
 where its inputs had changed, and the route ECO ran for the first time with 85bcb6a's lookups. At dec2f36,
 whose only change after de3f0dd pins the top's flow to 4 threads in ``make signoff`` and ``make views``,
-``make signoff`` ran in that build from 05:58: every stage of both levels was found current, so every stage has
-the inputs of dec2f36. It is not a clean clone with an empty build, which was not run for this release.
-The top's record was renewed from the same build while the run went on (d6433c3), before the whole run's
-top sign-off read it. The top's DRC in the whole run used the kit's full deck and passed (4,160 s).
-
-It ran unbroken from 05:58 to 07:49, 1 h 51 min, and the top had been made again from its floorplan beforehand,
-so its flow found every stage current::
+``make signoff`` ran in that build from 05:58 to 07:49 (1 h 51 min). It found every stage of both levels
+current, so every stage has the inputs of dec2f36. It is not a clean clone with an empty build, which was not
+run for this release. The top's record was renewed from the same build while the run went on (d6433c3),
+before the whole run's top sign-off read it, and that sign-off's DRC used the kit's full deck (4,160 s)::
 
     PASS engine_flow             8 s
     PASS sky130_synth          106 s

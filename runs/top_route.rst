@@ -620,4 +620,4 @@ route, against 0.41 ns on the build of 2a8c890, and that difference was not trac
      - setup +0.32 ns, hold +0.06 ns
      - setup +0.27 ns, hold +0.06 ns
 
-The sign-off of this build is recorded in runs/release.rst, Whole run on dec2f36.
+The sign-off of this build is recorded in runs/release.rst, Release 1.2.
