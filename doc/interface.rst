@@ -256,6 +256,11 @@ The oldest open slice stays the oldest until its record is written. Counted from
 responses and R beats, an address of the next oldest open slice carries 4'h0 if its VALID rises within 7
 cycles and 4'hF if it rises 11 or more cycles later. In between it carries 4'hF from the 8th cycle on, one
 cycle later for each other engine's completion that is recorded first (one a cycle, lowest engine first).
+For a slice whose region fills before its last bin (Slice timing), the last bin counts too. The address then
+carries 4'h0 if its VALID rises within 7 cycles of the last W, B or R or within 24 cycles of the last bin, and
+4'hF if it rises 11 or more cycles after the first and 29 or more after the second. Each held 0xFF byte and
+emulation prevention byte that the byte packer still has to write when the slice's flush begins adds one cycle
+to both of the last bin's figures.
 
 While rst_core_n is asserted, and in the first two clk_core edges after it rises, every master holds
 ARVALID, AWVALID, WVALID, RREADY and BREADY low.

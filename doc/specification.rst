@@ -1338,7 +1338,11 @@ Every run checks the bytes in memory against the model, except in the region of 
 checks the record's flags and that no write falls outside the region. It also checks the AXI protocol of all
 four masters (constants, alignment, burst length and 4 KB, address and data held while waiting, no VALID or
 READY in reset or in the first two edges after it), AxQOS, the dispatch window and the completion records. The
-sustained figure is measured without R gaps. Gaps are injected in ``backpressure``, which checks function only.
+bench takes a slice as ended at its ports, once its writes are answered and no read is outstanding. It can
+therefore report false errors when a slice whose region has filled goes on reading after its last B response
+(reads that belong to no slice) or goes on coding while a younger slice is open (AxQOS expected high too
+early). The AxQOS figures that the interface document counts from the last bin are not checked. The sustained
+figure is measured without R gaps. Gaps are injected in ``backpressure``, which checks function only.
 Both kits' memory models run the same bench, which must give byte-identical streams and identical per-slice
 cycle counts.
 
