@@ -97,6 +97,10 @@ Open:
   Fill).
 - The shared repair stages (after the clock tree, hold and route repair) do not move cells that a repair left
   off the rows before they legalize; only the top's own stages do.
+- The bench takes a slice as ended at its ports, so it can report false errors when a slice's region fills
+  while the slice still reads, or still codes with a younger slice open. The AxQOS figures that the interface
+  counts from a slice's last bin (interface, AXI behaviour) are not checked by any run (specification,
+  Verification and sign-off).
 - The top's global route reaches no overflow only after 58 extra iterations, so a change to the top's
   placement or tree can bring back overflow at the passage under the staging row or above staging SRAM 0
   (runs/top_route.rst).
