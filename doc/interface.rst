@@ -118,7 +118,7 @@ outputs never change.
    * - ``axiN_rid``, ``axiN_rdata``, ``axiN_rresp``, ``axiN_rlast``, ``axiN_rvalid``
      - in
      - 4, 64, 2, 1, 1
-     - read data (``rid`` is not used)
+     - read data (``rid`` and ``rresp[0]`` are not used)
    * - ``axiN_rready``
      - out
      - 1
@@ -138,7 +138,7 @@ outputs never change.
    * - ``axiN_bid``, ``axiN_bresp``, ``axiN_bvalid``
      - in
      - 4, 2, 1
-     - write response (``bid`` is not used)
+     - write response (``bid`` and ``bresp[0]`` are not used)
    * - ``axiN_bready``
      - out
      - 1
@@ -232,14 +232,14 @@ the burst, and the next burst starts only after the last beat and the address of
 accepted. WSTRB is always 8'hFF. Bytes are in stream order, the first byte at the lowest address. Up to 63
 bursts may wait for their B response.
 
-An RRESP or BRESP other than OKAY is an error, and either ends the slice early. An ARVALID can still rise in
-the cycle after the response in error, and none of the slice rises from the second cycle after it. Every R
-beat from the cycle after the error on is dropped. An R beat in error is dropped too, while an R beat taken in
-the same cycle as a B error is still staged, and the words staged before the error reach the engine. The top
-then sends the engine ``se_abort``, unless the engine has already stopped or has received the slice's last
-word. The engine codes end_of_slice_flag = 1, flushes and pads the region as for a short stream, and every
-byte it delivers is written. The record shows read_error or write_error, and stream_short when the stream was
-cut.
+An RRESP or BRESP of SLVERR or DECERR (bit 1 set) is an error, and either ends the slice early. No access is
+exclusive, so EXOKAY can't legally come, and it is taken as OKAY. An ARVALID can still rise in the cycle after
+the response in error, and none of the slice rises from the second cycle after it. Every R beat from the cycle
+after the error on is dropped. An R beat in error is dropped too, while an R beat taken in the same cycle as a
+B error is still staged, and the words staged before the error reach the engine. The top then sends the engine
+``se_abort``, unless the engine has already stopped or has received the slice's last word. The engine codes
+end_of_slice_flag = 1, flushes and pads the region as for a short stream, and every byte it delivers is
+written. The record shows read_error or write_error, and stream_short when the stream was cut.
 
 After an R error the slice gets exactly the words before the beat in error. Where a B error cuts the stream
 depends on when the response arrives, so the bytes of a slice with a B error are not defined beyond its
@@ -442,9 +442,9 @@ COMP_BYTES and removes it with COMP_POP.
      - the words ended before the slice's last macroblock, by their count or by an R or B error, and the
        slice was ended, flushed and padded
    * - read_error
-     - an R response other than OKAY, including one on a beat drained after the engine stopped
+     - an R response of SLVERR or DECERR, including one on a beat drained after the engine stopped
    * - write_error
-     - a B response other than OKAY
+     - a B response of SLVERR or DECERR
    * - coded bytes
      - bytes of slice data, emulation prevention bytes included, before padding, which may exceed SLICE_SIZE
 
