@@ -130,9 +130,9 @@ Known limitations of 1.2:
 - No fill, and the kit's density deck was not run on release 1.2's streams (see above).
 - The LEF abstracts carry no antenna figures, so the chip must place antenna diodes at the block's pins as the
   integration notes describe.
-- The top's Liberty view at the fast corner gives clk_core clock-tree paths from 0.90 ns, below every port
-  register's arrival at that corner (1.534 ns at the earliest); where the view takes that figure from was not
-  traced (doc/integration.rst, Clocks).
+- The top's Liberty view at the fast corner gives a rising clk_core clock-tree path of 0.90 ns at the least,
+  which leaves out the 0.608 ns of ``u_engine2``'s own tree; the least latency is 1.509 ns (integration
+  notes, Clocks).
 - A core reset that lands within an SRAM input's hold window could corrupt a write to any SRAM. Only the (m,n)
   table's address register has no reset, to avoid that case for the table.
 - After a short core reset, the mailboxes' settle window at 118 and 75 MHz leaves about 6 ns of margin.
