@@ -72,18 +72,18 @@ must budget the difference in its own port timing. The Liberty views carry the b
      - 0.87 to 1.10 ns
    * - fast
      - 1.695 / 0.698 ns
-     - 0.90 to 1.80 ns
+     - 1.51 to 1.80 ns
      - 0.60 to 0.77 ns
 
 The mean arrivals are those that sign-off reports over the port registers (1,521 on clk_core, 394 on clk_fab,
 in func mode) in its port-skew check. At the slow corner the port registers lie within 0.374 ns (clk_core) and
 0.225 ns (clk_fab) of them. The mean arrivals come from the sign-off's own timing, not from the views. The
-fast view's clk_core rising minimum, 0.90 ns, is too low by the engine's own tree. The timing-model writer
-takes the sink with the least latency, which at that corner is the clock pin of ``u_engine2`` together with
-the tree inside the engine (0.902 + 0.608 ns, without OCV derates), and then writes only the delay to that
-pin. The least rising latency is 1.509 ns, and the earliest register of the top is at 1.513 ns. Every other
-clock tree path of the three views is a top register's latency and is not affected. These figures were read on
-release 1.2's final database with its extracted parasitics, one corner a session.
+timing-model writer takes the sink with the least or greatest latency, an engine's own tree included, but
+writes only the delay up to that sink's pin. At the fast corner the least rising latency of clk_core runs
+through ``u_engine2`` (0.902 ns to its pin and 0.608 ns inside, without OCV derates), so the views stage finds
+each clock's extremes again with the engines' trees included and writes those (1.509 ns there, views stage
+of e6f2828 on release 1.2's database). Every other figure was already the whole latency. The fast view handed off with release 1.2, written before that step, gives
+0.90 ns.
 
 Over both levels, from the block's clk_core pin to every register and SRAM clock pin (12,247 sinks), the
 insertion at the slow corner is at most 4.388 ns against the specification's 5.1 ns, and the skew is

@@ -130,9 +130,10 @@ Known limitations of 1.2:
 - No fill, and the kit's density deck was not run on release 1.2's streams (see above).
 - The LEF abstracts carry no antenna figures, so the chip must place antenna diodes at the block's pins as the
   integration notes describe.
-- The top's Liberty view at the fast corner gives a rising clk_core clock-tree path of 0.90 ns at the least,
-  which leaves out the 0.608 ns of ``u_engine2``'s own tree; the least latency is 1.509 ns (integration
-  notes, Clocks).
+- The top's Liberty view at the fast corner, as released, gives a rising clk_core clock-tree path of 0.90 ns
+  at the least, which leaves out the 0.608 ns of ``u_engine2``'s own tree. The views stage writes the whole
+  latency since e6f2828 (1.509 ns), so `make views` on release 1.2's database now gives the right figure
+  (integration notes, Clocks).
 - A core reset that lands within an SRAM input's hold window could corrupt a write to any SRAM. Only the (m,n)
   table's address register has no reset, to avoid that case for the table.
 - After a short core reset, the mailboxes' settle window at 118 and 75 MHz leaves about 6 ns of margin.
