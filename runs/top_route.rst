@@ -621,3 +621,27 @@ route, against 0.41 ns on the build of 2a8c890, and that difference was not trac
      - setup +0.27 ns, hold +0.06 ns
 
 The sign-off of this build is recorded in runs/release.rst, Release 1.2.
+
+The west band's tree after routing (release 1.2's final database)
+------------------------------------------------------------------
+
+On the same build, the clock path of one west-band register (``u_channel0/u_writer/write_addr[23]``) was
+compared stage by stage between the global route with the route stage's balance cells (5_2_grt_hold, global
+routing estimate) and the final database with its extracted parasitics, at the slow corner (a one-off query,
+not committed). It arrives 3.546 ns on the estimate and 3.764 ns extracted. The whole 0.218 ns lies after the
+spine's register branch, on the band's run and the top levels of the west tap's tree. Each of these nets was
+routed along its bounding box on Metal5 (and Metal4), with no detour, but at minimum width and spacing among
+the band's signal wires, so its extracted capacitance is 1.3 to 2.6 times the estimate::
+
+    net                                    routed    estimate    extracted    stage delay
+    clk_core_band_net                      469 um    0.080 pF    0.138 pF     +0.019 ns
+    clk_core_west_1_net                    374 um    0.039 pF    0.102 pF     +0.042, next stage +0.035 ns
+    clk_core_west_net                      324 um    0.070 pF    0.111 pF     +0.018, next stage +0.020 ns
+    clknet_0_clk_core_west_net_regs        385 um    0.056 pF    0.105 pF     +0.010, next stage +0.033 ns
+
+The trunk up to the root and the engine branches carry the clock_trunk rule (twice the width and spacing)
+and track the estimate within 17 ps. The band's run, the taps and the trees below them have no rule. The east
+tap's own net is 62 um, so the east side loses less (0.14 ns in the mean). Giving the band's run and the top
+levels of each tap's tree the same rule would bring the extracted figures near the estimate. It was not
+tried, since it changes the band's routing, where the global route has little margin (above), and the
+build meets the skew limit (0.702 ns at the top's balance, 0.730 ns over both levels).
