@@ -245,10 +245,15 @@ layer from Metal1 to TopMetal2 over the whole block, so the chip may route no si
 on TopMetal2 it reaches only the supply straps at the edges. Inside, the engines signal-route on Metal2 to
 Metal5 and the top routes over them on TopMetal1 between their supply straps.
 
-The LEF abstracts of the block and of the engine carry no antenna figures, so a router that reads them cannot
-see antenna violations on nets that cross their edges. The chip must place an antenna diode (sg13g2_antennanp)
-beside each gate that a block output drives and beside each block input. The top needs the same at the pins of
-its engines.
+The block's LEF abstract gives each signal pin the antenna figures of its side of the net: the gate area that
+an input reaches inside (buffer inputs, 0.18 to 1.45 um2 in the views of b31feb0 on release 1.2's database),
+the diffusion area that a pin reaches (an output's buffer or tie cell, and the antenna diode on two inputs)
+and the net's own metal area on each layer. A router that reads them can check the wires that the chip adds to
+a pin, and no diode is needed at the block's pins beyond what that check asks for. The engine's abstract,
+which only the top's own flow reads, carries no antenna figures, so the top's antenna checks do not see the
+engines' side of the nets at their pins. Release 1.2's own abstract, written before the figures were added,
+carries none, and with it the chip must place a diode (sg13g2_antennanp) beside each gate that a block output
+drives and beside each block input.
 
 Fill
 ====

@@ -128,8 +128,9 @@ What the chip sees differently from release 1.1:
 Known limitations of 1.2:
 
 - No fill, and the kit's density deck was not run on release 1.2's streams (see above).
-- The LEF abstracts carry no antenna figures, so the chip must place antenna diodes at the block's pins as the
-  integration notes describe.
+- The LEF abstracts of release 1.2 carry no antenna figures, so with them the chip must place antenna diodes
+  at the block's pins. Since b31feb0 the top's abstract gives each signal pin its gate, diffusion and metal
+  areas; the engine's still has none (integration notes, Routing over the block).
 - The top's Liberty view at the fast corner, as released, gives a rising clk_core clock-tree path of 0.90 ns
   at the least, which leaves out the 0.608 ns of ``u_engine2``'s own tree. The views stage writes the whole
   latency since e6f2828 (1.509 ns), so `make views` on release 1.2's database now gives the right figure
