@@ -88,6 +88,9 @@ Since release 1.0 these have been closed in the design and the flow:
   ECO hold the nets that they do not change (runs/top_detail_route.rst).
 - Since release 1.1, the I_PCM cut and the STATUS read fault are mended, and the top's clock tree meets the
   skew and slew limits on that RTL (runs/top_route.rst).
+- Since release 1.2, the top's views stage writes the fast view's least clk_core clock-tree path with the
+  engine's own tree (1.509 ns, was 0.90) and gives the top's abstract the antenna figures of every signal pin
+  (e6f2828, b31feb0). No stage before the views changed, so the layout and its sign-off are release 1.2's.
 
 Open:
 
