@@ -691,6 +691,16 @@ apply at that stage. Each run that decided something has a record of its own.
      - 0
      - 6,219,836 (die)
      - `release`_
+   * - whole run on 9109d0a (release 1.2 rebuilt from an empty build on a clean clone)
+     - 9109d0a
+     - sign-off of both levels: SIGNOFF PASS at both, the same databases as release 1.2
+     - +0.275
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 6,219,836 (die)
+     - `release`_
    * - flat timing and clock skew, top run 14
      - 0213ad5
      - routed top, both levels flat

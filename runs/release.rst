@@ -562,3 +562,74 @@ earliest port register at that corner (1.534 ns), and its source was not traced.
 The hand-off views were written again on the same build at 1def247 by ``make handoff`` with
 ``HANDOFF_ENGINE_RUN`` and ``HANDOFF_TOP_RUN`` set to this run's row in the table of runs, so the manifest names
 it for both levels, with a clean tree.
+
+Release 1.2 rebuilt from an empty build (whole run on 9109d0a)
+--------------------------------------------------------------
+
+``make signoff`` ran on a clean clone of 9109d0a with an empty ``build/`` (JOBS=4, the top's flow on 4 threads),
+from 09:06 to 13:23, 4 h 17 min. The commits between dec2f36 and 9109d0a change only documents and run records,
+so every stage had release 1.2's inputs. Its closing list::
+
+    PASS engine_flow          1009 s
+    PASS sky130_synth          133 s
+    PASS xprop                   9 s
+    PASS compare_kits         1629 s
+    PASS top_flow            10019 s
+    PASS signoff_engine       1306 s
+    PASS engine_floorplan        1 s
+    PASS signoff_sky130        844 s
+    PASS sky130_check            7 s
+    PASS signoff_top          3758 s
+    PASS top_floorplan           4 s
+    PASS top_floorplan_bad       1 s
+    PASS flat_timing            70 s
+    PASS clock_skew             44 s
+    PASS scan_shift            124 s
+    PASS own_bad                94 s
+    16 of 16 parts passed
+
+Both levels gave SIGNOFF PASS (``cabac_engine`` 30 checks, ``margam_cabac`` 31, the top's DRC on the full deck in
+3,753 s). The rebuild wrote the same layout as the release build. The engine's final database and the top's
+databases from detailed placement through the clock tree and from detailed routing to the final stage are
+byte-identical to the release build's. The top's two global-route databases differ in their bytes, while the
+stage logs (overflow, iterations, antenna diodes, the route stage's clock balance) are the same and the detailed
+route that follows is byte-identical. Both GDS streams are identical apart from the dates in their library and
+structure headers (compared by a one-off script, not committed). Every sign-off figure equals the release's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (whole run on dec2f36)
+     - Whole run on 9109d0a
+   * - setup and hold, top
+     - +0.275 ns, +0.060 ns
+     - +0.275 ns, +0.060 ns
+   * - setup and hold, engine
+     - +0.108 ns, +0.047 ns
+     - +0.108 ns, +0.047 ns
+   * - clock slew at the typical corner, top and engine
+     - 131.09 ps, 78.2 ps
+     - 131.09 ps, 78.2 ps
+   * - flat timing, both levels
+     - +0.137 ns (slow), +0.025 ns (fast)
+     - +0.137 ns (slow), +0.025 ns (fast)
+   * - clk_core insertion and skew, both levels
+     - 4.388 ns, 0.730 ns
+     - 4.388 ns, 0.730 ns
+   * - IR drop VDD, top and engine
+     - 0.261%, 0.101%
+     - 0.261%, 0.101%
+   * - power, top and engine
+     - 71.46 mW, 12.16 mW
+     - 71.46 mW, 12.16 mW
+   * - wire length, top
+     - 2.76907e6 um
+     - 2.7691e6 um (the record's figure passes)
+   * - throughput, sustained and workload
+     - 472.17, 434.52 Mbin/s
+     - 472.17, 434.52 Mbin/s
+
+Not run on this build: the release bars (``--release``), which passed on the release build whose databases these
+equal, and the kit's strict antenna and density decks. The top's sign-off notes, as on the release build, that
+the engines' inputs are not checked for antennas for want of ANTENNAGATEAREA in the engine's LEF.

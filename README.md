@@ -22,8 +22,10 @@ below the band on the spine's clock tree, and stands each gated clock tree's roo
 (runs/top_route.rst). `make signoff` at dec2f36 found every stage current in that build and ran every level's sign-off and
 the project's own checks, all 16 parts of which passed (the top's DRC with the kit's full deck), and the release bars (`signoff run --release`) then gave SIGNOFF
 PASS at both levels on that build, `cabac_engine` with 30 checks and `margam_cabac` with 31, DRC and LVS with no
-waiver (runs/release.rst, Release 1.2). That build began empty at b52597f on this machine and was not rebuilt
-from an empty build on a clean clone for this release. Nothing is pending in `signoff/pending`.
+waiver (runs/release.rst, Release 1.2). That build began empty at b52597f on this machine. A later `make signoff`
+on a clean clone of 9109d0a with an empty build (only documents changed after dec2f36) wrote the same databases
+and gave SIGNOFF PASS at both levels with the same figures (runs/release.rst, Release 1.2 rebuilt from an empty
+build). Nothing is pending in `signoff/pending`.
 
 ## Targets and results
 
@@ -115,8 +117,9 @@ whole run on dec2f36 (`make signoff` in the build that began empty at b52597f, e
 (runs/release.rst, Release 1.2). The commits between dec2f36 and the release renew the top's record figures,
 empty the pending list and write the records and documents, and change no input of the build. It contains the
 same parts as release 1.1, and `make views` or `make signoff` writes the hand-off views to `build/handoff`. To
-rebuild release 1.2, check out the release commit in a clean clone and run `make signoff` with an empty `build/`; this
-was not done for the release, so that rebuild has not been seen to give the same database.
+rebuild release 1.2, check out the release commit in a clean clone and run `make signoff` with an empty `build/`.
+Done on 9109d0a, whose build inputs equal the release's, this gave byte-identical databases from detailed
+routing to the final stage and streams that differ only in their dates (runs/release.rst).
 
 What the chip sees differently from release 1.1:
 
