@@ -3,6 +3,7 @@
 # (TIMING_VIEWS), which write_timing_model would count into every arc.
 set ::clock_tree_built 1
 source flow/scripts/stage.tcl
+source flow/scripts/wire_type.tcl
 
 open_stage $stage_dir/6_final.odb
 set corner $::env(VIEW_CORNER)
@@ -166,22 +167,25 @@ if {$corner eq "slow"} {
     set metal {}
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-      set decoder [odb::dbWireDecoder]
-      $decoder begin $wire
       set previous {}
-      while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
-          set layer [$decoder getLayer]
-          set previous {}
-        } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
-          set point [$decoder getPoint]
-          if {$previous ne ""} {
-            set length [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
-            dict incr metal [$layer getName] [expr {$length * [$layer getWidth]}]
+      foreach op [wire_paths $wire] {
+        switch [lindex $op 0] {
+          PATH {
+            set layer [lindex $op 1]
+            set previous {}
           }
-          set previous $point
-        } elseif {$op in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
-          set layer [$decoder getLayer]
+          POINT - POINT_EXT {
+            set point [lrange $op 1 2]
+            if {$previous ne ""} {
+              set length [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
+              dict incr metal [$layer getName] [expr {$length * [$layer getWidth]}]
+            }
+            set previous $point
+          }
+          VIA - TECH_VIA {
+            set via [lindex $op 1]
+            set layer [expr {[$via getBottomLayer] eq $layer ? [$via getTopLayer] : [$via getBottomLayer]}]
+          }
         }
       }
     }
