@@ -592,8 +592,8 @@ Both levels gave SIGNOFF PASS (``cabac_engine`` 30 checks, ``margam_cabac`` 31, 
 3,753 s). The rebuild wrote the same layout as the release build. The engine's final database and the top's
 databases from detailed placement through the clock tree and from detailed routing to the final stage are
 byte-identical to the release build's. The top's two global-route databases differ in their bytes, while the
-stage logs (overflow, iterations, antenna diodes, the route stage's clock balance) are the same and the detailed
-route that follows is byte-identical. Both GDS streams are identical apart from the dates in their library and
+global route's log (overflow, iterations, antenna diodes) and the route stage's clock balance are the same and
+the detailed route that follows is byte-identical. Both GDS streams are identical apart from the dates in their library and
 structure headers (compared by a one-off script, not committed). Every sign-off figure equals the release's:
 
 .. list-table::
@@ -629,6 +629,9 @@ structure headers (compared by a one-off script, not committed). Every sign-off 
    * - throughput, sustained and workload
      - 472.17, 434.52 Mbin/s
      - 472.17, 434.52 Mbin/s
+
+The layout picture that the rebuild wrote is byte-identical to the release's (``images/top_dec2f36.png``, shown
+above), so no new picture is committed.
 
 Not run on this build: the release bars (``--release``), which passed on the release build whose databases these
 equal, and the kit's strict antenna and density decks. The top's sign-off notes, as on the release build, that

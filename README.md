@@ -92,7 +92,8 @@ Since release 1.0 these have been closed in the design and the flow:
   skew and slew limits on that RTL (runs/top_route.rst).
 - Since release 1.2, the top's views stage writes the fast view's least clk_core clock-tree path with the
   engine's own tree (1.509 ns, was 0.90) and gives the top's abstract the antenna figures of every signal pin
-  (e6f2828, b31feb0). No stage before the views changed, so the layout and its sign-off are release 1.2's.
+  (e6f2828, b31feb0; figures from those views stages on release 1.2's database). No stage before the views
+  changed, so the layout and its sign-off are release 1.2's.
 
 Open:
 
