@@ -66,7 +66,7 @@ compare-kits:
 
 # Own checks across the hierarchy, on each level's final netlist and parasitics
 
-.PHONY: check-flat-timing check-clock-skew check-scan check-own-bad
+.PHONY: check-flat-timing check-clock-skew check-scan check-antenna-engine check-antenna-top check-own-bad
 
 check-flat-timing:
 	scripts/flat_timing.sh
@@ -78,8 +78,17 @@ check-scan:
 	$(PYTHON) scripts/scan_shift.py engine
 	$(PYTHON) scripts/scan_shift.py top
 
+# The kit's antenna deck, made stricter, on each level's GDS with the macros'
+# own metal and gates
+check-antenna-engine:
+	$(PYTHON) scripts/antenna_strict.py engine
+
+check-antenna-top:
+	$(PYTHON) scripts/antenna_strict.py top
+
 # Each check must fail on a broken input: clk_core at 6.0 ns, a skew limit of
-# 50 ps, and a chain with one flop's scan enable held low.
+# 50 ps, a chain with one flop's scan enable held low, and a gate under a
+# Metal1 plate with no diode.
 check-own-bad:
 	scripts/flat_timing.sh --bad
 	mkdir -p build/checks
@@ -87,6 +96,8 @@ check-own-bad:
 	  > build/checks/clock_skew_bad.log 2>&1
 	grep '^clock_skew FAIL: skew' build/checks/clock_skew_bad.log
 	$(PYTHON) scripts/scan_shift.py engine --bad
+	! $(PYTHON) scripts/antenna_strict.py top --bad > build/checks/antenna_bad.log 2>&1
+	grep '^antenna_strict FAIL' build/checks/antenna_bad.log
 
 # Every level from a clean checkout to GDS and its views, then the whole sign-off
 # and the project's own checks. It takes hours and runs outside CI. The engine

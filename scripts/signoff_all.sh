@@ -46,11 +46,12 @@ wait
 # Top flow on 4 threads, the count at which its layout was closed (a route
 # repeats exactly only at one thread count), beside the engine's sign-off and the
 # sky130 reference
-names+=(top_flow signoff_engine engine_floorplan signoff_sky130 sky130_check)
+names+=(top_flow signoff_engine engine_floorplan engine_antenna signoff_sky130 sky130_check)
 ( after engine_flow top_flow bash -c "make flow-top-to-detail-place FLOW_THREADS=4 && \
     make flow-top-route FLOW_THREADS=4 && make handoff FLOW_THREADS=4" ) &
 ( after engine_flow signoff_engine signoff run signoff/cabac_engine.toml -j "$jobs" --out build/signoff/cabac_engine
-  after engine_flow engine_floorplan make -f flow/flow.mk flow-engine-check ) &
+  after engine_flow engine_floorplan make -f flow/flow.mk flow-engine-check
+  after engine_flow engine_antenna make check-antenna-engine ) &
 # The sky130 reference is a synthesis only, so its sign-off is the function and size checks, and
 # sky130_check.sh times it at 85 MHz.
 ( after sky130_synth signoff_sky130 signoff run signoff/margam_cabac_sky130.toml -j "$jobs" \
@@ -59,8 +60,9 @@ names+=(top_flow signoff_engine engine_floorplan signoff_sky130 sky130_check)
 wait
 
 # Top sign-off, beside the checks across the hierarchy
-names+=(signoff_top top_floorplan top_floorplan_bad flat_timing clock_skew scan_shift own_bad)
+names+=(signoff_top top_antenna top_floorplan top_floorplan_bad flat_timing clock_skew scan_shift own_bad)
 ( after top_flow signoff_top signoff run signoff/margam_cabac.toml -j "$jobs" --out build/signoff/margam_cabac ) &
+( after top_flow top_antenna make check-antenna-top ) &
 ( after top_flow top_floorplan make -f flow/flow.mk flow-top-check
   after top_flow top_floorplan_bad make -f flow/flow.mk flow-top-check-bad
   after top_flow flat_timing make check-flat-timing

@@ -1,4 +1,4 @@
-# margam_cabac global routing, with the engines' antenna cells, and repairs on
+# margam_cabac global routing, with antenna diodes at the macros, and repairs on
 # the routed estimate
 set ::clock_tree_built 1
 source flow/scripts/stage.tcl
@@ -13,22 +13,13 @@ proc microns {dbu} {
   return [expr {$dbu / 1000.0}]
 }
 
-# Antenna cells at the engines
-# The engine's abstract has no antenna data, so a net across its edge can
+# Antenna diodes at the engines and the SRAMs
+# Neither abstract has antenna figures, so a net across a macro's edge can
 # break the rule in the GDS while check_antennas passes. Each engine input
 # gets a diode in the spine beside its pin, and each gate that an engine
-# output drives gets one beside it.
-set diode [[ord::get_db] findMaster sg13g2_antennanp]
-set diode_count 0
-proc add_diode {net x y} {
-  upvar diode diode diode_count diode_count block block
-  incr diode_count
-  set inst [odb::dbInst_create $block $diode engine_antenna_$diode_count]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $net
-}
-
+# output drives gets one beside it. The engine guards the gates behind its
+# inputs itself. Each SRAM input gets a diode outside the keep-out, facing its
+# pin, since the SRAM's own wire takes up to 41% of the limit.
 set spine_left [[$block getCoreArea] xMin]
 set spine_right [[$block getCoreArea] xMax]
 foreach inst [block_macros] {
@@ -53,18 +44,23 @@ foreach engine [block_macros] {
     if {[$iterm isInputSignal]} {
       set box [$iterm getBBox]
       set x [expr {[$box xMin] < $spine_left + 1000 ? $spine_left + 12500 : $spine_right - 14000}]
-      add_diode $net $x [$box yMin]
+      place_diode $net $x [$box yMin] engine_antenna
     } else {
       foreach load [$net getITerms] {
-        if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] ne "cabac_engine"} {
+        if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
           lassign [[$load getInst] getLocation] x y
-          add_diode $net $x $y
+          place_diode $net $x $y engine_antenna
         }
       }
     }
   }
 }
-puts "engine antenna cells: $diode_count"
+foreach inst [block_macros] {
+  if {[[$inst getMaster] getName] ne "cabac_engine"} {
+    macro_input_diodes $inst 12.0 sram_antenna
+  }
+}
+puts "antenna diodes: $diode_counts"
 global_connect
 detailed_placement
 check_placement -verbose

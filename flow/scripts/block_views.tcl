@@ -4,6 +4,7 @@
 # loaded, since with several every view takes the slow clock-to-output.
 set ::clock_tree_built 1
 source flow/scripts/stage.tcl
+source flow/scripts/pin_antenna.tcl
 open_stage $stage_dir/$::env(VIEW_STAGE).odb
 set corner $::env(VIEW_CORNER)
 read_spef $stage_dir/$::env(VIEW_STAGE)_$corner.spef
@@ -111,4 +112,5 @@ if {$corner eq "slow"} {
   set handle [open $lef w]
   puts -nonewline $handle [string map {"CLASS BLOCK ;" "CLASS BLOCK ;\n  SYMMETRY X Y ;"} [join $text "\n"]]
   close $handle
+  pin_antenna_figures $lef
 }

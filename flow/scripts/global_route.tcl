@@ -1,9 +1,22 @@
 # Global routing, repairs on its parasitics at both corners, and antenna repair
 set ::clock_tree_built 1
 source flow/scripts/stage.tcl
+source flow/scripts/antenna.tcl
 open_stage $stage_dir/4_3_cts_hold.odb
 set reports $stage_dir/reports
 file mkdir $reports
+
+# Antenna diodes at the level's inputs and at its SRAMs' inputs
+# The top's wires reach the gates behind our input pins, and the SRAMs' own
+# wires take up to 41% of the limit, neither of which check_antennas sees.
+port_input_diodes input_antenna
+foreach macro [block_macros] {
+  macro_input_diodes $macro 12.0 sram_antenna
+}
+puts "antenna diodes: $diode_counts"
+global_connect
+detailed_placement
+check_placement -verbose
 
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
