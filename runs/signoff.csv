@@ -5,7 +5,7 @@ cabac_engine,bench_workload_mbin_per_s,434.52
 cabac_engine,cell_area_um2,232499
 cabac_engine,core_area_um2,975480
 cabac_engine,die_area_um2,1.0197e+06
-cabac_engine,excepted_endpoints,770
+cabac_engine,excepted_endpoints,778
 cabac_engine,exceptions,6
 cabac_engine,hold_slack_ns,0.053584
 cabac_engine,max_delays_ns,48.47
@@ -13,8 +13,8 @@ cabac_engine,period_ns,8.47
 cabac_engine,power_mw,12.175
 cabac_engine,setup_slack_ns,0.06761
 cabac_engine,synth_cells,9391
-cabac_engine,timed_endpoints,8705
-cabac_engine,wire_length_um,582412
+cabac_engine,timed_endpoints,8709
+cabac_engine,wire_length_um,592942
 margam_cabac,bench_cycles,49840
 margam_cabac,bench_mbin_per_s,472.17
 margam_cabac,bench_workload_mbin_per_s,434.52
