@@ -19,7 +19,9 @@ proc microns {dbu} {
 # gets a diode in the spine beside its pin, and each gate that an engine
 # output drives gets one beside it. The engine guards the gates behind its
 # inputs itself. Each SRAM input gets a diode outside the keep-out, facing its
-# pin, since the SRAM's own wire takes up to 41% of the limit.
+# pin, since the SRAM's own wire takes up to 41% of the limit, unless its driver
+# stands within 25 um of the pin and guards it as the diode would. The band is
+# short of routing room for cells that add nothing.
 set spine_left [[$block getCoreArea] xMin]
 set spine_right [[$block getCoreArea] xMax]
 foreach inst [block_macros] {
@@ -57,7 +59,7 @@ foreach engine [block_macros] {
 }
 foreach inst [block_macros] {
   if {[[$inst getMaster] getName] ne "cabac_engine"} {
-    macro_input_diodes $inst 12.0 sram_antenna
+    macro_input_diodes $inst 12.0 sram_antenna 25.0
   }
 }
 puts "antenna diodes: $diode_counts"

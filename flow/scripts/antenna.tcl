@@ -118,9 +118,11 @@ proc port_input_diodes {prefix} {
 }
 
 # Each signal input of a macro: one diode outside the macro's keep-out of GAP
-# um, facing the pin
-proc macro_input_diodes {inst gap prefix} {
+# um, facing the pin. A pin whose driver stands within NEAR um of it gets none,
+# since that driver's diffusion joins the pin's wire as low as a diode would.
+proc macro_input_diodes {inst gap prefix {near 0}} {
   set gap [expr {round($gap * 1000)}]
+  set near [expr {round($near * 1000)}]
   set width [[[ord::get_db] findMaster sg13g2_antennanp] getWidth]
   set height [[[ord::get_db] findMaster sg13g2_antennanp] getHeight]
   set macro [$inst getBBox]
@@ -133,6 +135,16 @@ proc macro_input_diodes {inst gap prefix} {
     set pin [$iterm getBBox]
     set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
     set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set driven_near 0
+    foreach driver [$net getITerms] {
+      set box [$driver getBBox]
+      if {[$driver isOutputSignal] && abs($x - ([$box xMin] + [$box xMax]) / 2) + abs($y - ([$box yMin] + [$box yMax]) / 2) < $near} {
+        set driven_near 1
+      }
+    }
+    if {$driven_near} {
+      continue
+    }
     set sides [list \
       [expr {$y - [$macro yMin]}] [list $x [expr {[$macro yMin] - $gap - $height}]] \
       [expr {[$macro yMax] - $y}] [list $x [expr {[$macro yMax] + $gap}]] \
