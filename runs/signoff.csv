@@ -21,7 +21,7 @@ margam_cabac,bench_workload_mbin_per_s,434.52
 margam_cabac,cell_area_um2,604250
 margam_cabac,core_area_um2,6.08224e+06
 margam_cabac,die_area_um2,6.19188e+06
-margam_cabac,excepted_endpoints,4366
+margam_cabac,excepted_endpoints,4350
 margam_cabac,exceptions,12
 margam_cabac,hold_slack_ns,0.060165
 margam_cabac,max_delays_ns,61.8
@@ -29,5 +29,5 @@ margam_cabac,period_ns,8.47
 margam_cabac,power_mw,71.0171
 margam_cabac,setup_slack_ns,0.29713
 margam_cabac,synth_cells,19735
-margam_cabac,timed_endpoints,27822
-margam_cabac,wire_length_um,2.76907e+06
+margam_cabac,timed_endpoints,27814
+margam_cabac,wire_length_um,2.79434e+06

@@ -14,8 +14,8 @@ proc microns {dbu} {
 }
 
 # Antenna diodes at the engines and the SRAMs
-# Neither abstract has antenna figures, so a net across a macro's edge can
-# break the rule in the GDS while check_antennas passes. Each engine input
+# check_antennas sees the engines and SRAMs only as abstracts, so a net across
+# a macro's edge can break the rule in the GDS while it passes. Each engine input
 # gets a diode in the spine beside its pin, and each gate that an engine
 # output drives gets one beside it. The engine guards the gates behind its
 # inputs itself. Each SRAM input gets a diode outside the keep-out, facing its

@@ -55,12 +55,11 @@ proc antenna_rounds {rounds route_args log {held {}}} {
 }
 
 # Diodes beside pins
-# The abstracts of the engine and of the SRAMs carry no antenna figures, so
-# check_antennas can't see the gates and wires behind their pins. A diode
-# protects a gate only from the lowest metal that joins them, so each one
-# stands right beside the pin or gate that it guards, where the router joins
-# it on the lowest layers. Detailed placement then takes it to the nearest
-# free site.
+# check_antennas sees the engine and the SRAMs only as abstracts, so it can't
+# tell on which layer the wires behind their pins join a gate. A diode protects
+# a gate only from the lowest metal that joins them, so each one stands right
+# beside the pin or gate that it guards, where the router joins it on the
+# lowest layers. Detailed placement then takes it to the nearest free site.
 proc place_diode {net x y prefix} {
   global diode_counts
   dict incr diode_counts $prefix
