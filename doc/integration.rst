@@ -246,14 +246,20 @@ on TopMetal2 it reaches only the supply straps at the edges. Inside, the engines
 Metal5 and the top routes over them on TopMetal1 between their supply straps.
 
 The block's LEF abstract gives each signal pin the antenna figures of its side of the net: the gate area that
-an input reaches inside (buffer inputs, 0.18 to 1.45 um2 in the views of b31feb0 on release 1.2's database),
-the diffusion area that a pin reaches (an output's buffer or tie cell, and the antenna diode on two inputs)
-and the net's own metal area on each layer. A router that reads them can check the wires that the chip adds to
-a pin, and no diode is needed at the block's pins beyond what that check asks for. The engine's abstract,
-which only the top's own flow reads, carries no antenna figures, so the top's antenna checks do not see the
-engines' side of the nets at their pins. Release 1.2's own abstract, written before the figures were added,
-carries none, and with it the chip must place a diode (sg13g2_antennanp) beside each gate that a block output
-drives and beside each block input.
+an input reaches inside (buffer inputs, 0.18 to 1.45 um2 in the views of the whole run on 6e47cee), the
+diffusion area that a pin reaches (an output's buffer or tie cell, and the antenna diode on one input) and the
+net's own metal area on each layer. A router that reads them can check the wires that the chip adds to a pin,
+and no diode is needed at the block's pins beyond what that check asks for.
+
+Inside the block, the gates behind every engine pin and SRAM pin are guarded from the lowest metal, since
+neither abstract shows them to the top's own antenna check. Each engine input has a diode beside its pin and
+beside each gate on its net, the top has one in the spine for each engine input and beside each gate that an
+engine output drives, and each SRAM input has one beside it unless its driver stands within 25 um (the engine
+gives every SRAM input one). The engine's abstract carries its pins' figures as the block's does. The kit's
+antenna deck made stricter, which counts a diode or driver only from the metal that joins it, finds no gate
+over the limit in the block's stream of the whole run on 6e47cee (``make check-antenna-top``, runs/antenna.rst). Release 1.2 has none of these diodes, and its stream has one
+net over the limit behind an engine pin. Its abstract carries no antenna figures, so with release 1.2 the chip
+must place a diode (sg13g2_antennanp) beside each gate that a block output drives and beside each block input.
 
 Fill
 ====

@@ -701,6 +701,36 @@ apply at that stage. Each run that decided something has a record of its own.
      - 0
      - 6,219,836 (die)
      - `release`_
+   * - b96c01c rebuilt (release 1.2's layout), stricter antenna deck on its streams
+     - b96c01c
+     - final databases and streams; the top's stream has 3 gates of one buffer over the limit (422.4 against 200)
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - `antenna`_
+   * - whole run on 0919281 (antenna diodes), engine release bars at bde97a1
+     - 0919281, bde97a1
+     - engine SIGNOFF PASS (bars); top global route left overflow 1 at the band's west end
+     - +0.082 (engine)
+     - 0
+     - +0.049 (engine)
+     - 1 (top)
+     - 0 (engine)
+     - 1,020,096 (engine die)
+     - `antenna`_
+   * - whole run on 6e47cee (antenna diodes, SRAM diodes where no driver is near), top sign-off again at 9295fea
+     - 6e47cee, 9295fea
+     - sign-off of both levels: engine SIGNOFF PASS; top SIGNOFF FAIL only on the typical clock slew (181.37 ps, 6 pins); flat skew 0.830 ns, insertion 4.648 ns; stricter antenna deck passes on both streams
+     - +0.257
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 6,219,836 (die)
+     - `antenna`_
    * - flat timing and clock skew, top run 14
      - 0213ad5
      - routed top, both levels flat
@@ -783,3 +813,4 @@ apply at that stage. Each run that decided something has a record of its own.
 .. _mutants: mutants.rst
 .. _flat_timing: flat_timing.rst
 .. _release: release.rst
+.. _antenna: antenna.rst

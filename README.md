@@ -8,52 +8,53 @@ through four AXI4 masters and takes descriptors over AHB-Lite. This repository p
 SG13G2 at 118 MHz, as a hardened engine partition (`cabac_engine`) placed four times around the top's spine
 (`margam_cabac`), with 17 SRAMs. The sky130 kit stays as a synthesized reference (`margam_cabac_sky130`).
 
-<img src="runs/images/top_dec2f36.png" width="400" alt="margam_cabac, release 1.2">
+<img src="runs/images/top_6e47cee.png" width="400" alt="margam_cabac, whole run on 6e47cee">
 
-The top of release 1.2 (TopMetal2 hidden): the band with the four AXI masters and the staging SRAMs along the
-north edge, the four engines 2x2, and the spine between them with the (m,n) table at mid-height. The west end,
-which holds all of clk_fab, sits at the band's west end beside its pins.
+The top of the whole run on 6e47cee (TopMetal2 hidden): the band with the four AXI masters and the staging SRAMs
+along the north edge, the four engines 2x2, and the spine between them with the (m,n) table at mid-height. The
+west end, which holds all of clk_fab, sits at the band's west end beside its pins.
 
-**Status: release 1.2 is signed off.** Release 1.2 (commit 215877a) carries the RTL of b73960a, which mends two
-faults of release 1.1: a stream cut inside I_PCM samples of 9 to 11 bits lost the sample bits that had not made
-a byte, and STATUS.core_in_reset reached `ahb_hrdata` from a flop that `rst_core_n` clears asynchronously
-(runs/rtl_freeze.rst). Its layout lifts the staging row 15.12 um off the north engines, puts every register
-below the band on the spine's clock tree, and stands each gated clock tree's root beside its gate
-(runs/top_route.rst). `make signoff` at dec2f36 found every stage current in that build and ran every level's sign-off and
-the project's own checks, all 16 parts of which passed (the top's DRC with the kit's full deck), and the release bars (`signoff run --release`) then gave SIGNOFF
-PASS at both levels on that build, `cabac_engine` with 30 checks and `margam_cabac` with 31, DRC and LVS with no
-waiver (runs/release.rst, Release 1.2). That build began empty at b52597f on this machine. A later `make signoff`
-on a clean clone of 9109d0a with an empty build (only documents changed after dec2f36) wrote the same databases
-and gave SIGNOFF PASS at both levels with the same figures (runs/release.rst, Release 1.2 rebuilt from an empty
-build). Nothing is pending in `signoff/pending`.
+**Status: not signed off at HEAD; two clock targets are missed.** Release 1.2's top stream breaks the antenna
+rule on one net behind an engine pin (`u_engine0/se_data[19]`, 422 against 200 from Metal4 up), which the
+kit's antenna deck made stricter finds and sign-off does not see (runs/antenna.rst). Since 0919281 the flow
+places diodes behind the engines' and SRAMs' pins, and `make signoff` runs the stricter deck on both levels'
+streams. The whole run on 6e47cee (`make signoff` in a build that began empty on this machine, every stage's
+inputs equal to 6e47cee's) passed 16 of its 18 parts. The engine's sign-off gave SIGNOFF PASS with 30 checks,
+and the stricter deck finds no gate over the limit in either level's stream. The top's sign-off failed on the
+clock slew and on its record, which held release 1.2's wire length and endpoints, and the flat clock check
+failed. With the record renewed (9295fea), the top's sign-off on the same build passed 30 checks and failed
+only the clock slew. Both misses lie in the top's clock tree, which moved with the new placement: the clock
+slew at the typical corner is 181.37 ps against 150 ps on 6 pins of channel 3's slice clock, and the flat
+clk_core skew is 0.830 ns against 0.8 ns. Both stand in `signoff/pending`. The engine's release bars on its
+database gave SIGNOFF PASS (bde97a1). Release 1.2 (commit 215877a, below) remains the last release.
 
 ## Targets and results
 
-Every figure comes from the whole run on dec2f36 and the release bars on its build (release 1.2,
-runs/release.rst). "Bars" names the release bars' run.
+Every figure comes from the whole run on 6e47cee, the top's sign-off at 9295fea on its build ("top") and the
+engine's release bars at bde97a1 on the same engine database ("bars"), runs/antenna.rst.
 
 | Target | Limit | Result |
 |---|---|---|
-| clk_core setup, engine, slow corner | 8.47 ns, slack >= 0 | +0.108 ns (bars) |
-| hold, engine, fast corner | slack >= 0 | +0.047 ns (bars) |
-| clk_core setup, top, slow corner | slack >= 0 | +0.275 ns (bars) |
-| hold, top, fast corner | slack >= 0 | +0.060 ns (bars) |
-| flat timing, both levels, every mode and corner | slack >= 0 | setup +0.137 ns (slow), hold +0.025 ns (fast) |
-| clk_core insertion, through the hierarchy | 5.1 ns | 4.388 ns (flat check) |
-| clk_core skew, all sinks of both levels | 0.8 ns | 0.730 ns (flat check, 12,247 registers and SRAM clock pins) |
-| engine clock skew | within the 0.8 ns | 0.315 ns (bars) |
-| clock slew, typical corner | 150 ps | engine 78.2 ps, top 131.1 ps (bars) |
+| clk_core setup, engine, slow corner | 8.47 ns, slack >= 0 | +0.082 ns (bars) |
+| hold, engine, fast corner | slack >= 0 | +0.049 ns (bars) |
+| clk_core setup, top, slow corner | slack >= 0 | +0.257 ns (top) |
+| hold, top, fast corner | slack >= 0 | +0.060 ns (top) |
+| flat timing, both levels, every mode and corner | slack >= 0 | setup +0.106 ns (slow), hold +0.010 ns (fast) |
+| clk_core insertion, through the hierarchy | 5.1 ns | 4.648 ns (flat check) |
+| clk_core skew, all sinks of both levels | 0.8 ns | **0.830 ns, missed** (flat check, 12,247 registers and SRAM clock pins; pending) |
+| engine clock skew | within the 0.8 ns | 0.299 ns (bars) |
+| clock slew, typical corner | 150 ps | engine 76.9 ps (bars), top **181.37 ps, missed** on 6 pins (top; pending) |
 | utilization, engine at freeze | 53% | 52.78% placed |
-| utilization, top at freeze | 52% | 51.75% placed |
-| die area goals | engine 1.025 mm2, top 6.22 mm2 | engine 1.020 mm2, top 6.220 mm2 (bars, goals pass) |
+| utilization, top at freeze | 52% | 51.77% placed |
+| die area goals | engine 1.025 mm2, top 6.22 mm2 | engine 1.020 mm2, top 6.220 mm2 (bars, top; goals pass) |
 | plain channels | 30 um | 29.82 um |
-| registers behind west-edge ports (floorplan) | within 900 um of the pin | 685 um at most, 92 ports |
-| static IR drop, engine share | 1.5% | 0.101% VDD, 0.065% VSS (bars) |
-| static IR drop, top share | 1.5% | 0.261% VDD, 0.174% VSS (bars) |
-| DRC and LVS, both levels | clean | clean (bars without the kit's extra rules, which the tool leaves out of a release over 10,000 cells; the whole run's top DRC used the full deck and passed) |
-| electrical limits, top | none over | none over at any corner (worst capacitance 273.6 fF against 300, worst slew 2.221 ns against 2.507) |
-| power, engine, workload | | 12.16 mW (bars) |
-| power, top, workload | | 71.46 mW (bars: 49.20 mW in the engines and SRAMs, 10.62 mW in the top's clock network, 0.009 mW leakage) |
+| registers behind west-edge ports (floorplan) | within 900 um of the pin | 668 um at most, 92 ports |
+| static IR drop, engine share | 1.5% | 0.102% VDD, 0.066% VSS (bars) |
+| static IR drop, top share | 1.5% | 0.253% VDD, 0.185% VSS (top) |
+| DRC and LVS, both levels | clean | clean (the top on the kit's full deck, 862 rules; the engine's bars without the kit's extra rules, which the tool leaves out of a release over 10,000 cells, and the whole run's engine sign-off with them) |
+| electrical limits, top | none over | none over at any corner (worst capacitance 289.2 fF against 300) |
+| power, engine, workload | | 12.17 mW (bars) |
+| power, top, workload | | 72.08 mW (top: 49.25 mW in the engines and SRAMs, 11.18 mW in the top's clock network, 0.009 mW leakage) |
 | throughput, all four engines coding | 472 Mbin/s | 472.17 Mbin/s (bars); the measurement takes the least output latency, so it never overstates |
 | throughput, whole workload | 300 Mbin/s | 434.52 Mbin/s (bars) |
 | cells, engine (estimate 16,000) | at most 48,000 synthesized | 9,435 with FWD_DEPTH 16 |
@@ -62,9 +63,9 @@ runs/release.rst). "Bars" names the release bars' run.
 | bench on both kits' memory models | identical streams and cycles | identical, 12 runs |
 | sky130 reference at 85 MHz, ss 1.60 V 100 C | slack >= 0, all mapped | +4.475 ns clk_core, +1.071 ns clk_fab, all mapped |
 | coverage, engine | 90% lines and branches | 99.41%, 98.76% (bars) |
-| coverage, top | 90% lines and branches | 99.61%, 99.03% (bars) |
+| coverage, top | 90% lines and branches | 99.61%, 99.03% (top) |
 | mutants, engine | 85% of 30, 70% of 20 in control | 96.7%, 85% (bars) |
-| mutants, top | 85% of 30, 70% of 20 in control | 93.3%, 90% (bars) |
+| mutants, top | 85% of 30, 70% of 20 in control | 93.3%, 90% (top) |
 | mutants, sky130 reference | 85% of 30, 70% of 20 in control | 90%, 90% |
 
 ## What is closed and what is open
@@ -74,7 +75,8 @@ both levels with all 17 SRAMs at size, the self-checking bench (all twelve runs 
 both levels from synthesis to GDS and views with their sign-off, the sky130 reference synthesis and its timing
 check, the hand-off scripts (`make handoff`: GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per
 mode and a manifest), the integration notes, and the project's own checks (four-state run, kit comparison, flat
-timing, clock skew, scan shift, floorplan targets), each seen to fail once on a bad input.
+timing, clock skew, scan shift, floorplan targets, the stricter antenna deck), each seen to fail once on a bad
+input.
 
 Since release 1.0 these have been closed in the design and the flow:
 
@@ -92,11 +94,20 @@ Since release 1.0 these have been closed in the design and the flow:
   skew and slew limits on that RTL (runs/top_route.rst).
 - Since release 1.2, the top's views stage writes the fast view's least clk_core clock-tree path with the
   engine's own tree (1.509 ns, was 0.90) and gives the top's abstract the antenna figures of every signal pin
-  (e6f2828, b31feb0; figures from those views stages on release 1.2's database). No stage before the views
-  changed, so the layout and its sign-off are release 1.2's.
+  (e6f2828, b31feb0; figures from those views stages on release 1.2's database).
+- Since release 1.2, the gates behind every engine and SRAM pin are guarded from the lowest metal: each engine
+  input has a diode beside its pin and beside each gate on its net, and each SRAM input has one beside it
+  unless its driver stands within 25 um (at the top; the engine gives each SRAM input one). The engine's
+  abstract carries its pins' antenna figures, and `make signoff` runs the kit's antenna deck made stricter on
+  both levels' streams (`scripts/antenna_strict.py`), which fails on release 1.2's top stream
+  (runs/antenna.rst).
 
 Open:
 
+- The flat clk_core skew over both levels is 0.830 ns against 0.8 ns in the whole run on 6e47cee (latest sinks
+  in channel 0's reader at the band's west part, 4.648 ns; earliest 3.818 ns), and the top's clock slew at the
+  typical corner is 181.37 ps against 150 ps on 6 pins of channel 3's slice clock. Both stand in
+  `signoff/pending`. Neither cause was traced on this build and no repair was tried (runs/antenna.rst).
 - The block has no fill, and no layer but GatPoly and TopMetal2 reaches the kit's minimum density (Metal2 at
   15.8% against 35% in the top's stream of release 1.0; the streams of releases 1.1 and 1.2 were not run through
   the density deck). Sign-off does not check density. The chip's fill must cover the block (doc/integration.rst,
@@ -107,9 +118,13 @@ Open:
   while the slice still reads, or still codes with a younger slice open. The AxQOS figures that the interface
   counts from a slice's last bin (interface, AXI behaviour) are not checked by any run (specification,
   Verification and sign-off).
-- The top's global route reaches no overflow only after 58 extra iterations, so a change to the top's
-  placement or tree can bring back overflow at the passage under the staging row or above staging SRAM 0
-  (runs/top_route.rst).
+- The top's global route reaches no overflow only after 99 of its 100 extra iterations, so a change to the
+  top's placement or tree can bring back overflow at the band's west end, above staging SRAM 0 or at the
+  passage under the staging row (runs/antenna.rst, runs/top_route.rst).
+- Sign-off's antenna check reads the engines and SRAMs as abstracts, and the antenna deck of its DRC takes a
+  gate as protected once any diode or driver joins its net, even through a higher metal, so neither sees a
+  fault behind a macro pin. The pending list holds a `tool:` row for each level, and our own
+  `make check-antenna-engine check-antenna-top` (the stricter deck on each stream) stands in.
 
 ## Release 1.2
 
@@ -135,9 +150,12 @@ What the chip sees differently from release 1.1:
 Known limitations of 1.2:
 
 - No fill, and the kit's density deck was not run on release 1.2's streams (see above).
+- Release 1.2's top stream breaks the antenna rule on one net, `u_engine0/se_data[19]`, at 422 against 200
+  from Metal4 up by the kit's antenna deck made stricter. Sign-off does not see it (runs/antenna.rst). The
+  flow places the diodes that mend it since 0919281.
 - The LEF abstracts of release 1.2 carry no antenna figures, so with them the chip must place antenna diodes
   at the block's pins. Since b31feb0 the top's abstract gives each signal pin its gate, diffusion and metal
-  areas; the engine's still has none (integration notes, Routing over the block).
+  areas, and since 0919281 the engine's does too (integration notes, Routing over the block).
 - The top's Liberty view at the fast corner, as released, gives a rising clk_core clock-tree path of 0.90 ns
   at the least, which leaves out the 0.608 ns of ``u_engine2``'s own tree. The views stage writes the whole
   latency since e6f2828 (1.509 ns), so `make views` on release 1.2's database now gives the right figure
@@ -251,7 +269,7 @@ Other targets: `make cases` (regenerate `tests/cases`), `make bench`, `make flow
 flow-engine-route` (engine to GDS and views, with its repair after routing), `make flow-top-to-detail-place
 flow-top-route` (top to GDS and views), `make handoff` (the hand-off views of both levels and their manifest),
 `make sky130-check`, `make xprop-check`, `make compare-kits`, `make check-flat-timing check-clock-skew check-scan
-check-own-bad`. `make views` rebuilds both levels to GDS and writes the hand-off views, and `make signoff` runs
+check-antenna-engine check-antenna-top check-own-bad`. `make views` rebuilds both levels to GDS and writes the hand-off views, and `make signoff` runs
 the whole sign-off of every level and the project's own checks (`scripts/signoff_all.sh`, which ends with a list
 of every part and its result, and keeps each part's log in `build/signoff/all`); both take hours and run outside
 CI (`make signoff` took 2 h 22 min on 15 cores from an empty build for release 1.1). The
