@@ -123,8 +123,8 @@ Open:
   passage under the staging row (runs/antenna.rst, runs/top_route.rst).
 - Sign-off's antenna check reads the engines and SRAMs as abstracts, and the antenna deck of its DRC takes a
   gate as protected once any diode or driver joins its net, even through a higher metal, so neither sees a
-  fault behind a macro pin. The pending list holds a `tool:` row for each level, and our own
-  `make check-antenna-engine check-antenna-top` (the stricter deck on each stream) stands in.
+  fault behind a macro pin. Both pass on the streams of the whole run on 6e47cee, so no pending row can stand
+  for them. Our own `make check-antenna-engine check-antenna-top` (the stricter deck on each stream) stands in.
 
 ## Release 1.2
 
