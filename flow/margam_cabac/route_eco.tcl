@@ -133,6 +133,16 @@ remove_fillers
 source flow/margam_cabac/route_layers.tcl
 global_route -start_incremental
 
+# Clock slew and skew over both levels (flow/margam_cabac/clock_window.tcl)
+# The tree is built and balanced on estimated wires, and its long nets
+# extract slower than their estimate. Clock nets whose loads see too much
+# slew are sized up or buffered, and then early subtrees get a delay cell
+# until every sink lies within 0.7 ns of the latest, which leaves 0.1 ns of
+# the skew limit for the flat session's extraction of the engines.
+source flow/margam_cabac/clock_window.tcl
+repair_clock_slew 0.18 clk_slew_$eco_to
+close_clock_window 0.70 0.02 clk_window_$eco_to
+
 # Edits
 # Up to three rounds, since a larger cell loads the net before it more.
 set sized 0
