@@ -69,13 +69,51 @@ proc window_below {net} {
 # Delay cells at the slow corner with a light load
 set window_cells {sg13g2_buf_2 0.12 sg13g2_dlygate4sd1_1 0.24 sg13g2_dlygate4sd2_1 0.32 sg13g2_dlygate4sd3_1 0.58}
 
+# Where a net's subtree can take a delay cell: ahead of its driver's clock
+# input, where the cell drives one pin, or else ahead of the loads of a net
+# that reaches no further than 50 um, as from an engine's clock buffer to its
+# pin. Returns the pins and the place, or nothing.
+proc window_edit_point {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set inst [$driver getInst]
+  foreach input [$inst getITerms] {
+    if {[$input isInputSignal] && [[$input getMTerm] getName] in {A CLK}} {
+      set parent [$input getNet]
+      if {[clock_output $inst] ne "" && $parent ne "NULL" && [$parent getFirstOutput] ne "NULL" &&
+          ![$parent isDoNotTouch] && [$parent getNonDefaultRule] eq "NULL"} {
+        lassign [$input getAvgXY] found x y
+        return [list [list $input] $x $y]
+      }
+    }
+  }
+  if {[$net isDoNotTouch] || [$net getNonDefaultRule] ne "NULL"} {
+    return ""
+  }
+  lassign [$driver getAvgXY] found x y
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found load_x load_y
+      if {abs($load_x - $x) + abs($load_y - $y) > 50000} {
+        return ""
+      }
+      lappend loads $iterm
+    }
+  }
+  return [list $loads $x $y]
+}
+
 # Walking down from the port's net, a net whose sinks all come after the
 # window's start is left alone. One whose earliest sink comes before it gets a
-# delay cell ahead of all its loads when its latest sink, so delayed, stays
+# delay cell (above) when its latest sink, so delayed, stays
 # GUARD ns ahead of the latest of both levels: the shortest cell that brings
 # the earliest into the window, or the longest that fits. Otherwise the walk
 # goes down to the net's clock cells. Nets that are held (the structure) or
-# carry the trunk's rule are never edited.
+# carry the trunk's rule are never edited, and a delay cell never drives a
+# long wire.
 proc close_clock_window {width guard prefix} {
   set block [ord::get_db_block]
   set ::window_cache {}
@@ -95,7 +133,7 @@ proc close_clock_window {width guard prefix} {
     set room [expr {$latest - $guard - $high}]
     set short [expr {$start - $low}]
     set chosen ""
-    if {![$net isDoNotTouch] && [$net getNonDefaultRule] eq "NULL" && [$net getFirstOutput] ne "NULL"} {
+    if {[window_edit_point $net] ne ""} {
       foreach {cell delay} $::window_cells {
         if {$delay <= $room} {
           set chosen $cell
@@ -119,18 +157,12 @@ proc close_clock_window {width guard prefix} {
   set added 0
   foreach {net cell low high} $edits {
     incr added
-    set driver [$net getFirstOutput]
-    lassign [$driver getAvgXY] found x y
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      }
-    }
+    lassign [window_edit_point $net] iterms x y
+    set loads [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
     set name [$net getName]
     insert_buffer -buffer_cell $cell -load_pins $loads -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
       -buffer_name ${prefix}_$added -net_name ${prefix}_net_$added
-    puts [format "clock window: %s ahead of the %d loads of %s (sinks %.3f to %.3f ns)" $cell [llength $loads] \
+    puts [format "clock window: %s ahead of %s for %s (sinks %.3f to %.3f ns)" $cell [get_full_name [lindex $loads 0]] \
       $name $low $high]
   }
   set ::window_cache {}

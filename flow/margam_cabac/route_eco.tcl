@@ -489,7 +489,11 @@ set setup_floor 0.1
 set held_count 0
 dict for {name end} $hold_ends {
   lassign $end pin margin
-  if {[get_cells -quiet -of_objects $pin] eq ""} {
+  # An output port ends its path as a port, not a pin, and takes no buffer
+  # here. Its hold is reported, and sign-off judges it.
+  if {![llength [get_pins -quiet $name]]} {
+    puts [format "route eco: hold at port %s, %+.3f ns, left to the port budget" $name \
+      [worst_slack_of [find_timing_paths -to $pin -path_delay min -corner fast]]]
     continue
   }
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
