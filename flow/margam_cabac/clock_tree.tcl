@@ -513,95 +513,6 @@ foreach gate [$block getInsts] {
 }
 puts "gated tree roots moved beside their gates: $roots_moved"
 
-# Long clock wires
-# A tree net can still reach loads far from its driver: a root beside its gate
-# drives its subtrees across the spine, a buffer moved across an SRAM leaves
-# loads on the other side, and the builder's clusters can take a few sinks far
-# from the rest. Such wires carry a quarter of a picofarad, too much for a
-# leaf buffer's slew. Loads further than 350 um from their driver are grouped
-# by place, and each group is reached through repeaters about every 300 um,
-# the last one at the group's middle when the group has more than one load.
-proc split_by_span {iterms span} {
-  set xs {}
-  set ys {}
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $iterms] == 1 || ([llength $iterms] <= 8 && $width + $height <= [dbu $span])} {
-    return [list $iterms]
-  }
-  set axis [expr {$width >= $height ? 0 : 1}]
-  set points {}
-  foreach iterm $iterms x $xs y $ys {
-    lappend points [list $x $y $iterm]
-  }
-  set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 2}]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_by_span [lrange $sorted 0 [expr {$half - 1}]] $span] \
-    [split_by_span [lrange $sorted $half end] $span]]
-}
-
-set reach 350.0
-set hop 300.0
-set repeaters 0
-set long_nets 0
-foreach net [clock_nets_below $tree_roots] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    continue
-  }
-  lassign [$driver getAvgXY] found driver_x driver_y
-  set far {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    lassign [$iterm getAvgXY] found x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) > [dbu $reach]} {
-      lappend far $iterm
-    }
-  }
-  if {![llength $far]} {
-    continue
-  }
-  incr long_nets
-  foreach group [split_by_span $far 100.0] {
-    set x 0
-    set y 0
-    foreach iterm $group {
-      lassign [$iterm getAvgXY] found load_x load_y
-      incr x $load_x
-      incr y $load_y
-    }
-    set target_x [expr {$x / [llength $group]}]
-    set target_y [expr {$y / [llength $group]}]
-    set distance [expr {abs($target_x - $driver_x) + abs($target_y - $driver_y)}]
-    set hops [expr {max(1, int(ceil($distance / double([dbu $hop]))))}]
-    set first [expr {[llength $group] > 1 ? $hops : $hops - 1}]
-    set loads [lmap iterm $group {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-    for {set step $first} {$step >= 1} {incr step -1} {
-      set fraction [expr {double($step) / $hops}]
-      incr repeaters
-      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads \
-        -location [list [microns [expr {$driver_x + ($target_x - $driver_x) * $fraction}]] \
-          [microns [expr {$driver_y + ($target_y - $driver_y) * $fraction}]]] \
-        -buffer_name clk_repeater_$repeaters -net_name clk_repeater_net_$repeaters
-      # insert_buffer may add a number to the names given, so the new cell
-      # is found from the load that it now drives.
-      set buffer [[[[lindex $group 0] getNet] getFirstOutput] getInst]
-      for {set up $step} {$up < $first} {incr up} {
-        set buffer [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
-      }
-      set loads [get_pins [$buffer getName]/A]
-    }
-  }
-}
-puts "long clock wires: $long_nets nets, $repeaters repeaters"
-
 # test_mode
 # Case analysis holds test_mode constant, so the port buffers and the design
 # repair passed over its net, which reaches every clock gate. It is repaired
@@ -613,45 +524,6 @@ set_case_analysis 0 [get_ports test_mode]
 global_connect
 move_off_blocks
 move_onto_rows
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-
-# Clock drivers sized to their wires
-# A tree buffer whose loads see more than 0.15 ns of slew at the slow corner
-# on the placement estimate takes the next larger size, up to sg13g2_buf_16.
-# Routed wires come out longer than the estimate, and the typical corner's
-# limit of 150 ps is about 0.22 ns at the slow corner.
-proc load_slew {net} {
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    }
-  }
-  return $worst
-}
-
-set sized 0
-foreach net [clock_nets_below $tree_roots] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    continue
-  }
-  set inst [$driver getInst]
-  set before [[$inst getMaster] getName]
-  while {[load_slew $net] > 0.15 && [regexp {^sg13g2_buf_([0-9]+)$} [[$inst getMaster] getName] -> size] &&
-         $size < 16} {
-    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_[expr {$size * 2}]]
-  }
-  if {[[$inst getMaster] getName] ne $before} {
-    incr sized
-    puts [format "clock driver %s: %s to %s, load slew %.3f ns" [$inst getName] $before \
-      [[$inst getMaster] getName] [load_slew $net]]
-  }
-}
-puts "clock drivers sized: $sized"
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -686,18 +558,13 @@ foreach inst [concat $fab_buffer $input_buffer $channel_buffer $foot_buffer $roo
 }
 
 # Non-default rule
-# The trunk from the input buffer to the root, the engine branches, the
-# register branch's run up the spine and along the band, and the taps' own
-# nets get twice the width and spacing (flow/margam_cabac/route_layers.tcl
-# keeps the trunk on Metal5 and TopMetal1). At minimum width among the band's
-# signal wires, the run and the taps extract at up to 2.6 times the estimate
-# that the balance uses, and the west band comes late.
+# The trunk from the input buffer to the root, and the engine branches, get
+# twice the width and spacing (flow/margam_cabac/route_layers.tcl keeps the
+# trunk on Metal5 and TopMetal1).
 create_ndr -name clock_trunk \
   -width {Metal1 0.32 Metal2 0.40 Metal3 0.40 Metal4 0.40 Metal5 0.40 TopMetal1 3.28 TopMetal2 4.0} \
   -spacing {Metal1 0.36 Metal2 0.42 Metal3 0.42 Metal4 0.42 Metal5 0.42 TopMetal1 3.28 TopMetal2 4.0}
-foreach name {clk_core_south clk_core_channel clk_core_up clk_core_root clk_core_engines_1 clk_core_engines_2
-              clk_core_registers clk_core_band_1 clk_core_band_2 clk_core_band clk_core_west_1 clk_core_east_1
-              clk_core_west clk_core_east clk_core_spine} {
+foreach name {clk_core_south clk_core_channel clk_core_up clk_core_root clk_core_engines_1 clk_core_engines_2} {
   [$block findNet ${name}_net] setNonDefaultRule [$block findNonDefaultRule clock_trunk]
 }
 
