@@ -430,12 +430,15 @@ puts "route eco: $moved registers moved to their leaf buffers"
 
 # Hold at the engines' boundary
 # The engine's Liberty view reads hold at the fast corner up to 61 ps above
-# its netlist (the flat check on run 21, 748 boundary pins), so the top's
-# registers that take engine outputs, and the engine inputs, get a margin
-# that covers it. A buffer goes before each such pin, and the smallest delay
-# cell that reaches the margin where the buffer is not enough (on the release
-# run's database sd1 left qp[5] at +0.042 ns, under its 0.06 ns, in the second pass).
-set hold_margin 0.065
+# its netlist (the flat check on run 21, 748 boundary pins), and this session
+# reads another 33 ps above the flat check's own session with that view
+# (u_engine0/start_first_mb[4] on 6e47cee's layout with the clock window:
+# +0.077 here, +0.044 with the view and -0.001 flat). So the top's registers
+# that take engine outputs, and the engine inputs, get a margin that covers
+# both. A buffer goes before each such pin, and the smallest delay cell that
+# reaches the margin where the buffer is not enough (on the release run's
+# database sd1 left qp[5] at +0.042 ns, under its 0.06 ns, in the second pass).
+set hold_margin 0.11
 set hold_ends {}
 foreach engine [block_macros] {
   if {[[$engine getMaster] getName] ne "cabac_engine"} {
