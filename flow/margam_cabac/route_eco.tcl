@@ -439,91 +439,114 @@ puts "route eco: $moved registers moved to their leaf buffers"
 # reaches the margin where the buffer is not enough (on the release run's
 # database sd1 left qp[5] at +0.042 ns, under its 0.06 ns, in the second pass).
 set hold_margin 0.11
-set hold_ends {}
-foreach engine [block_macros] {
-  if {[[$engine getMaster] getName] ne "cabac_engine"} {
-    continue
-  }
-  set cell [get_cells [$engine getName]]
-  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
-    foreach path [find_timing_paths -from $pin -path_delay min -corner fast -group_path_count 50 \
-                    -endpoint_path_count 1 -slack_max $hold_margin] {
-      set end [get_property $path endpoint]
-      dict set hold_ends [get_full_name $end] [list $end $hold_margin]
-    }
-  }
-  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-    if {[worst_slack_of [find_timing_paths -to $pin -path_delay min -corner fast]] < $hold_margin} {
-      dict set hold_ends [get_full_name $pin] [list $pin $hold_margin]
-    }
-  }
-}
-
-# The registers behind the input ports get a larger margin: their budgets
-# count from a reference register nearest the mean clock arrival, and the
-# register chosen moves between sessions by up to about 70 ps of fast-corner
-# latency (sign-off read axi2_rdata[28] 55 ps above the flat check on run 21,
-# and run 22 moved a miss to axi2_rdata[27], which this session read at
-# +0.067 ns).
 set port_hold_margin 0.1
-foreach port [get_ports -filter "direction == input"] {
-  foreach path [find_timing_paths -from $port -path_delay min -corner fast -group_path_count 50 \
-                  -endpoint_path_count 1 -slack_max $port_hold_margin] {
-    set end [get_property $path endpoint]
-    dict set hold_ends [get_full_name $end] [list $end $port_hold_margin]
-  }
-}
-
-# Every other endpoint below the hold floor at the fast corner, after the
-# edits above: a sized or split path is faster (on the release run's
-# database, the split buffer of u_ctx_init/_0265_ left qp[5] at -0.054 ns in
-# the flat check, -0.016 ns in the final session).
 set other_hold_margin 0.06
-foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1000 -endpoint_path_count 1 \
-                -slack_max $other_hold_margin] {
-  set end [get_property $path endpoint]
-  if {![dict exists $hold_ends [get_full_name $end]]} {
-    dict set hold_ends [get_full_name $end] [list $end $other_hold_margin]
+proc hold_ends_below {} {
+  global hold_margin port_hold_margin other_hold_margin
+  set hold_ends {}
+  foreach engine [block_macros] {
+    if {[[$engine getMaster] getName] ne "cabac_engine"} {
+      continue
+    }
+    set cell [get_cells [$engine getName]]
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+      foreach path [find_timing_paths -from $pin -path_delay min -corner fast -group_path_count 50 \
+                      -endpoint_path_count 1 -slack_max $hold_margin] {
+        set end [get_property $path endpoint]
+        dict set hold_ends [get_full_name $end] [list $end $hold_margin]
+      }
+    }
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[worst_slack_of [find_timing_paths -to $pin -path_delay min -corner fast]] < $hold_margin} {
+        dict set hold_ends [get_full_name $pin] [list $pin $hold_margin]
+      }
+    }
   }
+
+  # The registers behind the input ports get a larger margin: their budgets
+  # count from a reference register nearest the mean clock arrival, and the
+  # register chosen moves between sessions by up to about 70 ps of fast-corner
+  # latency (sign-off read axi2_rdata[28] 55 ps above the flat check on run 21,
+  # and run 22 moved a miss to axi2_rdata[27], which this session read at
+  # +0.067 ns).
+  foreach port [get_ports -filter "direction == input"] {
+    foreach path [find_timing_paths -from $port -path_delay min -corner fast -group_path_count 50 \
+                    -endpoint_path_count 1 -slack_max $port_hold_margin] {
+      set end [get_property $path endpoint]
+      dict set hold_ends [get_full_name $end] [list $end $port_hold_margin]
+    }
+  }
+
+  # Every other endpoint below the hold floor at the fast corner, after the
+  # edits above: a sized or split path is faster (on the release run's
+  # database, the split buffer of u_ctx_init/_0265_ left qp[5] at -0.054 ns in
+  # the flat check, -0.016 ns in the final session).
+  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max $other_hold_margin] {
+    set end [get_property $path endpoint]
+    if {![dict exists $hold_ends [get_full_name $end]]} {
+      dict set hold_ends [get_full_name $end] [list $end $other_hold_margin]
+    }
+  }
+  return $hold_ends
 }
 
-# A delay cell stays only where the slow corner keeps its setup floor.
+# A delay cell stays only where the slow corner keeps its setup floor. A
+# buffer before one load of a net takes that load off the net and speeds the
+# other paths through it (a buffer before u_engine0/start_first_mb[0] took
+# 46 ps from the scan path into u_channel0/done_bytes_q[4], which fell to
+# -0.012 ns in the flat check). So the endpoints are taken again after each
+# round, and each new one below its floor gets a buffer, for up to three
+# rounds.
 set setup_floor 0.1
 set held_count 0
-dict for {name end} $hold_ends {
-  lassign $end pin margin
-  # An output port ends its path as a port, not a pin, and takes no buffer
-  # here. Its hold is reported, and sign-off judges it.
-  if {![llength [get_pins -quiet $name]]} {
-    puts [format "route eco: hold at port %s, %+.3f ns, left to the port budget" $name \
-      [worst_slack_of [find_timing_paths -to $pin -path_delay min -corner fast]]]
-    continue
-  }
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  set before [worst_slack_of [find_timing_paths -to $pin -path_delay min -corner fast]]
-  insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $pin -location [pin_location $inst $pin] \
-    -buffer_name eco_hold_$held_count -net_name eco_hold_net_$held_count
-  set buffer [[[[$inst findITerm [get_property $pin lib_pin_name]] getNet] getFirstOutput] getInst]
-  set after [worst_slack_of [find_timing_paths -to $pin -path_delay min -corner fast]]
-  set kept sg13g2_buf_1
-  foreach delay_cell {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {
-    if {$after >= $margin} {
-      break
+set handled {}
+for {set round 1} {$round <= 3} {incr round} {
+  set new 0
+  dict for {name end} [hold_ends_below] {
+    if {[dict exists $handled $name]} {
+      continue
     }
-    replace_cell [get_cells [$buffer getName]] $delay_cell
-    if {[endpoint_slack $pin] < $setup_floor} {
-      break
+    dict set handled $name 1
+    incr new
+    lassign $end pin margin
+    # An output port ends its path as a port, not a pin, and takes no buffer
+    # here. Its hold is reported, and sign-off judges it.
+    if {![llength [get_pins -quiet $name]]} {
+      puts [format "route eco: hold at port %s, %+.3f ns, left to the port budget" $name \
+        [worst_slack_of [find_timing_paths -to $pin -path_delay min -corner fast]]]
+      continue
     }
-    set kept $delay_cell
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set before [worst_slack_of [find_timing_paths -to $pin -path_delay min -corner fast]]
+    insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $pin -location [pin_location $inst $pin] \
+      -buffer_name eco_hold_$held_count -net_name eco_hold_net_$held_count
+    set buffer [[[[$inst findITerm [get_property $pin lib_pin_name]] getNet] getFirstOutput] getInst]
     set after [worst_slack_of [find_timing_paths -to $pin -path_delay min -corner fast]]
+    set kept sg13g2_buf_1
+    foreach delay_cell {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {
+      if {$after >= $margin} {
+        break
+      }
+      replace_cell [get_cells [$buffer getName]] $delay_cell
+      if {[endpoint_slack $pin] < $setup_floor} {
+        break
+      }
+      set kept $delay_cell
+      set after [worst_slack_of [find_timing_paths -to $pin -path_delay min -corner fast]]
+    }
+    if {[[$buffer getMaster] getName] ne $kept} {
+      replace_cell [get_cells [$buffer getName]] $kept
+    }
+    set after [worst_slack_of [find_timing_paths -to $pin -path_delay min -corner fast]]
+    puts [format "route eco: hold at %s, %+.3f to %+.3f ns with %s, setup %+.3f ns" $name $before $after \
+      [[$buffer getMaster] getName] [endpoint_slack $pin]]
+    incr held_count
   }
-  if {[[$buffer getMaster] getName] ne $kept} {
-    replace_cell [get_cells [$buffer getName]] $kept
+  puts "route eco: hold round $round, $new new endpoints below their floor"
+  if {!$new} {
+    break
   }
-  set after [worst_slack_of [find_timing_paths -to $pin -path_delay min -corner fast]]
-  puts [format "route eco: hold at %s, %+.3f to %+.3f ns with %s, setup %+.3f ns" $name $before $after \
-    [[$buffer getMaster] getName] [endpoint_slack $pin]]
-  incr held_count
 }
 puts "route eco: $held_count pins below their hold margin at the fast corner"
 
