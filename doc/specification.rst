@@ -1215,15 +1215,19 @@ pin plus the latency of the engine's timing view, and balances its tree to that 
 The trunk runs on Metal5 and TopMetal1 with a non-default rule, along the south channel to the spine's foot and
 up the spine to the tree's root at the middle of the engine column, level with the (m,n) table's pins. From the
 root the tree reaches each engine's clock pin, at mid-height of its spine edge, and the band, whose own tree
-spans the band's width from the top of the spine. Registers below the band's edge belong to the spine's tree,
-so that only the trunk crosses the staging row. A clock gate is placed by its enable logic, and the root of
-its gated tree stands beside it, since the gate (sg13g2_slgcp_1, the kit's only size) is too weak to drive the
-few hundred microns to the middle of its registers. In the first placed run the trunk is about 1.5 mm along the
-channel and 0.85 mm up the spine, with each engine pin about 0.7 mm from the root, the four equal by symmetry. A
-rough slow-corner estimate, with a buffer every 500 um of Metal5 at about 0.15 ns a stage, gives about 1.1 ns
-from the pin to the engine pins, within the top's 2.5 ns. No tree has been built yet, so this is an estimate
-only. Since the south channel holds no cells, the trunk either runs unbuffered on TopMetal1 there or the
-channel's blockage is lifted for its buffers.
+spans the band's width from the top of the spine. Registers below the band's edge belong to the spine's tree, so
+that only the trunk crosses the staging row. A clock gate is placed by its enable logic, and the root of its
+gated tree stands beside it, since the gate (sg13g2_slgcp_1, the kit's only size) is too weak to drive the few
+hundred microns to the middle of its registers. The tree is built and balanced on estimated wires, and its long
+nets extract slower than their estimate, so the route ECO measures the tree again on the extracted wires. It
+sizes up or buffers every clock net whose loads see more than 0.18 ns of slew at the slow corner, and puts a
+delay cell ahead of each subtree whose earliest sink comes more than 0.7 ns before the latest sink of both
+levels. The 0.1 ns left of the limit covers the flat check's extraction of the engines. In the first placed run
+the trunk is about 1.5 mm along the channel and 0.85 mm up the spine, with each engine pin about 0.7 mm from the
+root, the four equal by symmetry. A rough slow-corner estimate, with a buffer every 500 um of Metal5 at about
+0.15 ns a stage, gives about 1.1 ns from the pin to the engine pins, within the top's 2.5 ns. No tree has been
+built yet, so this is an estimate only. Since the south channel holds no cells, the trunk either runs unbuffered
+on TopMetal1 there or the channel's blockage is lifted for its buffers.
 
 Power grid
 ==========

@@ -731,6 +731,46 @@ apply at that stage. Each run that decided something has a record of its own.
      - 0
      - 6,219,836 (die)
      - `antenna`_
+   * - whole run on 14c0943 (tree stage: repeaters, larger drivers, trunk rule on the band)
+     - 14c0943
+     - global route
+     - \-
+     - \-
+     - \-
+     - 2
+     - \-
+     - \-
+     - `clock_misses`_
+   * - the same without the trunk rule on the band, in a clone
+     - 14c0943 less the band's rule
+     - global route
+     - \-
+     - \-
+     - \-
+     - 17
+     - \-
+     - \-
+     - `clock_misses`_
+   * - route ECO probes on 6e47cee's open-net database (hold margin 0.065, then 0.11 with one hold round)
+     - c6e7ded, f481112
+     - final database, flat checks: skew 0.687 ns, flat hold -0.001 then -0.012 ns
+     - \-
+     - \-
+     - -0.012 (flat)
+     - \-
+     - \-
+     - \-
+     - `clock_misses`_
+   * - whole run on ad266e5 (clock slew and window in the route ECO), top sign-off again at 77c8429
+     - ad266e5, 77c8429
+     - sign-off of both levels: engine SIGNOFF PASS; top failed only the stale pending row at ad266e5, and its rerun at 77c8429 had passed every check it had finished; flat skew 0.686 ns, insertion 4.559 ns, typical clock slew 127.11 ps
+     - +0.310
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 6,219,836 (die)
+     - `clock_misses`_
    * - flat timing and clock skew, top run 14
      - 0213ad5
      - routed top, both levels flat
@@ -814,3 +854,4 @@ apply at that stage. Each run that decided something has a record of its own.
 .. _flat_timing: flat_timing.rst
 .. _release: release.rst
 .. _antenna: antenna.rst
+.. _clock_misses: clock_misses.rst

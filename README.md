@@ -8,53 +8,51 @@ through four AXI4 masters and takes descriptors over AHB-Lite. This repository p
 SG13G2 at 118 MHz, as a hardened engine partition (`cabac_engine`) placed four times around the top's spine
 (`margam_cabac`), with 17 SRAMs. The sky130 kit stays as a synthesized reference (`margam_cabac_sky130`).
 
-<img src="runs/images/top_6e47cee.png" width="400" alt="margam_cabac, whole run on 6e47cee">
+<img src="runs/images/top_ad266e5.png" width="400" alt="margam_cabac, whole run on ad266e5">
 
-The top of the whole run on 6e47cee (TopMetal2 hidden): the band with the four AXI masters and the staging SRAMs
+The top of the whole run on ad266e5 (TopMetal2 hidden): the band with the four AXI masters and the staging SRAMs
 along the north edge, the four engines 2x2, and the spine between them with the (m,n) table at mid-height. The
 west end, which holds all of clk_fab, sits at the band's west end beside its pins.
 
-**Status: not signed off at HEAD; two clock targets are missed.** Release 1.2's top stream breaks the antenna
-rule on one net behind an engine pin (`u_engine0/se_data[19]`, 422 against 200 from Metal4 up), which the
-kit's antenna deck made stricter finds and sign-off does not see (runs/antenna.rst). Since 0919281 the flow
-places diodes behind the engines' and SRAMs' pins, and `make signoff` runs the stricter deck on both levels'
-streams. The whole run on 6e47cee (`make signoff` in a build that began empty on this machine, every stage's
-inputs equal to 6e47cee's) passed 16 of its 18 parts. The engine's sign-off gave SIGNOFF PASS with 30 checks,
-and the stricter deck finds no gate over the limit in either level's stream. The top's sign-off failed on the
-clock slew and on its record, which held release 1.2's wire length and endpoints, and the flat clock check
-failed. With the record renewed (9295fea), the top's sign-off on the same build passed 30 checks and failed
-only the clock slew. Both misses lie in the top's clock tree, which moved with the new placement: the clock
-slew at the typical corner is 181.37 ps against 150 ps on 6 pins of channel 3's slice clock, and the flat
-clk_core skew is 0.830 ns against 0.8 ns. Both stand in `signoff/pending`. The engine's release bars on its
-database gave SIGNOFF PASS (bde97a1). Release 1.2 (commit 215877a, below) remains the last release.
+**Status: every part of `make signoff` passes on the layout of ad266e5 except the top's clocks check, which failed only on its stale pending row; the top's sign-off with that row gone (77c8429) had passed every check it had finished, clocks included, when this was written.** The layout with the antenna diodes behind every engine and SRAM pin (since 0919281)
+had missed the top's clock slew and the flat clock skew in the whole run on 6e47cee. The route ECO now measures
+the clock tree on the extracted wires, sizes up or buffers clock nets with too much slew, and delays early
+subtrees until every sink of both levels lies within 0.7 ns of the latest (runs/clock_misses.rst). The whole
+run on ad266e5 (`make signoff` in a clone whose build came from this machine's cache, every stage's inputs
+equal to ad266e5's) passed 17 of its 18 parts: the engine's sign-off gave SIGNOFF PASS with 30 checks, and the
+top's sign-off passed 30 checks and failed only its clocks check, on the stale pending row of the clock slew
+(nothing failed under it). With the pending list emptied (77c8429, no input of the build changed), the top's
+sign-off ran again on the same build; its DRC and mutants had not ended when this was written. The flat clock skew is 0.686 ns and the top's
+clock slew at the typical corner 127.11 ps. Release 1.2 (commit 215877a, below) remains the last release.
 
 ## Targets and results
 
-Every figure comes from the whole run on 6e47cee, the top's sign-off at 9295fea on its build ("top") and the
-engine's release bars at bde97a1 on the same engine database ("bars"), runs/antenna.rst.
+Every figure comes from the whole run on ad266e5 ("run"), the top's sign-off in that run ("top")
+and the engine's release bars at bde97a1 ("bars"), whose engine database the run rebuilt unchanged
+(runs/clock_misses.rst).
 
 | Target | Limit | Result |
 |---|---|---|
 | clk_core setup, engine, slow corner | 8.47 ns, slack >= 0 | +0.082 ns (bars) |
 | hold, engine, fast corner | slack >= 0 | +0.049 ns (bars) |
-| clk_core setup, top, slow corner | slack >= 0 | +0.257 ns (top) |
-| hold, top, fast corner | slack >= 0 | +0.060 ns (top) |
-| flat timing, both levels, every mode and corner | slack >= 0 | setup +0.106 ns (slow), hold +0.010 ns (fast) |
-| clk_core insertion, through the hierarchy | 5.1 ns | 4.648 ns (flat check) |
-| clk_core skew, all sinks of both levels | 0.8 ns | **0.830 ns, missed** (flat check, 12,247 registers and SRAM clock pins; pending) |
+| clk_core setup, top, slow corner | slack >= 0 | +0.310 ns (top) |
+| hold, top, fast corner | slack >= 0 | +0.062 ns (top) |
+| flat timing, both levels, every mode and corner | slack >= 0 | setup +0.181 ns (slow), hold +0.019 ns (fast) (run) |
+| clk_core insertion, through the hierarchy | 5.1 ns | 4.559 ns (flat check, run) |
+| clk_core skew, all sinks of both levels | 0.8 ns | 0.686 ns (flat check, run, 12,247 registers and SRAM clock pins) |
 | engine clock skew | within the 0.8 ns | 0.299 ns (bars) |
-| clock slew, typical corner | 150 ps | engine 76.9 ps (bars), top **181.37 ps, missed** on 6 pins (top; pending) |
+| clock slew, typical corner | 150 ps | engine 76.9 ps (bars), top 127.11 ps (top) |
 | utilization, engine at freeze | 53% | 52.78% placed |
 | utilization, top at freeze | 52% | 51.77% placed |
 | die area goals | engine 1.025 mm2, top 6.22 mm2 | engine 1.020 mm2, top 6.220 mm2 (bars, top; goals pass) |
 | plain channels | 30 um | 29.82 um |
 | registers behind west-edge ports (floorplan) | within 900 um of the pin | 668 um at most, 92 ports |
 | static IR drop, engine share | 1.5% | 0.102% VDD, 0.066% VSS (bars) |
-| static IR drop, top share | 1.5% | 0.253% VDD, 0.185% VSS (top) |
+| static IR drop, top share | 1.5% | 0.250% VDD, 0.185% VSS (top) |
 | DRC and LVS, both levels | clean | clean (the top on the kit's full deck, 862 rules; the engine's bars without the kit's extra rules, which the tool leaves out of a release over 10,000 cells, and the whole run's engine sign-off with them) |
-| electrical limits, top | none over | none over at any corner (worst capacitance 289.2 fF against 300) |
+| electrical limits, top | none over | none over at any corner (worst capacitance 274.3 fF against 300) (top) |
 | power, engine, workload | | 12.17 mW (bars) |
-| power, top, workload | | 72.08 mW (top: 49.25 mW in the engines and SRAMs, 11.18 mW in the top's clock network, 0.009 mW leakage) |
+| power, top, workload | | 72.12 mW (top: 49.25 mW in the engines and SRAMs, 11.22 mW in the top's clock network, 0.009 mW leakage) |
 | throughput, all four engines coding | 472 Mbin/s | 472.17 Mbin/s (bars); the measurement takes the least output latency, so it never overstates |
 | throughput, whole workload | 300 Mbin/s | 434.52 Mbin/s (bars) |
 | cells, engine (estimate 16,000) | at most 48,000 synthesized | 9,435 with FWD_DEPTH 16 |
@@ -101,13 +99,16 @@ Since release 1.0 these have been closed in the design and the flow:
   abstract carries its pins' antenna figures, and `make signoff` runs the kit's antenna deck made stricter on
   both levels' streams (`scripts/antenna_strict.py`), which fails on release 1.2's top stream
   (runs/antenna.rst).
+- Since release 1.2, the route ECO measures the clock tree on the extracted wires. Clock nets whose loads see
+  more than 0.18 ns of slew at the slow corner are sized up or buffered, early subtrees get a delay cell until
+  every sink of both levels lies within 0.7 ns of the latest, and hold endpoints are taken again after each
+  round of buffers. On the layout with the antenna diodes this took the top's clock slew from 181.37 to
+  127.11 ps and the flat skew from 0.830 to 0.686 ns (runs/clock_misses.rst).
 
 Open:
 
-- The flat clk_core skew over both levels is 0.830 ns against 0.8 ns in the whole run on 6e47cee (latest sinks
-  in channel 0's reader at the band's west part, 4.648 ns; earliest 3.818 ns), and the top's clock slew at the
-  typical corner is 181.37 ps against 150 ps on 6 pins of channel 3's slice clock. Both stand in
-  `signoff/pending`. Neither cause was traced on this build and no repair was tried (runs/antenna.rst).
+- No release has been made from the signed-off layout. The top's release bars were not run on it, and the
+  integration notes and the hand-off manifest keep release 1.2's figures.
 - The block has no fill, and no layer but GatPoly and TopMetal2 reaches the kit's minimum density (Metal2 at
   15.8% against 35% in the top's stream of release 1.0; the streams of releases 1.1 and 1.2 were not run through
   the density deck). Sign-off does not check density. The chip's fill must cover the block (doc/integration.rst,
@@ -119,11 +120,17 @@ Open:
   counts from a slice's last bin (interface, AXI behaviour) are not checked by any run (specification,
   Verification and sign-off).
 - The top's global route reaches no overflow only after 99 of its 100 extra iterations, so a change to the
-  top's placement or tree can bring back overflow at the band's west end, above staging SRAM 0 or at the
-  passage under the staging row (runs/antenna.rst, runs/top_route.rst).
+  top's placement or tree brings back overflow at the band's west end, above staging SRAM 0 or at the passage
+  under the staging row. Repeaters and larger drivers in the tree stage (14c0943) did so, with overflow 2 and,
+  without the trunk's rule on the band, 17, which is why the clock repairs run in the route ECO
+  (runs/clock_misses.rst, runs/antenna.rst, runs/top_route.rst).
+- The flat check reads hold about 35 ps below the flow's own sessions on paths whose launch and capture
+  clocks part early in the tree, and the engine's view about 60 ps above its netlist. The route ECO's hold
+  margins (0.11 ns at the engines' boundary, 0.1 ns behind input ports, 0.06 ns elsewhere) cover both on this
+  layout, where the flat check leaves +0.019 ns; the cause of the 35 ps was not traced.
 - Sign-off's antenna check reads the engines and SRAMs as abstracts, and the antenna deck of its DRC takes a
   gate as protected once any diode or driver joins its net, even through a higher metal, so neither sees a
-  fault behind a macro pin. Both pass on the streams of the whole run on 6e47cee, so no pending row can stand
+  fault behind a macro pin. Both pass on the streams of the whole run on ad266e5, so no pending row can stand
   for them. Our own `make check-antenna-engine check-antenna-top` (the stricter deck on each stream) stands in.
 
 ## Release 1.2
