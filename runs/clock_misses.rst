@@ -175,7 +175,7 @@ which nothing failed any more::
     slew/func/typ_1p20V_25C pass 127.11 ps (at most 150), u_ctx_init/init_data[8]$_DFF_P_/CLK; 0 of 5259 pins over
     clock_skew insertion 4.559 ns (limit 5.100), skew 0.686 ns (limit 0.800) over 12247 registers and SRAM clock pins
 
-77c8429 empties the pending list, and the top's sign-off ran again on the same build. When this was written it
+4d15442 empties the pending list, and the top's sign-off ran again on the same build. When this was written it
 had passed 26 checks, clocks among them (16 of 16 items), and its DRC and mutants were still running.
 
 .. list-table::

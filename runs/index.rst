@@ -761,9 +761,9 @@ apply at that stage. Each run that decided something has a record of its own.
      - \-
      - \-
      - `clock_misses`_
-   * - whole run on ad266e5 (clock slew and window in the route ECO), top sign-off again at 77c8429
-     - ad266e5, 77c8429
-     - sign-off of both levels: engine SIGNOFF PASS; top failed only the stale pending row at ad266e5, and its rerun at 77c8429 had passed every check it had finished; flat skew 0.686 ns, insertion 4.559 ns, typical clock slew 127.11 ps
+   * - whole run on ad266e5 (clock slew and window in the route ECO), top sign-off again at 4d15442
+     - ad266e5, 4d15442
+     - sign-off of both levels: engine SIGNOFF PASS; top failed only the stale pending row at ad266e5, and its rerun at 4d15442 had passed every check it had finished; flat skew 0.686 ns, insertion 4.559 ns, typical clock slew 127.11 ps
      - +0.310
      - 0
      - +0.062

@@ -14,14 +14,14 @@ The top of the whole run on ad266e5 (TopMetal2 hidden): the band with the four A
 along the north edge, the four engines 2x2, and the spine between them with the (m,n) table at mid-height. The
 west end, which holds all of clk_fab, sits at the band's west end beside its pins.
 
-**Status: every part of `make signoff` passes on the layout of ad266e5 except the top's clocks check, which failed only on its stale pending row; the top's sign-off with that row gone (77c8429) had passed every check it had finished, clocks included, when this was written.** The layout with the antenna diodes behind every engine and SRAM pin (since 0919281)
+**Status: every part of `make signoff` passes on the layout of ad266e5 except the top's clocks check, which failed only on its stale pending row; the top's sign-off with that row gone (4d15442) had passed every check it had finished, clocks included, when this was written.** The layout with the antenna diodes behind every engine and SRAM pin (since 0919281)
 had missed the top's clock slew and the flat clock skew in the whole run on 6e47cee. The route ECO now measures
 the clock tree on the extracted wires, sizes up or buffers clock nets with too much slew, and delays early
 subtrees until every sink of both levels lies within 0.7 ns of the latest (runs/clock_misses.rst). The whole
 run on ad266e5 (`make signoff` in a clone whose build came from this machine's cache, every stage's inputs
 equal to ad266e5's) passed 17 of its 18 parts: the engine's sign-off gave SIGNOFF PASS with 30 checks, and the
 top's sign-off passed 30 checks and failed only its clocks check, on the stale pending row of the clock slew
-(nothing failed under it). With the pending list emptied (77c8429, no input of the build changed), the top's
+(nothing failed under it). With the pending list emptied (4d15442, no input of the build changed), the top's
 sign-off ran again on the same build; its DRC and mutants had not ended when this was written. The flat clock skew is 0.686 ns and the top's
 clock slew at the typical corner 127.11 ps. Release 1.2 (commit 215877a, below) remains the last release.
 
