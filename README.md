@@ -42,29 +42,29 @@ and the engine's release bars at bde97a1 ("bars"), whose engine database the run
 | clk_core skew, all sinks of both levels | 0.8 ns | 0.686 ns (flat check, run, 12,247 registers and SRAM clock pins) |
 | engine clock skew | within the 0.8 ns | 0.299 ns (bars) |
 | clock slew, typical corner | 150 ps | engine 76.9 ps (bars), top 127.11 ps (top) |
-| utilization, engine at freeze | 53% | 52.78% placed |
-| utilization, top at freeze | 52% | 51.77% placed |
+| utilization, engine at freeze | 53% | 52.78% placed (run) |
+| utilization, top at freeze | 52% | 51.77% placed (run) |
 | die area goals | engine 1.025 mm2, top 6.22 mm2 | engine 1.020 mm2, top 6.220 mm2 (bars, top; goals pass) |
-| plain channels | 30 um | 29.82 um |
-| registers behind west-edge ports (floorplan) | within 900 um of the pin | 668 um at most, 92 ports |
+| plain channels | 30 um | 29.82 um (run) |
+| registers behind west-edge ports (floorplan) | within 900 um of the pin | 668 um at most, 92 ports (run) |
 | static IR drop, engine share | 1.5% | 0.102% VDD, 0.066% VSS (bars) |
 | static IR drop, top share | 1.5% | 0.250% VDD, 0.185% VSS (top) |
-| DRC and LVS, both levels | clean | clean (the top on the kit's full deck, 862 rules; the engine's bars without the kit's extra rules, which the tool leaves out of a release over 10,000 cells, and the whole run's engine sign-off with them) |
+| DRC and LVS, both levels | clean | clean (the top on the kit's full deck, 862 rules; the engine's bars without the kit's extra rules, which the tool leaves out of a release over 10,000 cells, and the run's engine sign-off with them) |
 | electrical limits, top | none over | none over at any corner (worst capacitance 274.3 fF against 300) (top) |
 | power, engine, workload | | 12.17 mW (bars) |
 | power, top, workload | | 72.12 mW (top: 49.25 mW in the engines and SRAMs, 11.22 mW in the top's clock network, 0.009 mW leakage) |
 | throughput, all four engines coding | 472 Mbin/s | 472.17 Mbin/s (bars); the measurement takes the least output latency, so it never overstates |
 | throughput, whole workload | 300 Mbin/s | 434.52 Mbin/s (bars) |
-| cells, engine (estimate 16,000) | at most 48,000 synthesized | 9,435 with FWD_DEPTH 16 |
-| cells, top (estimate 12,000) | at most 36,000 synthesized | 19,735 |
-| scan chains, top | about 1,000 flops | 949 to 952 flops (5 clk_core chains), 509 (clk_fab), shift simulation passes on all 22 chains |
-| bench on both kits' memory models | identical streams and cycles | identical, 12 runs |
-| sky130 reference at 85 MHz, ss 1.60 V 100 C | slack >= 0, all mapped | +4.475 ns clk_core, +1.071 ns clk_fab, all mapped |
+| cells, engine (estimate 16,000) | at most 48,000 synthesized | 9,435 with FWD_DEPTH 16 (bars) |
+| cells, top (estimate 12,000) | at most 36,000 synthesized | 19,735 (top) |
+| scan chains, top | about 1,000 flops | 949 to 952 flops (5 clk_core chains), 509 (clk_fab), shift simulation passes on all 22 chains (run) |
+| bench on both kits' memory models | identical streams and cycles | identical, 12 runs (run) |
+| sky130 reference at 85 MHz, ss 1.60 V 100 C | slack >= 0, all mapped | +4.475 ns clk_core, +1.071 ns clk_fab, all mapped (run) |
 | coverage, engine | 90% lines and branches | 99.41%, 98.76% (bars) |
 | coverage, top | 90% lines and branches | 99.61%, 99.03% (top) |
 | mutants, engine | 85% of 30, 70% of 20 in control | 96.7%, 85% (bars) |
 | mutants, top | 85% of 30, 70% of 20 in control | 93.3%, 90% (top) |
-| mutants, sky130 reference | 85% of 30, 70% of 20 in control | 90%, 90% |
+| mutants, sky130 reference | 85% of 30, 70% of 20 in control | 90%, 90% (run) |
 
 ## What is closed and what is open
 
