@@ -100,8 +100,8 @@ check-own-bad:
 	grep '^antenna_strict FAIL' build/checks/antenna_bad.log
 
 # Every level from a clean checkout to GDS and its views, then the whole sign-off
-# and the project's own checks. It takes hours and runs outside CI. The engine
-# runs on 4 threads and the top on 8, as in the recorded runs, since a run
+# and the project's own checks. It takes hours and runs outside CI. Both levels
+# run on 4 threads, as in the recorded runs, since a run
 # repeats exactly only at the same thread count.
 
 views:
